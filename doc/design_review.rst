@@ -1,0 +1,163 @@
+Baroque-IQ design review
+========================
+
+The block plan was checked before design work began by working concrete
+cases through it against the statement of work. Each fault that could be
+shown with a failing case is listed below as R1 to R12. A second pass over
+the revised plan gave S1 to S4. Each fix is part of the specification, and
+the last column names the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A load hits and an add reading it issues speculatively in the next
+       cycle. The plan held that add's wakeup back for the whole shadow
+       window, so a second add reading the first issued 11 cycles later in the
+       same tile and 14 later in another, against bounds of 1 and 4. Each
+       held wakeup also cost its tile an issue cycle.
+     - high
+     - Wakeups go out at once. Each scoreboard entry carries a load-dependence
+       mask, and a miss squashes all ops whose mask holds the missed load's
+       bin, however far down the chain it is.
+     - Murphi model (planned), bench run test=load_chain (planned)
+   * - R2
+     - A load takes its address from another load and issues speculatively
+       with a stale address. The first load misses and the second is
+       squashed, but its pipe also reports a miss and a fill for it, and the
+       fill wakes its consumers with stale data before it is replayed.
+     - high
+     - A load does not issue while a source is speculative, so loads are not
+       squashed and all misses and fills are for real accesses. Such loads wait
+       for confirmation, which is an exception to the latency bounds.
+     - Murphi model (planned), bench run test=load_to_load (planned)
+   * - R3
+     - Sixty-four ops are sent to one tile, all waiting on a missed register.
+       The windows fill after 48 ops while 13 slots are still free, so ops 49
+       to 61 reach a full W0 and are lost (29 ops at depth 8).
+     - high
+     - The crossbar also needs a W0 credit for the tile. Each tile has
+       ``WINDOW_DEPTH`` credits, returned as W0 entries leave.
+     - bench run test=one_tile_flood (planned), at the chosen depth and at 8
+   * - R4
+     - Three ready loads in one group go to three tiles and issue in one
+       cycle. Two pipes can report only two misses at the fixed time, so the
+       third miss comes late and finds its dependents already confirmed.
+     - high
+     - Loads go only to tiles 3 and 7, whose ports feed pipes 0 and 1. A load
+       for another tile is a recorded protocol error.
+     - bench run test=load_tile_error (planned)
+   * - R5
+     - A W0 head reads the destination of an op selected in the same cycle.
+       The scoreboard still shows it unready, so it moves behind an unready op
+       in W1 and then waits for a fill instead of issuing next cycle.
+     - medium
+     - A head whose source is being woken in this cycle, by the local select,
+       an arriving wakeup or a fill, stays where it is.
+     - bench run test=window_move (planned), Murphi pipeline model (planned)
+   * - R6
+     - A shift ends with the phase ring on phase 2, so that phase stays high.
+       When ``scan_en`` rises again the multiplexer of tile pair 2 switches
+       from a low ``clk`` to a high phase, and all flops of the pair see an
+       extra edge.
+     - high
+     - Each phase is ``scan_clk`` through a clock gate enabled by its ring bit,
+       so all phases are low while ``scan_clk`` is low. The ring loads phase
+       0 while ``scan_en`` is low, and the phases are generated clocks with
+       edge lists.
+     - scan shift simulation of the netlist with shift, capture and shift
+       again (planned)
+   * - R7
+     - The APB flops need ``pclk`` in functional mode and phase 4 in shift,
+       but the five multiplexers choose only between the phases and ``clk``.
+       The ring flops also have no clock outside shift.
+     - medium
+     - A sixth multiplexer gives the APB domain ``pclk``, the phase in shift
+       and ``clk`` in capture, so capture runs on the core clock alone.
+       ``scan_clk`` is declared in all modes.
+     - sign-off in all three modes with no unclocked endpoint (planned), scan
+       shift simulation (planned)
+   * - R8
+     - Setup was timed only at SS and hold only at FF. An SRAM read path with
+       a typical-only model into a flop with more clock skew at SS passes hold
+       at FF and fails it at SS.
+     - medium
+     - Setup and hold are closed at both SS and FF in all modes.
+     - sign-off timing at both corners in all modes (planned)
+   * - R9
+     - On an independent stream all W0 heads issue, the cascade never moves,
+       and no window of full cascade movement exists for the peak power
+       workload.
+     - medium
+     - The sustained run gains a cascade phase in which each op reads the
+       result of an op some groups earlier in another tile. The power window
+       is taken from that phase. S4 corrects the phase.
+     - bench run test=sustained (planned)
+   * - R10
+     - A 75 um by 75 um tile at 62% holds 3,490 um2 of cells. The 4,500 scan
+       flops take 1,640 um2, so the other cells would have to average
+       0.086 um2, less than a NAND2x1. Mux and decode cells average about
+       0.10 um2.
+     - medium
+     - The tile is planned at about 80 um by 80 um and set from the first
+       synthesis. The die is recomputed with margins, 356 um by 229 um.
+     - first synthesis and placement of the tile (planned)
+   * - R11
+     - At a column cut the spine carries about 1,230 east-west wires, but a
+       50 um spine with SRAMs at both edges gives only about 1,000 routable
+       M4 and M6 tracks after the router's reserve.
+     - high
+     - The spine is about 65 um high.
+     - global route of the block with no overflow (planned)
+   * - R12
+     - 4,500 flops on 8 chains is 563 a chain, over the planned 560. At depth
+       16 a tile has about 5,200 flops, 649 a chain, over the limit of 600.
+     - medium
+     - ``TILE_CHAINS`` is set from the flop count at the chosen depth (first
+       estimate 9), and ``SCAN_CHAINS`` follows (82).
+     - floorplan and scan target check in CI (planned)
+   * - S1
+     - A miss dropped all wakeups of its bin still in flight, including that
+       of another load of the same bin that hit. That load's register never
+       became ready, and its dependents waited forever.
+     - high
+     - A wakeup that carries a load's own bin is never dropped. Only wakeups
+       whose inherited mask holds the missed bin are dropped.
+     - Murphi model (planned), bench run test=same_bin_miss (planned)
+   * - S2
+     - Rename reused a register 16 cycles after its last wakeup. A squashed op
+       that read that register was then replayed and read the newer value.
+     - high
+     - ``iss_spec``, ``iss_slot``, ``rel_valid`` and ``rel_slot`` tell the
+       core when each op is final. Rename reuses a register only after all
+       ops that read or write it are final.
+     - bench run test=replay_reuse (planned), Murphi model (planned)
+   * - S3
+     - The mask was read in the cycle after select, but the load rule and the
+       shadow-full rule need to know before select whether a source is
+       speculative.
+     - medium
+     - The head check reads a speculative bit (mask not empty), stored beside
+       each ready bit.
+     - bench run test=spec_head (planned)
+   * - S4
+     - In the cascade phase each op read a result four groups back. Issue
+       kept pace with dispatch, no head moved between windows, and the power
+       window understated the peak power.
+     - medium
+     - The cascade phase first reads three groups back until issue lags by
+       four cycles, then four back. The bench checks movement between windows
+       and the issue rate in the power window.
+     - bench run test=sustained (planned)
+
+Smaller points were settled at the first review and are part of the
+specification. An MBIST start drops ``disp_ready`` and waits for the block to
+drain. The replay head competes by age. A fill clears the register's own bin.
+The Murphi model has both load pipes. The SRAM read is budgeted at 310 ps at
+SS, and the flow's drop analysis is given resistances for M8 and M9.

@@ -1,0 +1,871 @@
+Baroque-IQ interface
+====================
+
+Baroque-IQ takes groups of up to eight ops from rename on the west edge of the
+block and issues up to eight ops a cycle on the east edge, one port for each
+tile. The load pipes report misses and fills on the east edge. An APB4 port,
+the clocks, the resets and the test ports are on the north edge. All ports are
+scalars or packed vectors, and all outputs come from registers.
+
+Names in capitals are the parameters of the specification
+(``specification.rst``), where their values are given.
+
+Block ports
+-----------
+
+Per-lane and per-port fields are packed lane-major. For lane or port i and
+source j:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Bits
+   * - tile, 3 bits
+     - ``disp_tile[3*i +: 3]``
+   * - source valid
+     - ``*_src_valid[3*i + j]``
+   * - source tag
+     - ``*_src_tag[(3*i + j)*8 +: 8]``
+   * - destination tag
+     - ``*_dst_tag[8*i +: 8]``
+   * - payload
+     - ``*_payload[64*i +: 64]``
+   * - slot
+     - ``iss_slot[6*i +: 6]``, ``rel_slot[6*i +: 6]``
+   * - load pipe p tag
+     - ``lp_miss_tag[8*p +: 8]``, ``lp_fill_tag[8*p +: 8]``
+
+Lane 0 holds the oldest op of a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 12 10 49
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan clock, drives the phase generator
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - high in shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift enable
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     - phase
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     - phase
+     - chain outputs, low in the RTL and connected when the chains are
+       stitched
+   * - ``disp_valid``
+     - in
+     - 8
+     - ``clk``
+     - lane valid
+   * - ``disp_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes all valid lanes of this cycle
+   * - ``disp_tile``
+     - in
+     - 24
+     - ``clk``
+     - target tile of each lane
+   * - ``disp_src_valid``
+     - in
+     - 24
+     - ``clk``
+     - source valid, three a lane
+   * - ``disp_src_tag``
+     - in
+     - 192
+     - ``clk``
+     - source tags, three a lane
+   * - ``disp_dst_valid``
+     - in
+     - 8
+     - ``clk``
+     - destination valid
+   * - ``disp_dst_tag``
+     - in
+     - 64
+     - ``clk``
+     - destination tag
+   * - ``disp_load``
+     - in
+     - 8
+     - ``clk``
+     - the op is a load
+   * - ``disp_payload``
+     - in
+     - 512
+     - ``clk``
+     - payload
+   * - ``iss_valid``
+     - out
+     - 8
+     - ``clk``
+     - port i carries an op of tile i
+   * - ``iss_replay``
+     - out
+     - 8
+     - ``clk``
+     - the op is issued again after a squash
+   * - ``iss_spec``
+     - out
+     - 8
+     - ``clk``
+     - the op is speculative and can be issued again
+   * - ``iss_slot``
+     - out
+     - 48
+     - ``clk``
+     - payload slot, which names the op in its tile until it is final
+   * - ``iss_load``
+     - out
+     - 8
+     - ``clk``
+     - the op is a load (ports 3 and 7 only)
+   * - ``iss_src_valid``
+     - out
+     - 24
+     - ``clk``
+     - source valid
+   * - ``iss_src_tag``
+     - out
+     - 192
+     - ``clk``
+     - source tags
+   * - ``iss_dst_valid``
+     - out
+     - 8
+     - ``clk``
+     - destination valid
+   * - ``iss_dst_tag``
+     - out
+     - 64
+     - ``clk``
+     - destination tag
+   * - ``iss_payload``
+     - out
+     - 512
+     - ``clk``
+     - payload
+   * - ``rel_valid``
+     - out
+     - 8
+     - ``clk``
+     - a speculative op of tile i is final
+   * - ``rel_slot``
+     - out
+     - 48
+     - ``clk``
+     - its slot
+   * - ``lp_miss_valid``
+     - in
+     - 2
+     - ``clk``
+     - miss on pipe p
+   * - ``lp_miss_tag``
+     - in
+     - 16
+     - ``clk``
+     - destination tag of the missed load
+   * - ``lp_fill_valid``
+     - in
+     - 2
+     - ``clk``
+     - fill on pipe p
+   * - ``lp_fill_tag``
+     - in
+     - 16
+     - ``clk``
+     - destination tag of the filled load
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - ``pclk``
+     - byte strobes, honoured on writes
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ``pclk``
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - transfer complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - transfer error
+
+``disp_ready``, ``iss_valid``, ``iss_replay``, ``iss_spec``, ``iss_load``,
+``rel_valid``, ``apb_pready`` and ``apb_pslverr`` carry a known value from the
+first cycle after reset. The other fields of an issue port are meaningful only
+while its ``iss_valid`` bit is high, and ``rel_slot`` only while its
+``rel_valid`` bit is high.
+
+Dispatch
+--------
+
+The block takes a group in each cycle in which ``disp_ready`` is high and at
+least one bit of ``disp_valid`` is set. It then takes all lanes whose valid
+bits are set, and no other. Any set of lanes may be valid, and lane order is
+age order. While ``disp_ready`` is low nothing is taken, and rename may change
+what it presents.
+
+``disp_ready`` comes from a register. It is low while the core is in reset and
+while MBIST drains or runs, and it falls when the group buffer has fewer than
+two free entries.
+
+For each valid lane, rename must keep these rules.
+
+* ``disp_tile`` names the tile, 0 to 7.
+* ``disp_load`` is set only for tiles 3 and 7. A load for another tile is
+  recorded in ``ERROR_STATUS`` and issued as an ordinary op.
+* Each valid source names a register that is written by an older op (of an
+  earlier group or a lower lane), or one that is already ready.
+* The destination tag obeys the reuse rule (see Release).
+
+Issue
+-----
+
+Port i carries ops of tile i only, at most one a cycle. An op is on its port at
+least 8 cycles after its dispatch. The port shows the op's source and
+destination tags and valid bits, its load flag and its payload, all as
+dispatched, and its slot.
+
+* ``iss_replay`` is high when the op was squashed and is issued again. The
+  slot, payload and tags are the same as at its first issue.
+* ``iss_spec`` is high when the op can still be squashed and issued again.
+* ``iss_load`` is high only on ports 3 and 7. Port 3 feeds load pipe 0 and
+  port 7 feeds load pipe 1. A load is not speculative, so it issues once, with
+  ``iss_spec`` low.
+
+A load is the only op that the block sends to a load pipe. All other ops go
+to execution units, which use their payload.
+
+Release
+-------
+
+An op issued with ``iss_spec`` low is final at that issue. An op issued with
+``iss_spec`` high is final when ``rel_valid[i]`` is high with
+``rel_slot[6*i +: 6]`` equal to its ``iss_slot``. Until then it can be issued
+again, each time with ``iss_replay`` high. A release always comes after the
+op's last issue, at least one cycle later. ``rel_valid[i]`` and
+``iss_valid[i]`` can both be high in one cycle, and they then name different
+ops.
+
+The core must keep these rules:
+
+* it retires an op only after the op is final,
+* rename reuses a physical register only after all ops that read or write
+  it are final,
+* rename reuses a physical register no sooner than ``REUSE_CYCLES`` cycles
+  after the last cycle in which it was a valid destination on any issue port
+  or a tag on ``lp_fill_tag``.
+
+The block does not check these rules. The testbench asserts them.
+
+Load pipes
+----------
+
+A load that leaves on port 3 goes to pipe 0, and one on port 7 to pipe 1. A
+pipe reports only misses.
+
+* A miss for a load that was on its port in cycle t is reported in cycle
+  t + ``LOAD_MISS_CYCLES`` with ``lp_miss_valid[p]`` high and the load's
+  destination tag on ``lp_miss_tag``. A load without a miss in that cycle has
+  hit, and its pipe must not report it later.
+* The fill of a missed load comes at least one cycle after its miss, with its
+  tag on ``lp_fill_tag``. The block does not use the pipe number of a fill.
+* Each pipe reports at most one miss and one fill a cycle. Each miss is
+  followed by one fill.
+
+While the core is in reset the load-pipe inputs are ignored. The load pipes
+must be reset with the block, so that no report arrives after the reset for a
+load issued before it. Misses and fills are applied as usual while MBIST
+drains or runs.
+
+Clocks and resets
+-----------------
+
+Clock periods, modes and the phase generator are given in the specification.
+At the boundary:
+
+* ``rst_n`` and ``presetn`` may change at any time. Each is synchronised into
+  its own domain.
+* ``rst_n`` must be held low for at least 8 ``clk`` cycles, with ``clk``
+  running. ``presetn`` must be held low for at least 4 ``pclk`` cycles, with
+  ``pclk`` running.
+* ``test_mode`` is static within a mode. ``scan_en`` changes only while all
+  clocks are stopped low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - State
+     - Ports
+   * - core in reset
+     - ``disp_ready``, ``iss_valid`` and ``rel_valid`` low, ``lp_*`` ignored,
+       APB transfers as given under Transfers and errors
+   * - after core reset
+     - ``disp_ready`` rises within 8 ``clk`` cycles of ``rst_n`` rising
+   * - APB domain in reset
+     - ``apb_pready`` and ``apb_pslverr`` low, no transfer taken
+   * - after APB reset
+     - the APB domain leaves reset within 3 ``pclk`` cycles of ``presetn``
+       rising
+
+APB registers
+-------------
+
+The register port is APB4 with 32-bit little-endian data. Registers are
+decoded from all twelve bits of ``apb_paddr``, so an address that is not one
+of the five offsets below, an unaligned one included, is unmapped.
+``apb_pprot`` is ignored. On writes ``apb_pstrb`` is honoured per byte, so a
+field changes only when the strobe of its byte is set. On reads it is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 12 10 48
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Reset value
+   * - 0x000
+     - ``ID``
+     - RO
+     - APB
+     - 0x1B0A_0001 (constant)
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - both
+     - 0x0000_0000 outside core reset, 0x0000_0001 during it
+   * - 0x008
+     - ``MBIST_CONTROL``
+     - WO, reads 0
+     - core
+     - 0x0000_0000
+   * - 0x00C
+     - ``MBIST_RESULT``
+     - RO
+     - core
+     - 0x0000_0000
+   * - 0x010
+     - ``ERROR_STATUS``
+     - RW1C
+     - core
+     - 0x0000_0000
+
+Core-domain registers are reset by the core reset only, so they keep their
+values through an APB reset. Bits not listed below read 0 and ignore writes.
+
+STATUS
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - ``CORE_RESET``
+     - 1 while the core domain is in reset, as seen in the APB domain through
+       a synchroniser
+   * - 1
+     - ``MBIST_BUSY``
+     - 1 from an accepted start until the run ends, drain included
+   * - 2
+     - ``MBIST_DONE``
+     - 1 after a run has ended, until the next start or a core reset
+   * - 3
+     - ``MBIST_FAIL``
+     - 1 when any bit of ``MBIST_RESULT`` is set
+   * - 4
+     - ``DRAINING``
+     - 1 while a start waits for the block to empty
+
+During a core reset ``STATUS`` reads without error, with bit 0 set and bits 1
+to 4 clear.
+
+MBIST_CONTROL
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - ``START``
+     - writing 1 starts MBIST when ``MBIST_BUSY`` is 0, and is ignored
+       without error while it is 1
+
+A start clears ``MBIST_DONE``, ``MBIST_FAIL`` and ``MBIST_RESULT``, sets
+``MBIST_BUSY`` and ``DRAINING``, and drops ``disp_ready``. When the block is
+empty ``DRAINING`` clears and the test runs. At the end ``MBIST_RESULT`` is
+written, ``MBIST_DONE`` is set, ``MBIST_BUSY`` clears and ``disp_ready`` may
+rise again. A run has a fixed length after the drain. Software polls
+``MBIST_DONE``.
+
+MBIST_RESULT
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 7:0
+     - ``FAIL``
+     - bit k is set when the payload SRAM of tile k failed in the last run
+
+ERROR_STATUS
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - ``LOAD_TILE``
+     - sticky, set when a load lane is aimed at a tile other than 3 or 7
+   * - 6:4
+     - ``TILE``
+     - target tile of the first offending op since the last clear
+   * - 10:8
+     - ``LANE``
+     - lane of the first offending op since the last clear
+
+Writing 1 to bit 0 clears all three fields. ``TILE`` and ``LANE`` are recorded
+only when ``LOAD_TILE`` goes from 0 to 1. When several lanes of one group
+offend, the lowest lane is recorded.
+
+Transfers and errors
+~~~~~~~~~~~~~~~~~~~~
+
+Any transfer may have wait states. A transfer to a core-domain register
+crosses to the core through a request and acknowledge handshake and holds
+``apb_pready`` low until it is done. The testbench treats ``apb_pready`` held
+low for more than 16 ``pclk`` cycles outside an APB reset as a hang.
+
+A transfer ends with ``apb_pslverr`` high, and has no effect, in these cases:
+
+* an unmapped offset,
+* a write to ``ID``, ``STATUS`` or ``MBIST_RESULT``,
+* any transfer to 0x008, 0x00C or 0x010 while ``CORE_RESET`` is 1.
+
+``apb_prdata`` is 0 on an error and on a write. A write to ``MBIST_CONTROL``
+or ``ERROR_STATUS`` whose strobes do not cover bit 0 completes without error
+and has no effect.
+
+Tile ports
+----------
+
+The tile ``iq_tile`` has all its ports on its spine edge. Each input except
+``clk``, ``rst``, ``load_pipe`` and the scan ports goes to a flop in the tile
+first, and each output comes from a flop. Timing is given for an op selected
+in tile cycle s, or for the pipeline cycle of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 12 16 45
+
+   * - Port
+     - Dir
+     - Width
+     - Timing
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - tile clock root, ``clk`` or the pair's shift phase
+   * - ``rst``
+     - in
+     - 1
+     -
+     - synchronous reset, active high, from a spine register
+   * - ``load_pipe``
+     - in
+     - 1
+     - static
+     - 0 for tile 3, 1 for tile 7, 0 elsewhere
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift enable
+   * - ``scan_in``
+     - in
+     - ``TILE_CHAINS``
+     -
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - ``TILE_CHAINS``
+     -
+     - chain outputs, low in the RTL
+   * - ``in_valid``
+     - in
+     - 1
+     - cycle 3
+     - one op from the crossbar
+   * - ``in_src_valid``
+     - in
+     - 3
+     - cycle 3
+     - source valid
+   * - ``in_src_tag``
+     - in
+     - 24
+     - cycle 3
+     - source tags
+   * - ``in_dst_valid``
+     - in
+     - 1
+     - cycle 3
+     - destination valid
+   * - ``in_dst_tag``
+     - in
+     - 8
+     - cycle 3
+     - destination tag
+   * - ``in_load``
+     - in
+     - 1
+     - cycle 3
+     - load flag
+   * - ``in_slot``
+     - in
+     - 6
+     - cycle 3
+     - payload slot
+   * - ``clr_valid``
+     - in
+     - 8
+     - cycle 2
+     - dispatch clears, one a lane
+   * - ``clr_tag``
+     - in
+     - 64
+     - cycle 2
+     - cleared tags
+   * - ``wake_in_valid``
+     - in
+     - 8
+     - s+2
+     - wakeup lane k from tile k, own lane held low by the spine
+   * - ``wake_in_tag``
+     - in
+     - 64
+     - s+2
+     - woken tags
+   * - ``wake_in_mask``
+     - in
+     - 32
+     - s+2
+     - 4 bits a lane
+   * - ``wake_in_own``
+     - in
+     - 8
+     - s+2
+     - the mask is the load's own bin
+   * - ``miss_valid``
+     - in
+     - 2
+     - m+2
+     - miss, one a pipe
+   * - ``miss_tag``
+     - in
+     - 16
+     - m+2
+     - tag of the missed load
+   * - ``miss_bin``
+     - in
+     - 4
+     - m+2
+     - bin of the missed load, 2 bits a pipe
+   * - ``fill_valid``
+     - in
+     - 2
+     - m+2
+     - fill, one a pipe
+   * - ``fill_tag``
+     - in
+     - 16
+     - m+2
+     - filled tag
+   * - ``iss_valid``
+     - out
+     - 1
+     - s+1
+     - issued op
+   * - ``iss_replay``
+     - out
+     - 1
+     - s+1
+     - issued again after a squash
+   * - ``iss_spec``
+     - out
+     - 1
+     - s+1
+     - issued speculatively
+   * - ``iss_load``
+     - out
+     - 1
+     - s+1
+     - load flag
+   * - ``iss_bin``
+     - out
+     - 2
+     - s+1
+     - own bin of an issued load
+   * - ``iss_src_valid``
+     - out
+     - 3
+     - s+1
+     - source valid
+   * - ``iss_src_tag``
+     - out
+     - 24
+     - s+1
+     - source tags
+   * - ``iss_dst_valid``
+     - out
+     - 1
+     - s+1
+     - destination valid
+   * - ``iss_dst_tag``
+     - out
+     - 8
+     - s+1
+     - destination tag
+   * - ``iss_slot``
+     - out
+     - 6
+     - s+1
+     - payload slot
+   * - ``wake_out_valid``
+     - out
+     - 1
+     - s+1
+     - wakeup of the selected op's destination
+   * - ``wake_out_tag``
+     - out
+     - 8
+     - s+1
+     - its tag
+   * - ``wake_out_mask``
+     - out
+     - 4
+     - s+2
+     - its mask, one cycle after the tag
+   * - ``wake_out_own``
+     - out
+     - 1
+     - s+2
+     - the mask is the load's own bin
+   * - ``free_valid``
+     - out
+     - 2
+     -
+     - lane 0 frees a slot at a non-speculative issue (with ``iss_*``),
+       lane 1 at a shadow exit, which is also the release
+   * - ``free_slot``
+     - out
+     - 12
+     -
+     - 6 bits a lane
+   * - ``credit_valid``
+     - out
+     - 1
+     -
+     - a W0 entry left
+   * - ``idle``
+     - out
+     - 1
+     -
+     - no op in the input register, the windows or the shadow buffer
+
+In the timing column, an input marked cycle n or s+n is driven by the spine in
+that cycle and loaded into the tile's input register at its end. m is the
+cycle of the report on the block's load-pipe port. Wakeup lane k is
+``wake_in_*[8*k +: 8]`` for tags and ``wake_in_mask[4*k +: 4]`` for masks, and
+pipe p uses ``miss_tag[8*p +: 8]`` and ``miss_bin[2*p +: 2]``. A bin number is
+2 x pipe + (epoch number mod 2), and mask bit b stands for bin b.
+
+Where requests meet
+-------------------
+
+This table gives the outcome wherever two requests can meet on one register,
+slot or resource, or says that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - clear and wakeup of one tag in one cycle
+     - The clear wins and the entry ends not ready with an empty mask. Legal
+       traffic does not do this, because of the reuse rule.
+   * - clear and fill or miss of one tag in one cycle
+     - The clear wins. Legal traffic does not do this.
+   * - miss and fill of one tag in one cycle
+     - A protocol error, because the fill must come at least one cycle later.
+       The miss wins on the ready bit and the fill clears the mask, so the
+       entry ends not ready with an empty mask until a later fill. The squash
+       of the miss's bin takes place as usual.
+   * - fill and wakeup of one tag in one cycle
+     - The fill wins. Legal traffic does not do this.
+   * - miss of bin b and a wakeup arriving in the same cycle, or up to three
+       cycles later
+     - A wakeup whose mask holds b with the own bit clear is dropped. A
+       wakeup with the own bit set, or whose mask lacks b, is applied. A local
+       destination write in the miss cycle whose mask holds b is written not
+       ready.
+   * - miss for a load whose bin another load that hit shares
+     - The hitting load's register keeps its ready bit, and its wakeups are
+       never dropped. Ops that read it through an inherited mask holding the
+       bin are squashed and replayed, and they give the right result.
+   * - misses on both pipes in one cycle
+     - Both are applied. An op whose mask holds either bin is squashed.
+   * - miss and the clear of a bin in one cycle
+     - The bins always differ, and different bins act independently.
+   * - miss with no load on that pipe's port ``LOAD_MISS_CYCLES`` earlier
+     - A protocol error that the block does not detect. The outcome is not
+       specified.
+   * - two lanes of one group for one tile
+     - The lower lane is sent first. The higher lane follows at the earliest
+       one cycle later and is younger in the tile.
+   * - read and write of one SRAM slot in one cycle
+     - Does not happen. An op reaches its tile at least three cycles after its
+       payload is written, and a freed slot is written again at least two
+       cycles after its last read. MBIST does not read and write one word in
+       the same cycle.
+   * - two slot frees of one tile in one cycle
+     - Both are taken, one on each free lane.
+   * - issue and release on one port in one cycle
+     - Both are shown, for different ops.
+   * - APB transfer during a core reset
+     - ``ID`` reads normally. ``STATUS`` reads without error, with bit 0 set
+       and bits 1 to 4 clear. Any transfer to 0x008, 0x00C or 0x010 ends with
+       ``apb_pslverr`` and has no effect.
+   * - APB transfer to a core register when the core reset begins
+     - It ends either normally or with ``apb_pslverr``, and the order is free.
+       Any effect it had is undone by the reset. It does not hang.
+   * - APB transfer in the first cycle after a core reset
+     - ``CORE_RESET`` clears a few ``pclk`` cycles after ``rst_n`` rises. A
+       transfer to a core register ends with ``apb_pslverr`` and no effect
+       while ``CORE_RESET`` still reads 1, and normally after that. Both are
+       legal, and it does not hang.
+   * - dispatch in the first cycle after a core reset
+     - Nothing is taken until ``disp_ready`` is high. The first group taken is
+       handled normally.
+   * - load-pipe report in the first cycle after a core reset
+     - Taken normally once the core domain is out of reset. No load can be
+       outstanding then, so a legal pipe reports nothing.
+   * - APB transfer during an APB reset
+     - Not taken. ``apb_pready`` stays low. A transfer that the master keeps
+       presented is taken when the domain leaves reset and completes
+       normally.
+   * - APB transfer in flight when the APB reset begins
+     - It is abandoned. A write to a core register may or may not have taken
+       effect, and the order is free. The core side returns to idle and does
+       not hang.
+   * - APB transfer in the first cycle after an APB reset
+     - Taken when the domain leaves reset, and completes normally. It may see
+       extra wait states while the handshake returns to idle.
+   * - MBIST start with traffic in flight
+     - Groups taken before ``disp_ready`` falls are issued, replayed and
+       released as usual, and misses and fills are applied. The test starts
+       only when the block is empty, so it needs all outstanding fills.
+   * - MBIST start while busy
+     - Ignored without error.
+   * - core reset during MBIST
+     - MBIST aborts and its status clears.
+   * - load for a tile other than 3 or 7
+     - The load flag is cleared and the op issues as an ordinary op with
+       ``iss_load`` low. ``ERROR_STATUS`` records it as given above.
+   * - new offending load in the cycle of an ``ERROR_STATUS`` clear
+     - The new offence wins. ``LOAD_TILE`` ends set, with the new op's tile
+       and lane.
+   * - replayed op and register reuse
+     - Cannot happen while rename keeps the reuse rule, because an op that
+       can still replay is not final. The block does not check the rule.
