@@ -1,0 +1,35 @@
+// Payload register file model
+
+module fakeregfile_64x64 (
+    input         rclk,
+    input         wclk,
+    input         ren_in,
+    input         wen_in,
+    input  [5:0]  raddr_in,
+    input  [5:0]  waddr_in,
+    input  [63:0] wdata_in,
+    input  [63:0] wmask_in,
+    output [63:0] rdata_out
+);
+
+    reg [63:0] memory [0:63];
+    reg [63:0] rdata_q;
+
+    // Write the masked bits
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // Register the read word
+    // A read of the word written on the same edge returns the old word.
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_q <= memory[raddr_in];
+        end
+    end
+
+    assign rdata_out = rdata_q;
+
+endmodule
