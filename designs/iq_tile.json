@@ -1,0 +1,34 @@
+{
+  "top": "iq_tile",
+  "files": ["rtl/tile/*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "rst", "active": "high", "sync": true},
+  "bench": {
+    "top": "baroque_iq_tb",
+    "files": ["rtl/common/*.v", "rtl/spine/*.v", "tb/iq_reference.sv", "tb/baroque_iq_tb.sv"],
+    "inc": [],
+    "instance": "dut.u_tile3",
+    "plusargs": [
+      "+test=workload",
+      "+test=chains",
+      "+test=loads",
+      "+test=one_tile",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=mbist",
+      "+test=apb",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/iq_reference.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/tile/settings.tcl", "sdc": ["constraints/iq_tile.func.sdc"]},
+  "goal": {"figure": "bench_issue_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,153 @@
+# Baroque-IQ block sign-off
+include = "signoff/baroque_iq.limits.toml"
+design = "design.json"
+
+# Folder of the hardened tile's views
+[vars]
+tile_views = "build/tile"
+
+[files]
+synth = "build/synth/baroque_iq/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/baroque_iq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/baroque_iq.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/baroque_iq.capture.sdc"]
+
+# Payload SRAMs
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# Issue tiles, hardened once
+[[macro]]
+name = "iq_tile"
+lef = "$tile_views/iq_tile.lef"
+gds = "$tile_views/final.gds"
+lib = { slow = "$tile_views/iq_tile_ss.lib", fast = "$tile_views/iq_tile_ff.lib", typical = "$tile_views/iq_tile_tt.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset enters only u_reset_sync_core, two flops on the spine clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "the APB reset enters only u_reset_sync_apb, two flops on the APB clock"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request_q*"]
+reason = "the APB request reaches the core domain through u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ack_q*"]
+reason = "the core acknowledge reaches the APB domain through u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync_core.u_sync.stage2_q*", "core_reset_delayed_q*"]
+reason = "the core reset state reaches the APB domain through u_core_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.command_select_q*", "u_apb_regs.command_write_q*", "u_apb_regs.command_bit_q*"]
+reason = "the command is held from the request until the acknowledge returns, and the core reads it only behind u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.ack_data_q*", "u_apb_regs.ack_error_q*"]
+reason = "the answer is held from the acknowledge until the request falls, and the APB side reads it only behind u_ack_sync"
+
+# Core port budgets beyond the specification's
+[[timing.port]]
+name = ["disp_ready"]
+modes = ["func", "capture", "shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["rel_*"]
+modes = ["func", "capture", "shift"]
+output_ns = [0.0, 0.625]
+
+# The APB domain runs on clk in capture
+[[timing.port]]
+name = ["apb_*"]
+modes = ["capture"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.625]
+
+# Shift-mode budgets, against phase 4
+[[timing.port]]
+name = ["disp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["lp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = ["iss_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+
+# Scan port budgets
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Outside driver and load of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
