@@ -1,9 +1,9 @@
 // Baroque-IQ issue scheduler
 
 module baroque_iq #(
-    parameter SCAN_CHAINS  = 82,
+    parameter SCAN_CHAINS  = 84,
     parameter TILE_CHAINS  = 9,
-    parameter WINDOW_DEPTH = 12
+    parameter WINDOW_DEPTH = 8
 ) (
     input                    clk,
     input                    rst_n,

@@ -1,7 +1,7 @@
 // Window 0 credit counter
 
 module iq_credit_counter #(
-    parameter WINDOW_DEPTH = 12
+    parameter WINDOW_DEPTH = 8
 ) (
     input  clk,
     input  reset,
