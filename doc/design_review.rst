@@ -4,8 +4,11 @@ Baroque-IQ design review
 The block plan was checked before design work began by working concrete
 cases through it against the statement of work. Each fault that could be
 shown with a failing case is listed below as R1 to R12. A second pass over
-the revised plan gave S1 to S4. Each fix is part of the specification, and
-the last column names the test or run that shows it.
+the revised plan gave S1 to S4. The Murphi models of the replay protocol
+later gave M1 to M3 and the epoch relation M4. Each fix is part of the
+specification, and the last column names the testbench runs, models and flow
+runs that exercise it. A testbench run is named by its ``+test=`` argument,
+with its seed where it has one.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +29,7 @@ the last column names the test or run that shows it.
      - Wakeups go out at once. Each scoreboard entry carries a load-dependence
        mask, and a miss squashes all ops whose mask holds the missed load's
        bin, however far down the chain it is.
-     - Murphi model (planned), bench run test=load_chain (planned)
+     - both models, ``loads``, ``chains``
    * - R2
      - A load takes its address from another load and issues speculatively
        with a stale address. The first load misses and the second is
@@ -36,7 +39,7 @@ the last column names the test or run that shows it.
      - A load does not issue while a source is speculative, so loads are not
        squashed and all misses and fills are for real accesses. Such loads wait
        for confirmation, which is an exception to the latency bounds.
-     - Murphi model (planned), bench run test=load_to_load (planned)
+     - both models, ``loads``
    * - R3
      - Sixty-four ops are sent to one tile, all waiting on a missed register.
        The windows fill after 48 ops while 13 slots are still free, so ops 49
@@ -44,7 +47,7 @@ the last column names the test or run that shows it.
      - high
      - The crossbar also needs a W0 credit for the tile. Each tile has
        ``WINDOW_DEPTH`` credits, returned as W0 entries leave.
-     - bench run test=one_tile_flood (planned), at the chosen depth and at 8
+     - ``one_tile``
    * - R4
      - Three ready loads in one group go to three tiles and issue in one
        cycle. Two pipes can report only two misses at the fixed time, so the
@@ -52,7 +55,7 @@ the last column names the test or run that shows it.
      - high
      - Loads go only to tiles 3 and 7, whose ports feed pipes 0 and 1. A load
        for another tile is a recorded protocol error.
-     - bench run test=load_tile_error (planned)
+     - ``apb``
    * - R5
      - A W0 head reads the destination of an op selected in the same cycle.
        The scoreboard still shows it unready, so it moves behind an unready op
@@ -60,7 +63,7 @@ the last column names the test or run that shows it.
      - medium
      - A head whose source is being woken in this cycle, by the local select,
        an arriving wakeup or a fill, stays where it is.
-     - bench run test=window_move (planned), Murphi pipeline model (planned)
+     - ``chains``, ``loads``, pipeline model
    * - R6
      - A shift ends with the phase ring on phase 2, so that phase stays high.
        When ``scan_en`` rises again the multiplexer of tile pair 2 switches
@@ -98,30 +101,33 @@ the last column names the test or run that shows it.
      - The sustained run gains a cascade phase in which each op reads the
        result of an op some groups earlier in another tile. The power window
        is taken from that phase. S4 corrects the phase.
-     - bench run test=sustained (planned)
+     - ``workload``
    * - R10
      - A 75 um by 75 um tile at 62% holds 3,490 um2 of cells. The 4,500 scan
        flops take 1,640 um2, so the other cells would have to average
        0.086 um2, less than a NAND2x1. Mux and decode cells average about
        0.10 um2.
      - medium
-     - The tile is planned at about 80 um by 80 um and set from the first
-       synthesis. The die is recomputed with margins, 356 um by 229 um.
-     - first synthesis and placement of the tile (planned)
+     - The tile is sized from its placed netlist at 62%, a die of 98.496 um
+       by 98.550 um at depth 8, and the block becomes about 424 um by
+       266 um.
+     - tile floorplan run, tile global placement run,
+       ``scripts/check_targets.py``
    * - R11
      - At a column cut the spine carries about 1,230 east-west wires, but a
        50 um spine with SRAMs at both edges gives only about 1,000 routable
        M4 and M6 tracks after the router's reserve.
      - high
-     - The spine is about 65 um high.
-     - global route of the block with no overflow (planned)
+     - The spine is 64.8 um high.
+     - block global route (not yet run)
    * - R12
      - 4,500 flops on 8 chains is 563 a chain, over the planned 560. At depth
        16 a tile has about 5,200 flops, 649 a chain, over the limit of 600.
      - medium
-     - ``TILE_CHAINS`` is set from the flop count at the chosen depth (first
-       estimate 9), and ``SCAN_CHAINS`` follows (82).
-     - floorplan and scan target check in CI (planned)
+     - ``TILE_CHAINS`` is set from the flop count at the chosen depth. At
+       depth 8 the tile has 4,955 flops on 9 chains, 551 on the longest, and
+       ``SCAN_CHAINS`` is 84.
+     - tile global placement run, ``scripts/check_targets.py``
    * - S1
      - A miss dropped all wakeups of its bin still in flight, including that
        of another load of the same bin that hit. That load's register never
@@ -129,7 +135,7 @@ the last column names the test or run that shows it.
      - high
      - A wakeup that carries a load's own bin is never dropped. Only wakeups
        whose inherited mask holds the missed bin are dropped.
-     - Murphi model (planned), bench run test=same_bin_miss (planned)
+     - both models, ``loads``
    * - S2
      - Rename reused a register 16 cycles after its last wakeup. A squashed op
        that read that register was then replayed and read the newer value.
@@ -137,7 +143,7 @@ the last column names the test or run that shows it.
      - ``iss_spec``, ``iss_slot``, ``rel_valid`` and ``rel_slot`` tell the
        core when each op is final. Rename reuses a register only after all
        ops that read or write it are final.
-     - bench run test=replay_reuse (planned), Murphi model (planned)
+     - message model, ``loads``, ``random +seed=1``, ``random +seed=2``
    * - S3
      - The mask was read in the cycle after select, but the load rule and the
        shadow-full rule need to know before select whether a source is
@@ -145,7 +151,7 @@ the last column names the test or run that shows it.
      - medium
      - The head check reads a speculative bit (mask not empty), stored beside
        each ready bit.
-     - bench run test=spec_head (planned)
+     - ``loads``
    * - S4
      - In the cascade phase each op read a result four groups back. Issue
        kept pace with dispatch, no head moved between windows, and the power
@@ -154,10 +160,48 @@ the last column names the test or run that shows it.
      - The cascade phase first reads three groups back until issue lags by
        four cycles, then four back. The bench checks movement between windows
        and the issue rate in the power window.
-     - bench run test=sustained (planned)
+     - ``workload``
+   * - M1
+     - An op D selected in the cycle of a miss of its bin writes its
+       destination after the miss has cleared the bin's registers. The
+       register turns ready with the missed bin in its mask, a dependent is
+       never squashed, and it is released at the bin clear with a stale value.
+     - high
+     - The held write of a squashed op leaves its register not ready. D's
+       replay wakes it again.
+     - pipeline model, with ``loads``, ``random +seed=1`` and
+       ``random +seed=2`` as miss traffic not aimed at this case
+   * - M2
+     - A squashed shadow entry whose fill comes after the clear of its bin
+       has its mask emptied by the clear and leaves as confirmed, with a
+       release, although it was never replayed.
+     - high
+     - A squashed entry leaves only through its replay, never through a bin
+       clear.
+     - both models, with the bench runs as for M1
+   * - M3
+     - An op selected in the last cycle of an epoch issues with ``iss_spec``
+       high, but the bin clear empties its mask in the mask stage. Under the
+       rule that only a non-empty mask takes a shadow entry, the op is never
+       released and its slot is never freed.
+     - high
+     - Every op issued with ``iss_spec`` high enters the shadow buffer and
+       leaves at the next exit if its mask is empty. A replay's ``iss_spec``
+       is also the one seen at select.
+     - pipeline model, with the bench runs as for M1
+   * - M4
+     - With an epoch shorter than the miss latency plus the drop window, the
+       bin clear removes the bin from a wakeup that should have been dropped,
+       and its register turns ready with a stale value (pipeline model at
+       E = 7).
+     - medium
+     - E >= M + 3, with M = 10 cycles from select to the miss at the tiles.
+       E = 16 leaves three cycles spare.
+     - pipeline model at E = 8 and M = 5
 
 Smaller points were settled at the first review and are part of the
 specification. An MBIST start drops ``disp_ready`` and waits for the block to
-drain. The replay head competes by age. A fill clears the register's own bin.
-The Murphi model has both load pipes. The SRAM read is budgeted at 310 ps at
-SS, and the flow's drop analysis is given resistances for M8 and M9.
+drain. The replay head competes by age with the winning window head. A fill
+clears the register's own bin. The Murphi model has both load pipes. The SRAM
+read is budgeted at 310 ps at SS, and the flow's drop analysis is given
+resistances for M8 and M9.

@@ -115,9 +115,9 @@ The tester must keep these rules.
 * One shift cycle is five ``scan_clk`` periods, in which tile pairs 0 to 3 and
   then the spine shift once each. Chain bit ranges and their phases are
   listed in the specification.
-* Before the first shift after power-up, and after a shift that did not end
-  after a whole multiple of five ``scan_clk`` pulses, give one ``scan_clk``
-  pulse with ``scan_en`` low. This loads phase 0 into the ring.
+* Before the first shift, and after a shift that did not end after a whole
+  multiple of five ``scan_clk`` pulses, give one ``scan_clk`` pulse with
+  ``scan_en`` low. This loads phase 0 into the ring.
 * Each chain inverts between flops, because the kit's scan flops give QN
   only. Patterns must allow for the inversion.
 

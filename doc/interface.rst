@@ -275,9 +275,9 @@ bits are set, and no other. Any set of lanes may be valid, and lane order is
 age order. While ``disp_ready`` is low nothing is taken, and rename may change
 what it presents.
 
-``disp_ready`` comes from a register. It is low while the core is in reset and
-while MBIST drains or runs, and it falls when the group buffer has fewer than
-two free entries.
+``disp_ready`` comes from a register. It is loaded high when at most two of
+the ``GROUPS`` group buffer entries are occupied, MBIST is neither busy nor
+draining and the core is out of reset.
 
 For each valid lane, rename must keep these rules.
 
@@ -453,8 +453,8 @@ STATUS
      - ``DRAINING``
      - 1 while a start waits for the block to empty
 
-During a core reset ``STATUS`` reads without error, with bit 0 set and bits 1
-to 4 clear.
+A ``STATUS`` read never ends with an error. During a core reset it reads with
+bit 0 set and bits 1 to 4 clear.
 
 MBIST_CONTROL
 ~~~~~~~~~~~~~
@@ -475,8 +475,9 @@ A start clears ``MBIST_DONE``, ``MBIST_FAIL`` and ``MBIST_RESULT``, sets
 ``MBIST_BUSY`` and ``DRAINING``, and drops ``disp_ready``. When the block is
 empty ``DRAINING`` clears and the test runs. At the end ``MBIST_RESULT`` is
 written, ``MBIST_DONE`` is set, ``MBIST_BUSY`` clears and ``disp_ready`` may
-rise again. A run has a fixed length after the drain. Software polls
-``MBIST_DONE``.
+rise again. A run takes about 643 core cycles after the drain. Software
+polls ``MBIST_DONE``. Reads of ``MBIST_CONTROL`` return 0 and are answered in
+the APB domain.
 
 MBIST_RESULT
 ~~~~~~~~~~~~
@@ -519,10 +520,13 @@ offend, the lowest lane is recorded.
 Transfers and errors
 ~~~~~~~~~~~~~~~~~~~~
 
-Any transfer may have wait states. A transfer to a core-domain register
-crosses to the core through a request and acknowledge handshake and holds
-``apb_pready`` low until it is done. The testbench treats ``apb_pready`` held
-low for more than 16 ``pclk`` cycles outside an APB reset as a hang.
+A transfer that the APB domain answers itself takes one wait state. These
+are reads of ``ID`` and ``MBIST_CONTROL``, transfers that end in an error at
+once, and ``STATUS`` reads while ``CORE_RESET`` is 1. A transfer to a
+core-domain register crosses to the core through a request and acknowledge
+handshake and holds ``apb_pready`` low until it is done, which takes about
+four wait states at a 10 ns ``pclk``. The testbench treats ``apb_pready``
+held low for more than 16 ``pclk`` cycles outside an APB reset as a hang.
 
 A transfer ends with ``apb_pslverr`` high, and has no effect, in these cases:
 
@@ -645,7 +649,7 @@ in tile cycle s, or for the pipeline cycle of the block.
      - in
      - 8
      - s+2
-     - the mask is the load's own bin
+     - the mask is the load's own bin, honoured on lanes 3 and 7 only
    * - ``miss_valid``
      - in
      - 2
@@ -695,7 +699,7 @@ in tile cycle s, or for the pipeline cycle of the block.
      - out
      - 2
      - s+1
-     - own bin of an issued load
+     - own bin of an issued load, meaningful only with ``iss_load``
    * - ``iss_src_valid``
      - out
      - 3
@@ -761,14 +765,17 @@ in tile cycle s, or for the pipeline cycle of the block.
      - out
      - 1
      -
-     - no op in the input register, the windows or the shadow buffer
+     - no op in the input register, the windows, the shadow buffer or the
+       issue register
 
 In the timing column, an input marked cycle n or s+n is driven by the spine in
 that cycle and loaded into the tile's input register at its end. m is the
 cycle of the report on the block's load-pipe port. Wakeup lane k is
-``wake_in_*[8*k +: 8]`` for tags and ``wake_in_mask[4*k +: 4]`` for masks, and
-pipe p uses ``miss_tag[8*p +: 8]`` and ``miss_bin[2*p +: 2]``. A bin number is
-2 x pipe + (epoch number mod 2), and mask bit b stands for bin b.
+``wake_in_tag[8*k +: 8]`` for tags and ``wake_in_mask[4*k +: 4]`` for masks,
+and pipe p uses ``miss_tag[8*p +: 8]`` and ``miss_bin[2*p +: 2]``. A bin
+number is 2 x pipe + (epoch number mod 2), and mask bit b stands for bin b.
+In a cycle without an issue the tile's ``iss_*`` fields other than
+``iss_bin`` are zero.
 
 Where requests meet
 -------------------
@@ -809,8 +816,8 @@ slot or resource, or says that the order is free.
    * - miss and the clear of a bin in one cycle
      - The bins always differ, and different bins act independently.
    * - miss with no load on that pipe's port ``LOAD_MISS_CYCLES`` earlier
-     - A protocol error that the block does not detect. The outcome is not
-       specified.
+     - A protocol error that the block does not record. The miss has no bin
+       and is dropped.
    * - two lanes of one group for one tile
      - The lower lane is sent first. The higher lane follows at the earliest
        one cycle later and is younger in the tile.
@@ -828,13 +835,22 @@ slot or resource, or says that the order is free.
        and bits 1 to 4 clear. Any transfer to 0x008, 0x00C or 0x010 ends with
        ``apb_pslverr`` and has no effect.
    * - APB transfer to a core register when the core reset begins
-     - It ends either normally or with ``apb_pslverr``, and the order is free.
-       Any effect it had is undone by the reset. It does not hang.
+     - If the core answered it first, it ends normally and any effect is
+       undone by the reset. Otherwise it ends with ``apb_pslverr`` and no
+       effect once the APB domain has seen the reset for 4 ``pclk`` cycles,
+       or when the core answers it with an error after a shorter reset. A
+       ``STATUS`` read ends without error and reads 0x0000_0001. It does not
+       hang.
    * - APB transfer in the first cycle after a core reset
      - ``CORE_RESET`` clears a few ``pclk`` cycles after ``rst_n`` rises. A
        transfer to a core register ends with ``apb_pslverr`` and no effect
-       while ``CORE_RESET`` still reads 1, and normally after that. Both are
-       legal, and it does not hang.
+       while ``CORE_RESET`` still reads 1, and normally after that. The core
+       domain serves no request for 31 ``clk`` cycles after it leaves reset,
+       so that the APB domain has seen or dropped any acknowledge from before
+       the reset (about four ``pclk`` cycles at 10 ns). A request already
+       waiting in the first 3 of those cycles was made before or during the
+       reset, and it is answered with an error and no effect. A transfer can
+       therefore see extra wait states, and it does not hang.
    * - dispatch in the first cycle after a core reset
      - Nothing is taken until ``disp_ready`` is high. The first group taken is
        handled normally.
