@@ -126,7 +126,7 @@ with its seed where it has one.
      - medium
      - ``TILE_CHAINS`` is set from the flop count at the chosen depth. At
        depth 8 the tile has 4,955 flops on 9 chains, 551 on the longest, and
-       ``SCAN_CHAINS`` is 84.
+       ``SCAN_CHAINS`` is 85.
      - tile global placement run, ``scripts/check_targets.py``
    * - S1
      - A miss dropped all wakeups of its bin still in flight, including that

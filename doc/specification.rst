@@ -769,8 +769,10 @@ chain. Chains are planned at 560 flops at most, which leaves room for ECO
 flops. ``TILE_CHAINS`` is the tile's flop count at the chosen depth over 560,
 rounded up, and is fixed in the tile's LEF. At depth 8 the tile has 4,955
 flops, so ``TILE_CHAINS`` is 9, and the tile global placement run puts 551
-flops on the longest chain. The spine has about 6,533 scan flops, which need
-12 chains of about 545, so ``SCAN_CHAINS`` = 8 x 9 + 12 = 84.
+flops on the longest chain. The spine has about 6,700 scan flops. A chain
+holds flops of one clock root only, so the flops on the spine's root take 12
+chains and the APB domain's flops one more, and ``SCAN_CHAINS`` = 8 x 9 + 13 =
+85.
 
 Scan ports stand in the RTL with their outputs tied low, and the chains are
 stitched after placement by location. ASAP7 scan flops give QN only, so a
@@ -787,7 +789,7 @@ so no lockup latch is needed.
    * - ``9k`` to ``9k+8`` (k = 0 to 7)
      - tile k
      - ``shift_ph<k mod 4>``
-   * - 72 to 83
+   * - 72 to 84
      - spine and APB domain
      - ``shift_ph4`` and ``shift_ph4_apb``
 

@@ -1,7 +1,7 @@
 // Baroque-IQ issue scheduler
 
 module baroque_iq #(
-    parameter SCAN_CHAINS  = 84,
+    parameter SCAN_CHAINS  = 85,
     parameter TILE_CHAINS  = 9,
     parameter WINDOW_DEPTH = 8
 ) (
