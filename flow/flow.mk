@@ -90,10 +90,10 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 layout-pictures: runs/iq_tile_place.png runs/baroque_iq_place.png
 
 runs/iq_tile_place.png: $(TILE_BUILD)/place.odb flow/picture.tcl
-	PICTURE_DEF=$(TILE_BUILD)/place.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(TILE_BUILD)/picture.log 2>&1
+	PICTURE_DEF=$(TILE_BUILD)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=400 $(PICTURE) flow/picture.tcl > $(TILE_BUILD)/picture.log 2>&1
 
 runs/baroque_iq_place.png: $(TOP_BUILD)/place.odb flow/picture.tcl
-	PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=2400 PICTURE_LEFS=$(TILE_BUILD)/iq_tile.lef $(PICTURE) flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+	PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=1200 PICTURE_LEFS=$(TILE_BUILD)/iq_tile.lef $(PICTURE) flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
 # Floorplan, scan and layer targets of both placed levels
 layout-check: $(TILE_BUILD)/place.odb $(TOP_BUILD)/place.odb

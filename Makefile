@@ -1,0 +1,67 @@
+# Baroque-IQ build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD   ?= build
+THREADS ?= 4
+LEVELS  := iq_tile baroque_iq
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
+RTL_TILE   := $(sort $(wildcard rtl/tile/*.v))
+RTL_SPINE  := $(sort $(wildcard rtl/spine/*.v))
+MODELS     := models/fakeregfile_64x64.v
+
+# Tool-specific commands live in tools/
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: help lint ci ci-equiv signoff-function signoff-early check-targets handoff signoff clean
+
+help:
+	@echo "make ci          the test command: function checks, tile flow to global placement, equivalence, early checks, targets"
+	@echo "make synth       synthesis of both levels"
+	@echo "make tile-place  tile floorplan and placement"
+	@echo "make top-place   block floorplan and placement"
+	@echo "make model       Murphi models of the replay protocol"
+	@echo "make signoff     every level from a clean checkout to GDS, then the full sign-off"
+	@echo "make handoff     hand-off views"
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module baroque_iq $(RTL_COMMON) $(RTL_TILE) $(RTL_SPINE) $(MODELS) \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Run the function checks at both levels
+CI_CHECKS ?= lock,design,bench,mutants
+
+signoff-function:
+	@for level in $(LEVELS); do \
+	  echo "== function checks of $$level"; \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$$level.function || exit 1; \
+	done
+
+# Judge constraints and taps before routing
+signoff-early: $(TILE_BUILD)/global_place.odb $(SYNTH_DIR)/baroque_iq/synth.v
+	signoff run signoff/iq_tile.toml --early $(TILE_BUILD)/global_place.def -j $(THREADS)
+	signoff run signoff/baroque_iq.toml --early $(SYNTH_DIR)/baroque_iq/synth.v -j $(THREADS) -D tile_views=$(EARLY_TILE_VIEWS)
+
+# The block's early run takes the tile without views unless a routed tile is named here
+EARLY_TILE_VIEWS ?= $(BUILD)/no_tile_views
+
+# Hold the placed tile to the floorplan and scan targets
+check-targets: $(TILE_BUILD)/global_place.odb
+	python3 scripts/check_targets.py tile $(TILE_BUILD)/global_place.def
+	python3 scripts/vt_mix.py $(TILE_BUILD)/global_place.def
+
+# Prove the tile's last netlist equal to the RTL
+ci-equiv: $(TILE_BUILD)/global_place.odb
+	$(MAKE) equiv-tile EQUIV_TILE_NETLIST=$(TILE_BUILD)/global_place.v
+
+ci: signoff-function tile-global-place check-targets ci-equiv signoff-early
+	@echo "ci: all steps passed"
+
+clean:
+	rm -rf $(BUILD)/*
