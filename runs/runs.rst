@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) in functional mode with 40 ps of setup uncertainty and 5%
+derates. Placed slack is taken with ideal clocks, before the clock tree.
+Hold, overflow and DRC columns stay empty until a run reaches the stage that
+measures them. The record of each run is in the file named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - depth trial
+     - c4d38c2
+     - ``iq_tile``
+     - synthesis at depths 8, 12, 16
+     - met at 1250 ps (estimate)
+     -
+     -
+     -
+     -
+     - 42,417 / 44,360 / 46,858 cells
+     - ``window_depth.rst``
+   * - replay models
+     - 261536b
+     - protocol
+     - ``make model``
+     -
+     -
+     -
+     -
+     -
+     - 209,813 and 1,197,550 states
+     - ``replay_models.rst``
+   * - crossbar bench
+     - 8c1822d
+     - ``baroque_iq``
+     - bench on RTL
+     -
+     -
+     -
+     -
+     -
+     - 20,574 spine cells
+     - ``crossbar_bound.rst``
+   * - tile placement
+     - f5c04ba
+     - ``iq_tile``
+     - detailed placement
+     - +71.8
+     - 0
+     -
+     - 0 (trial global route)
+     -
+     - 46,211 cells, 61.9%
+     - ``tile_placement.rst``
+   * - block placement
+     - f5c04ba
+     - ``baroque_iq``
+     - detailed placement
+     - +91.7
+     - 0
+     -
+     - 0 (trial global route)
+     -
+     - 37,748 spine cells, 424.2 x 266.2 um
+     - ``block_placement.rst``
