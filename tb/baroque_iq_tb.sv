@@ -1,0 +1,1952 @@
+// Baroque-IQ testbench
+
+`timescale 1ns/1ps
+
+package iq_stimulus;
+
+  import iq_reference::*;
+
+  localparam int CONST_FIRST = 252;
+
+  // Staged dispatch group. Lane packing lives in a class so that the simulator keeps it
+  // as one routine instead of copying it into every task that sends a group.
+  class dispatch_group;
+
+    bit       valid [8];
+    int       tile  [8];
+    bit [2:0] src_valid [8];
+    int       src   [8][3];
+    bit       dst_valid [8];
+    int       dst   [8];
+    bit       load  [8];
+    int       serial [8];
+    int       next;
+    bit [31:0] salt;
+
+    logic [7:0]   disp_valid;
+    logic [23:0]  disp_tile;
+    logic [23:0]  disp_src_valid;
+    logic [191:0] disp_src_tag;
+    logic [7:0]   disp_dst_valid;
+    logic [63:0]  disp_dst_tag;
+    logic [7:0]   disp_load;
+    logic [511:0] disp_payload;
+
+    function new();
+      clear();
+    endfunction
+
+    // Payloads carry the bench serial in the low half
+    function bit [63:0] payload_of(int number);
+      bit [31:0] upper = (number * 32'h9E37_79B1) ^ salt;
+      return {upper, number[31:0]};
+    endfunction
+
+    function bit empty();
+      for (int i = 0; i < 8; i++)
+        if (valid[i])
+          return 0;
+      return 1;
+    endfunction
+
+    function void clear();
+      for (int i = 0; i < 8; i++)
+        valid[i] = 0;
+      next = 0;
+    endfunction
+
+    function void stage(int lane, int op_tile, bit op_load, int src0, int src1, int src2,
+                        bit has_dst, int dst_tag, int op_serial);
+      valid[lane] = 1;
+      tile[lane] = op_tile;
+      load[lane] = op_load;
+      src[lane][0] = src0;
+      src[lane][1] = src1;
+      src[lane][2] = src2;
+      src_valid[lane] = {src2 >= 0, src1 >= 0, src0 >= 0};
+      dst_valid[lane] = has_dst;
+      dst[lane] = dst_tag;
+      serial[lane] = op_serial;
+    endfunction
+
+    // Fill unused fields with noise so that the design must ignore them
+    function void pack();
+      for (int i = 0; i < 8; i++) begin
+        disp_valid[i] = valid[i];
+        disp_tile[3*i +: 3] = valid[i] ? tile[i][2:0] : 3'($urandom_range(7));
+        disp_load[i] = valid[i] && load[i];
+        disp_dst_valid[i] = valid[i] && dst_valid[i];
+        disp_dst_tag[8*i +: 8] = dst_valid[i] ? dst[i][7:0] : 8'($urandom_range(255));
+        disp_payload[64*i +: 64] = valid[i] ? payload_of(serial[i]) : {$urandom, $urandom};
+        for (int j = 0; j < 3; j++) begin
+          disp_src_valid[3*i + j] = valid[i] && src_valid[i][j];
+          disp_src_tag[(3*i + j)*8 +: 8] = src_valid[i][j] ? src[i][j][7:0] : 8'($urandom_range(255));
+        end
+      end
+    endfunction
+
+  endclass
+
+  // Rename: tags, their producers and the live set
+  class rename_table;
+
+    iq_reference::scoreboard model;
+    bit tag_live [256];
+    int tag_tile [256];
+    int live_list [$];
+    int live_limit = 48;
+    int alloc_pointer = 0;
+
+    function new(iq_reference::scoreboard reference);
+      model = reference;
+      reset();
+    endfunction
+
+    function void reset();
+      for (int t = 0; t < 256; t++) begin
+        tag_live[t] = 0;
+        tag_tile[t] = -1;
+      end
+      live_list.delete();
+    endfunction
+
+    function int const_tag(int n);
+      return CONST_FIRST + (n % 4);
+    endfunction
+
+    function int try_alloc();
+      for (int n = 0; n < CONST_FIRST; n++) begin
+        int t = (alloc_pointer + n) % CONST_FIRST;
+        if (!tag_live[t] && model.quiescent(t)) begin
+          alloc_pointer = (t + 1) % CONST_FIRST;
+          return t;
+        end
+      end
+      return -1;
+    endfunction
+
+    function void take(int tag, int tile);
+      tag_live[tag] = 1;
+      tag_tile[tag] = tile;
+      live_list.push_back(tag);
+      while (live_list.size() > live_limit) begin
+        int old = live_list.pop_front();
+        tag_live[old] = 0;
+      end
+    endfunction
+
+    // A recent live tag, produced in another tile when asked
+    function int pick_source(int tile, bit remote_only, int window);
+      int size = live_list.size();
+      if (size == 0)
+        return const_tag($urandom_range(3));
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        int span = (window < size) ? window : size;
+        int t = live_list[size - 1 - $urandom_range(span - 1)];
+        if (!remote_only || tag_tile[t] != tile)
+          return t;
+      end
+      return const_tag($urandom_range(3));
+    endfunction
+
+  endclass
+
+endpackage
+
+module baroque_iq_tb;
+
+  import iq_reference::*;
+  import iq_stimulus::*;
+
+  localparam int SCHEDULE = 4096;
+  localparam int NEVER_CYCLE = -1000000;
+
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_STATUS = 12'h004;
+  localparam bit [11:0] ADDR_MBIST_CONTROL = 12'h008;
+  localparam bit [11:0] ADDR_MBIST_RESULT = 12'h00C;
+  localparam bit [11:0] ADDR_ERROR_STATUS = 12'h010;
+  localparam bit [31:0] ID_VALUE = 32'h1B0A_0001;
+
+  // Clocks and resets
+  real period_ns = 1.25;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // Dispatch port
+  logic [7:0]   disp_valid = '0;
+  logic [23:0]  disp_tile = '0;
+  logic [23:0]  disp_src_valid = '0;
+  logic [191:0] disp_src_tag = '0;
+  logic [7:0]   disp_dst_valid = '0;
+  logic [63:0]  disp_dst_tag = '0;
+  logic [7:0]   disp_load = '0;
+  logic [511:0] disp_payload = '0;
+  wire          disp_ready;
+
+  // Issue port
+  wire [7:0]   iss_valid;
+  wire [7:0]   iss_replay;
+  wire [7:0]   iss_spec;
+  wire [47:0]  iss_slot;
+  wire [7:0]   iss_load;
+  wire [23:0]  iss_src_valid;
+  wire [191:0] iss_src_tag;
+  wire [7:0]   iss_dst_valid;
+  wire [63:0]  iss_dst_tag;
+  wire [511:0] iss_payload;
+  wire [7:0]   rel_valid;
+  wire [47:0]  rel_slot;
+
+  // Load pipes
+  logic [1:0]  lp_miss_valid = '0;
+  logic [15:0] lp_miss_tag = '0;
+  logic [1:0]  lp_fill_valid = '0;
+  logic [15:0] lp_fill_tag = '0;
+
+  // APB
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0]  apb_pstrb = '0;
+  logic [2:0]  apb_pprot = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+
+  baroque_iq dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .scan_clk       (1'b0),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        ('0),
+    .scan_out       (),
+    .disp_valid     (disp_valid),
+    .disp_ready     (disp_ready),
+    .disp_tile      (disp_tile),
+    .disp_src_valid (disp_src_valid),
+    .disp_src_tag   (disp_src_tag),
+    .disp_dst_valid (disp_dst_valid),
+    .disp_dst_tag   (disp_dst_tag),
+    .disp_load      (disp_load),
+    .disp_payload   (disp_payload),
+    .iss_valid      (iss_valid),
+    .iss_replay     (iss_replay),
+    .iss_spec       (iss_spec),
+    .iss_slot       (iss_slot),
+    .iss_load       (iss_load),
+    .iss_src_valid  (iss_src_valid),
+    .iss_src_tag    (iss_src_tag),
+    .iss_dst_valid  (iss_dst_valid),
+    .iss_dst_tag    (iss_dst_tag),
+    .iss_payload    (iss_payload),
+    .rel_valid      (rel_valid),
+    .rel_slot       (rel_slot),
+    .lp_miss_valid  (lp_miss_valid),
+    .lp_miss_tag    (lp_miss_tag),
+    .lp_fill_valid  (lp_fill_valid),
+    .lp_fill_tag    (lp_fill_tag),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_pstrb      (apb_pstrb),
+    .apb_pprot      (apb_pprot),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr)
+  );
+
+  scoreboard model = new();
+  dispatch_group group = new();
+  rename_table rename = new(model);
+
+  string test_name = "workload";
+  int run_test = -1;
+  int seed = 1;
+  int max_cycles = 40000;
+  int run_salt;
+
+  event cycle_done;
+  int cycle = 0;
+  bit reset_acted = 0;
+  int reset_low_cycles = 0;
+  bit group_accepted = 0;
+  int ready_low_cycles = 0;
+  int accept_cycle = NEVER_CYCLE;
+
+  // Bench failures outside the model
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  function automatic bit [63:0] payload_of(int serial);
+    return group.payload_of(serial);
+  endfunction
+
+  function automatic int index_of(int serial);
+    return model.find(payload_of(serial));
+  endfunction
+
+  // Load pipe schedule
+  bit       miss_at_valid [2][SCHEDULE];
+  bit [7:0] miss_at_tag   [2][SCHEDULE];
+  bit       fill_at_valid [2][SCHEDULE];
+  bit [7:0] fill_at_tag   [2][SCHEDULE];
+  int       fills_waiting = 0;
+
+  int  miss_plan [int];
+  int  manual_pipe [int];
+  int  manual_tag [int];
+  int  manual_miss_cycle [int];
+  int  random_miss_percent = 0;
+  int  random_fill_max = 30;
+  int  load_issues = 0;
+  int  load_misses = 0;
+
+  localparam int PLAN_HIT = -1;
+  localparam int PLAN_MANUAL = 0;
+
+  function automatic void clear_schedule();
+    for (int p = 0; p < 2; p++)
+      for (int c = 0; c < SCHEDULE; c++) begin
+        miss_at_valid[p][c] = 0;
+        fill_at_valid[p][c] = 0;
+      end
+    fills_waiting = 0;
+    manual_pipe.delete();
+    manual_tag.delete();
+    manual_miss_cycle.delete();
+  endfunction
+
+  function automatic void schedule_fill(int pipe, int tag, int at);
+    while (fill_at_valid[pipe][at % SCHEDULE])
+      at++;
+    fill_at_valid[pipe][at % SCHEDULE] = 1;
+    fill_at_tag[pipe][at % SCHEDULE] = tag[7:0];
+    fills_waiting++;
+  endfunction
+
+  // Miss or hit for each load the moment it leaves on its port
+  function automatic void decide_load(int port, int serial, int tag);
+    int pipe = (port == 7) ? 1 : 0;
+    int plan;
+    int at = cycle + LOAD_MISS_CYCLES;
+    load_issues++;
+    if (miss_plan.exists(serial))
+      plan = miss_plan[serial];
+    else if ($urandom_range(99) < random_miss_percent)
+      plan = 1 + $urandom_range(random_fill_max - 1);
+    else
+      plan = PLAN_HIT;
+    if (plan == PLAN_HIT)
+      return;
+    load_misses++;
+    miss_at_valid[pipe][at % SCHEDULE] = 1;
+    miss_at_tag[pipe][at % SCHEDULE] = tag[7:0];
+    if (plan == PLAN_MANUAL) begin
+      manual_pipe[serial] = pipe;
+      manual_tag[serial] = tag;
+      manual_miss_cycle[serial] = at;
+      fills_waiting++;
+    end else
+      schedule_fill(pipe, tag, at + plan);
+  endfunction
+
+  // Fill a load that was held for a manual fill, no earlier than one cycle after its miss
+  function automatic bit fill_manual(int serial, int at);
+    if (!manual_pipe.exists(serial))
+      return 0;
+    if (at <= manual_miss_cycle[serial])
+      at = manual_miss_cycle[serial] + 1;
+    fills_waiting--;
+    schedule_fill(manual_pipe[serial], manual_tag[serial], at);
+    manual_pipe.delete(serial);
+    return 1;
+  endfunction
+
+  // Workload statistics
+  bit stats_on = 0;
+  longint stat_issues = 0;
+  int stat_first = NEVER_CYCLE;
+  int stat_last = NEVER_CYCLE;
+  bit cascade_on = 0;
+  int run_length = 0;
+  int passed_older = 0;
+  longint run_latency = 0;
+  longint run_ops = 0;
+  int best_length = 0;
+  longint best_latency = 0;
+  longint best_ops = 0;
+  real run_start_ns;
+  real best_start_ns;
+
+  function automatic void close_run();
+    if (run_length > best_length) begin
+      best_start_ns = run_start_ns;
+      best_length = run_length;
+      best_latency = run_latency;
+      best_ops = run_ops;
+    end
+    run_length = 0;
+    run_latency = 0;
+    run_ops = 0;
+  endfunction
+
+  // Cycle monitor
+  int watched;
+  int h;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      if (reset_low_cycles == 0 && reset_acted) begin
+        $display("[%0d] core reset asserted, %0d ops in flight are dropped", cycle, model.open_ops());
+        model.flush();
+        clear_schedule();
+        reset_generator();
+      end
+      reset_low_cycles++;
+      if (reset_low_cycles >= 8) begin
+        if (!reset_acted) begin
+          model.flush();
+          clear_schedule();
+        end
+        reset_acted = 1;
+        if (disp_ready !== 1'b0 || iss_valid !== 8'h00 || rel_valid !== 8'h00)
+          fail($sformatf("core in reset but disp_ready %b iss_valid %b rel_valid %b", disp_ready, iss_valid, rel_valid));
+      end
+      group_accepted = 0;
+    end else if (reset_acted) begin
+      reset_low_cycles = 0;
+      model.begin_cycle(cycle);
+
+      if ($isunknown(disp_ready) || $isunknown(iss_valid) || $isunknown(rel_valid))
+        fail($sformatf("unknown control output: disp_ready %b iss_valid %b rel_valid %b", disp_ready, iss_valid, rel_valid));
+
+      // Dispatch
+      group_accepted = (disp_valid != 8'h00) && (disp_ready === 1'b1);
+      if (group_accepted)
+        accept_cycle = cycle;
+      if (disp_ready !== 1'b1)
+        ready_low_cycles++;
+      if (group_accepted)
+        for (int i = 0; i < 8; i++)
+          if (disp_valid[i])
+            model.dispatch(disp_tile[3*i +: 3], i, disp_src_valid[3*i +: 3], disp_src_tag[24*i +: 24],
+                           disp_dst_valid[i], disp_dst_tag[8*i +: 8], disp_load[i], disp_payload[64*i +: 64]);
+
+      // Issue
+      for (int i = 0; i < 8; i++)
+        if (iss_valid[i] === 1'b1) begin
+          if ($isunknown({iss_replay[i], iss_spec[i], iss_load[i], iss_slot[6*i +: 6], iss_src_valid[3*i +: 3],
+                          iss_dst_valid[i], iss_dst_tag[8*i +: 8], iss_payload[64*i +: 64]}))
+            fail($sformatf("unknown field on issue port %0d", i));
+          model.issue(i, iss_replay[i], iss_spec[i], iss_load[i], iss_slot[6*i +: 6], iss_src_valid[3*i +: 3],
+                      iss_src_tag[24*i +: 24], iss_dst_valid[i], iss_dst_tag[8*i +: 8], iss_payload[64*i +: 64]);
+        end
+      model.check_batch();
+      for (int i = 0; i < 8; i++)
+        if (iss_valid[i] === 1'b1 && iss_load[i] === 1'b1) begin
+          if (i != 3 && i != 7)
+            fail($sformatf("load issued on port %0d, which feeds no load pipe", i));
+          else if (iss_replay[i] !== 1'b1)
+            decide_load(i, iss_payload[64*i +: 32], iss_dst_tag[8*i +: 8]);
+        end
+
+      // Release
+      for (int i = 0; i < 8; i++)
+        if (rel_valid[i] === 1'b1) begin
+          if ($isunknown(rel_slot[6*i +: 6]))
+            fail($sformatf("unknown rel_slot on port %0d", i));
+          model.release_slot(i, rel_slot[6*i +: 6]);
+        end
+
+      // Load pipes as driven in this cycle
+      for (int p = 0; p < 2; p++) begin
+        if (lp_miss_valid[p])
+          model.miss(p, lp_miss_tag[8*p +: 8]);
+        if (lp_fill_valid[p])
+          model.fill(p, lp_fill_tag[8*p +: 8]);
+      end
+
+      // Sustained issue and the cascade window
+      if (stats_on) begin
+        stat_issues += $countones(iss_valid);
+        if (iss_valid != 8'h00) begin
+          if (stat_first == NEVER_CYCLE)
+            stat_first = cycle;
+          stat_last = cycle;
+        end
+      end
+      if (cascade_on && iss_valid == 8'hFF) begin
+        if (run_length == 0) begin
+          run_start_ns = $realtime - period_ns;
+        end
+        run_length++;
+        for (int i = 0; i < 8; i++) begin
+          watched = model.find(iss_payload[64*i +: 64]);
+          if (watched != NONE) begin
+            run_latency += cycle - model.op_dispatch[watched];
+            run_ops++;
+            if (model.passes_older(watched))
+              passed_older++;
+          end
+        end
+      end else if (run_length != 0)
+        close_run();
+    end
+
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: %0d cycles", cycle));
+      finish_run();
+    end
+    if (model.errors >= 40) begin
+      $display("BENCH FAIL too many errors, run stopped");
+      finish_run();
+    end
+
+    // Next cycle's load pipe inputs
+    cycle++;
+    for (int p = 0; p < 2; p++) begin
+      h = cycle % SCHEDULE;
+      lp_miss_valid[p] <= miss_at_valid[p][h] && rst_n === 1'b1;
+      lp_miss_tag[8*p +: 8] <= miss_at_tag[p][h];
+      lp_fill_valid[p] <= fill_at_valid[p][h] && rst_n === 1'b1;
+      lp_fill_tag[8*p +: 8] <= fill_at_tag[p][h];
+      if (fill_at_valid[p][h])
+        fills_waiting--;
+      miss_at_valid[p][h] = 0;
+      fill_at_valid[p][h] = 0;
+    end
+    -> cycle_done;
+  end
+
+  int next_serial = 1;
+
+  function automatic void reset_generator();
+    rename.reset();
+  endfunction
+
+  int alloc_stalls = 0;
+
+  task automatic alloc_tag(input int tile, output int tag);
+    tag = rename.try_alloc();
+    while (tag < 0) begin
+      alloc_stalls++;
+      @(cycle_done);
+      tag = rename.try_alloc();
+    end
+    rename.take(tag, tile);
+  endtask
+
+  function automatic int const_tag(int n);
+    return rename.const_tag(n);
+  endfunction
+
+  function automatic int pick_source(int tile, bit remote_only, int window);
+    return rename.pick_source(tile, remote_only, window);
+  endfunction
+
+  // Group staging
+  function automatic bit stage_empty();
+    return group.empty();
+  endfunction
+
+  // Stage one op on the next free lane; src of -1 leaves a source unused
+  task automatic add_op(input int tile, input bit load, input int src0, input int src1, input int src2,
+                        input bit has_dst, output int serial, output int dst);
+    int lane;
+    if (group.next >= 8)
+      send_group();
+    lane = group.next;
+    group.next++;
+    serial = next_serial;
+    next_serial++;
+    dst = -1;
+    if (has_dst)
+      alloc_tag(tile, dst);
+    group.stage(lane, tile, load, src0, src1, src2, has_dst, dst, serial);
+  endtask
+
+  task automatic skip_lane();
+    if (group.next < 8)
+      group.next++;
+  endtask
+
+  int send_timeout = 6000;
+
+  // Drive the staged group and hold it until it is accepted
+  task automatic send_group();
+    int waited = 0;
+    group.pack();
+    disp_tile <= group.disp_tile;
+    disp_load <= group.disp_load;
+    disp_dst_valid <= group.disp_dst_valid;
+    disp_dst_tag <= group.disp_dst_tag;
+    disp_payload <= group.disp_payload;
+    disp_src_valid <= group.disp_src_valid;
+    disp_src_tag <= group.disp_src_tag;
+    disp_valid <= group.disp_valid;
+    if (group.disp_valid != 8'h00) begin
+      do begin
+        @(cycle_done);
+        waited++;
+        if (waited > send_timeout) begin
+          fail($sformatf("dispatch held for %0d cycles without disp_ready", waited));
+          finish_run();
+        end
+      end while (!group_accepted);
+    end else
+      @(cycle_done);
+    disp_valid <= '0;
+    group.clear();
+  endtask
+
+  task automatic idle(input int cycles);
+    if (!stage_empty())
+      send_group();
+    disp_valid <= '0;
+    repeat (cycles) @(cycle_done);
+  endtask
+
+  // One random op on the next lane
+  task automatic random_op(input int load_percent, input int dep_percent, input int window, output int serial);
+    int tile = $urandom_range(7);
+    bit load = (tile == 3 || tile == 7) && ($urandom_range(99) < load_percent);
+    int src [3];
+    int dst;
+    for (int j = 0; j < 3; j++) begin
+      int roll = $urandom_range(99);
+      if (roll < dep_percent)
+        src[j] = pick_source(tile, 0, window);
+      else if (roll < dep_percent + 25)
+        src[j] = const_tag($urandom_range(3));
+      else
+        src[j] = -1;
+    end
+    add_op(tile, load, src[0], src[1], src[2], load || ($urandom_range(99) < 85), serial, dst);
+  endtask
+
+  bit traffic_busy = 0;
+
+  task automatic random_traffic(input int cycles, input int lane_percent, input int load_percent,
+                                input int dep_percent);
+    int serial;
+    traffic_busy = 1;
+    for (int c = 0; c < cycles; c++) begin
+      for (int i = 0; i < 8; i++)
+        if ($urandom_range(99) < lane_percent)
+          random_op(load_percent, dep_percent, 24, serial);
+        else
+          skip_lane();
+      send_group();
+    end
+    idle(1);
+    traffic_busy = 0;
+  endtask
+
+  // Wait until every op is final and no fill is owed
+  task automatic drain(input int limit);
+    int waited = 0;
+    idle(1);
+    while ((model.open_ops() != 0 || fills_waiting != 0 || manual_pipe.size() != 0) && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (model.open_ops() != 0 || fills_waiting != 0) begin
+      fail($sformatf("drain: %0d ops not final and %0d fills owed after %0d cycles", model.open_ops(), fills_waiting, limit));
+      model.report_open(12);
+    end
+    repeat (24) @(cycle_done);
+    $display("[%0d] drained after %0d cycles", cycle, waited);
+  endtask
+
+  // Explicit expectation on an op's issue
+  function automatic int issue_of(int serial);
+    return model.first_issue(index_of(serial));
+  endfunction
+
+  function automatic void expect_issue(string what, int serial, int expected);
+    int k = index_of(serial);
+    int actual = model.first_issue(k);
+    if (k == NONE)
+      fail($sformatf("%s: op %0d was never dispatched", what, serial));
+    else if (actual != expected)
+      fail($sformatf("%s: op %0d issued at %0d, expected %0d", what, serial, actual, expected));
+    else
+      $display("[%0d] %s: op %0d issued at %0d as expected", cycle, what, serial, actual);
+  endfunction
+
+  // Directed sequences: op queries and exact timing
+  function automatic int last_issue_of(int serial);
+    return model.last_issue(index_of(serial));
+  endfunction
+
+  function automatic int issues_of(int serial);
+    return model.issue_count(index_of(serial));
+  endfunction
+
+  function automatic int final_of(int serial);
+    return model.final_cycle(index_of(serial));
+  endfunction
+
+  function automatic bit spec_of(int serial);
+    return model.first_spec(index_of(serial));
+  endfunction
+
+  task automatic wait_cycle(input int target);
+    while (cycle < target)
+      @(cycle_done);
+  endtask
+
+  task automatic wait_issue(input string what, input int serial, input int limit);
+    int waited = 0;
+    while (issues_of(serial) == 0 && waited < limit) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (issues_of(serial) == 0)
+      fail($sformatf("%s: op %0d not issued within %0d cycles", what, serial, limit));
+  endtask
+
+  // Send the staged group and check that it was taken in the planned cycle
+  task automatic send_at(input string what, input int target);
+    wait_cycle(target);
+    send_group();
+    if (accept_cycle != target)
+      fail($sformatf("%s lost its timing: group planned for cycle %0d was taken at %0d", what, target, accept_cycle));
+  endtask
+
+  function automatic void expect_order(string what, int later, int earlier, int gap);
+    if (later < earlier + gap)
+      fail($sformatf("%s: cycle %0d, expected no earlier than %0d", what, later, earlier + gap));
+  endfunction
+
+  // Stage an op that writes a register chosen by the test
+  task automatic add_op_to(input int tile, input bit load, input int src0, input int src1, input int src2,
+                           input int dst, output int serial);
+    int lane;
+    if (group.next >= 8)
+      send_group();
+    lane = group.next;
+    group.next++;
+    serial = next_serial;
+    next_serial++;
+    group.stage(lane, tile, load, src0, src1, src2, 1'b1, dst, serial);
+  endtask
+
+  // APB master
+  int apb_timeouts = 0;
+
+  task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input bit [3:0] strb,
+                            output bit [31:0] rdata, output bit error);
+    int waited = 0;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    apb_pstrb <= write ? strb : 4'h0;
+    apb_pprot <= 3'($urandom_range(7));
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < 200);
+    if (waited >= 200) begin
+      apb_timeouts++;
+      fail($sformatf("APB %s at %03h: no PREADY after 200 cycles", write ? "write" : "read", addr));
+    end
+    if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata)))
+      fail($sformatf("APB %s at %03h: unknown PSLVERR or PRDATA", write ? "write" : "read", addr));
+    rdata = apb_prdata;
+    error = (apb_pslverr === 1'b1);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_read(input bit [11:0] addr, output bit [31:0] data, output bit error);
+    apb_access(1'b0, addr, 32'h0, 4'h0, data, error);
+  endtask
+
+  task automatic apb_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb, output bit error);
+    bit [31:0] unused;
+    apb_access(1'b1, addr, data, strb, unused, error);
+  endtask
+
+  task automatic apb_expect_read(input string what, input bit [11:0] addr, input bit [31:0] expected,
+                                 input bit [31:0] mask, input bit expected_error);
+    bit [31:0] data;
+    bit error;
+    apb_read(addr, data, error);
+    if (error != expected_error)
+      fail($sformatf("%s: read %03h gave PSLVERR %0d, expected %0d", what, addr, error, expected_error));
+    else if (!expected_error && ((data ^ expected) & mask) != 0)
+      fail($sformatf("%s: read %03h gave %08h, expected %08h under mask %08h", what, addr, data, expected, mask));
+  endtask
+
+  task automatic apb_expect_write(input string what, input bit [11:0] addr, input bit [31:0] data,
+                                  input bit [3:0] strb, input bit expected_error);
+    bit error;
+    apb_write(addr, data, strb, error);
+    if (error != expected_error)
+      fail($sformatf("%s: write %03h gave PSLVERR %0d, expected %0d", what, addr, error, expected_error));
+  endtask
+
+  // Reset both domains from a random state
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (12) @(posedge pclk);
+    presetn = 1'b1;
+    repeat (4) @(cycle_done);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (12) @(cycle_done);
+    if (disp_ready !== 1'b1)
+      fail($sformatf("disp_ready %b twelve cycles after reset", disp_ready));
+    $display("[%0d] out of reset", cycle);
+  endtask
+
+  // Sustained workload: independent ops, then the cascade
+  task automatic test_workload();
+    int independent_groups = 800;
+    int cascade_groups = 1400;
+    int cascade_tag [16][8];
+    int serial;
+    int dst;
+    real rate;
+    real mean_latency;
+
+    $display("[%0d] workload: independent phase, %0d groups", cycle, independent_groups);
+    stats_on = 1;
+    for (int g = 0; g < independent_groups; g++) begin
+      for (int i = 0; i < 8; i++) begin
+        bit load = (i == 3 || i == 7) && (g % 3 == 0);
+        add_op(i, load, const_tag(g + i), (g % 2) ? const_tag(g + i + 1) : -1, -1, 1, serial, dst);
+      end
+      send_group();
+    end
+
+    $display("[%0d] sequence cascade: %0d groups, every tile issuing every cycle on remote wakeups", cycle, cascade_groups);
+    for (int g = 0; g < cascade_groups; g++) begin
+      int back = (g < 15) ? 3 : 4;
+      if (g == 60)
+        cascade_on = 1;
+      for (int i = 0; i < 8; i++) begin
+        int source = (g >= back) ? cascade_tag[(g - back) % 16][(i + 1) % 8] : const_tag(i);
+        add_op(i, 1'b0, source, const_tag(g + i), -1, 1, serial, dst);
+        cascade_tag[g % 16][i] = dst;
+      end
+      send_group();
+    end
+    idle(1);
+    repeat (40) @(cycle_done);
+    cascade_on = 0;
+    close_run();
+    stats_on = 0;
+    drain(2000);
+
+    rate = real'(stat_issues) / real'(stat_last - stat_first + 1);
+    $display("FIGURE issue_per_cycle %0.3f", rate);
+    $display("FIGURE cycles %0d", cycle);
+    if (rate < 7.0)
+      fail($sformatf("sustained issue rate %0.3f below 7.0", rate));
+    if (best_length < cascade_groups / 2) begin
+      fail($sformatf("longest run with all eight tiles issuing in the cascade is %0d cycles", best_length));
+    end else begin
+      // Trim the run's edges so that the window lies inside it
+      real from_ns = best_start_ns + 8 * period_ns;
+      real to_ns = best_start_ns + (best_length - 8) * period_ns;
+      mean_latency = real'(best_latency) / real'(best_ops);
+      $display("FIGURE power_from_ns %0.3f", from_ns);
+      $display("FIGURE power_to_ns %0.3f", to_ns);
+      $display("FIGURE power_window_cycles %0d", best_length - 16);
+      $display("FIGURE power_issue_per_cycle 8.000");
+      $display("FIGURE cascade_latency_cycles %0.2f", mean_latency);
+      if (mean_latency <= 8.5)
+        fail($sformatf("cascade ops waited %0.2f cycles from dispatch, so they never waited at a head", mean_latency));
+      else
+        $display("[%0d] cascade: %0d cycles with all eight tiles issuing, mean latency %0.2f, %0d ops passed an older op of their tile",
+                 cycle, best_length, mean_latency, passed_older);
+    end
+    if (alloc_stalls != 0)
+      $display("[%0d] workload: %0d cycles waited for a free register", cycle, alloc_stalls);
+  endtask
+
+  // Load that holds its dependents until the test fills it
+  task automatic gate_load(input int tile, output int serial, output int tag);
+    add_op(tile, 1'b1, const_tag(tile), -1, -1, 1, serial, tag);
+    miss_plan[serial] = PLAN_MANUAL;
+  endtask
+
+  task automatic open_gate(input int serial);
+    if (!fill_manual(serial, cycle + 1))
+      fail($sformatf("gate load %0d had not missed when it was to be filled", serial));
+  endtask
+
+  function automatic void expect_at_least(string what, int actual, int minimum);
+    if (actual < minimum)
+      fail($sformatf("%s: %0d, expected at least %0d", what, actual, minimum));
+    else
+      $display("[%0d] %s: %0d", cycle, what, actual);
+  endfunction
+
+  // Replay and register reuse: R is read by D, which is squashed and replays. The bench takes R
+  // again as soon as its rule allows, and the model asserts the rule on every dispatch.
+  task automatic seq_register_reuse();
+    int p_serial;
+    int r_tag;
+    int load_serial;
+    int load_tag;
+    int load_issue;
+    int d_serial;
+    int w_serial;
+    int dst;
+    int fill_cycle;
+    int reuse_cycle;
+    int waited = 0;
+
+    $display("[%0d] sequence register reuse: D reads R and replays, W writes R again", cycle);
+    add_op(2, 1'b0, const_tag(0), -1, -1, 1, p_serial, r_tag);
+    send_group();
+    idle(12);
+    add_op(3, 1'b1, const_tag(1), -1, -1, 1, load_serial, load_tag);
+    miss_plan[load_serial] = PLAN_MANUAL;
+    add_op(5, 1'b0, load_tag, r_tag, -1, 1, d_serial, dst);
+    send_group();
+    wait_issue("register reuse load", load_serial, 100);
+    load_issue = issue_of(load_serial);
+    fill_cycle = load_issue + 30;
+    if (!fill_manual(load_serial, fill_cycle))
+      fail("register reuse: the load did not miss");
+
+    // Take R back at the first cycle that the reuse rule allows
+    rename.tag_live[r_tag] = 0;
+    while (!model.quiescent(r_tag) && waited < 400) begin
+      @(cycle_done);
+      waited++;
+    end
+    add_op_to(2, 1'b0, const_tag(2), -1, -1, r_tag, w_serial);
+    send_group();
+    reuse_cycle = accept_cycle;
+    drain(300);
+
+    if (!spec_of(d_serial) || issues_of(d_serial) < 2)
+      fail($sformatf("register reuse lost its timing: D issued %0d times, first with iss_spec %0d",
+                     issues_of(d_serial), spec_of(d_serial)));
+    expect_order("register reuse: W dispatched after the replay of D", reuse_cycle, last_issue_of(d_serial), 1);
+    expect_order("register reuse: W dispatched after D was final", reuse_cycle, final_of(d_serial), 1);
+    expect_order("register reuse: W dispatched after the last wakeup of R", reuse_cycle, issue_of(p_serial), REUSE_CYCLES);
+    $display("[%0d] register reuse: R=%0d, D %0d..%0d released %0d, W dispatched %0d, fill %0d", cycle, r_tag,
+             issue_of(d_serial), last_issue_of(d_serial), final_of(d_serial), reuse_cycle, fill_cycle);
+  endtask
+
+  // Dependent chains and the latency loops
+  task automatic test_chains();
+    int serial;
+    int dst;
+    int gate_serial;
+    int gate_tag;
+    int chain_tag [40];
+    int chain_serial [40];
+    int d_tag;
+    int d_serial [10];
+    int e_tag;
+    int e_serial [6];
+    int e_tiles [6] = '{1, 2, 6, 4, 3, 7};
+    int p_serial;
+    int p_tag;
+    int x_serial = -1;
+    int x2_serial = -1;
+    int x_dispatch;
+    int x2_dispatch;
+    int short_tag;
+    int short_serial [8][4];
+
+    // Dispatch-bound ops, some with a remote source in the same group
+    $display("[%0d] chains: independent groups", cycle);
+    for (int g = 0; g < 60; g++) begin
+      int lane2_tag = -1;
+      for (int i = 0; i < 8; i++) begin
+        int tile = (i + g) % 8;
+        int source = (i == 5 && g % 4 == 0) ? lane2_tag : const_tag(i);
+        add_op(tile, 1'b0, source, -1, -1, 1, serial, dst);
+        if (i == 2)
+          lane2_tag = dst;
+      end
+      send_group();
+      if (g % 6 == 5)
+        idle(10);
+    end
+    drain(300);
+
+    // Chains that wait at heads behind a gate load
+    $display("[%0d] chains: local and remote chains waiting at heads", cycle);
+    gate_load(7, gate_serial, gate_tag);
+    send_group();
+    for (int g = 0; g < 40; g++)
+      add_op(5, 1'b0, (g == 0) ? gate_tag : chain_tag[g - 1], -1, -1, 1, chain_serial[g], chain_tag[g]);
+    send_group();
+    d_tag = chain_tag[39];
+    for (int n = 0; n < 10; n++)
+      add_op(0, 1'b0, d_tag, const_tag(n), -1, 1, d_serial[n], d_tag);
+    e_tag = chain_tag[20];
+    for (int n = 0; n < 6; n++)
+      add_op(e_tiles[n], 1'b0, e_tag, -1, -1, 1, e_serial[n], e_tag);
+    idle(40);
+    open_gate(gate_serial);
+    drain(400);
+    expect_issue("first remote wakeup of the tile 0 chain", d_serial[0], issue_of(chain_serial[39]) + 4);
+    for (int n = 1; n < 10; n++)
+      expect_issue("local chain in tile 0", d_serial[n], issue_of(d_serial[n - 1]) + 1);
+    for (int n = 1; n < 6; n++)
+      expect_issue("remote chain", e_serial[n], issue_of(e_serial[n - 1]) + 4);
+
+    // Heads whose source is woken in the cycle they are checked must stay
+    $display("[%0d] chains: heads woken as they are checked", cycle);
+    gate_load(3, gate_serial, gate_tag);
+    send_group();
+    for (int g = 0; g < 40; g++)
+      add_op(5, 1'b0, (g == 0) ? gate_tag : chain_tag[g - 1], -1, -1, 1, chain_serial[g], chain_tag[g]);
+    send_group();
+    add_op(1, 1'b0, chain_tag[20], -1, -1, 1, p_serial, p_tag);
+    send_group();
+    for (int n = 0; n < 2 * iq_reference::WINDOW_DEPTH + 3; n++) begin
+      if (n < 2 * iq_reference::WINDOW_DEPTH + 2)
+        add_op(1, 1'b0, chain_tag[39], -1, -1, 1, serial, dst);
+      add_op(2, 1'b0, chain_tag[39], -1, -1, 1, serial, dst);
+      send_group();
+    end
+    idle(40);
+    open_gate(gate_serial);
+    for (int waited = 0; waited < 200 && (x_serial < 0 || x2_serial < 0); waited++) begin
+      if (x2_serial < 0 && model.issue_count(index_of(chain_serial[14])) != 0) begin
+        add_op(2, 1'b0, chain_tag[20], -1, -1, 1, x2_serial, dst);
+        x2_dispatch = cycle;
+      end
+      if (x_serial < 0 && model.issue_count(index_of(chain_serial[15])) != 0) begin
+        add_op(1, 1'b0, p_tag, -1, -1, 1, x_serial, dst);
+        x_dispatch = cycle;
+      end
+      send_group();
+    end
+    drain(600);
+    $display("[%0d] woken heads: chain 14 %0d, 15 %0d, 20 %0d, producer %0d, heads dispatched %0d and %0d",
+             cycle, issue_of(chain_serial[14]), issue_of(chain_serial[15]), issue_of(chain_serial[20]),
+             issue_of(p_serial), x_dispatch, x2_dispatch);
+    if (x_serial < 0 || x2_serial < 0)
+      fail("woken-head scenario: trigger ops never issued");
+    else begin
+      if (issue_of(p_serial) != x_dispatch + 8)
+        fail($sformatf("woken-head scenario lost its timing: producer issued at %0d, head entered with dispatch %0d",
+                       issue_of(p_serial), x_dispatch));
+      else
+        expect_issue("W0 head woken by the local select", x_serial, issue_of(p_serial) + 1);
+      if (issue_of(chain_serial[20]) != x2_dispatch + 5)
+        fail($sformatf("woken-head scenario lost its timing: remote producer issued at %0d, head dispatched %0d",
+                       issue_of(chain_serial[20]), x2_dispatch));
+      else
+        expect_issue("W0 head woken by an arriving wakeup", x2_serial, issue_of(chain_serial[20]) + 4);
+    end
+
+    // Short local chains in every tile behind one gate, each within its tile's W0 credits. They are
+    // dispatched after the gate's miss has reached the tiles, so that none issues before the fill.
+    $display("[%0d] chains: short local chains in every tile", cycle);
+    gate_load(7, gate_serial, gate_tag);
+    send_group();
+    wait_issue("short local chains gate", gate_serial, 100);
+    wait_cycle(issue_of(gate_serial) + LOAD_MISS_CYCLES + 4);
+    for (int t = 0; t < 8; t++)
+      for (int n = 0; n < 4; n++)
+        add_op(t, 1'b0, (n == 0) ? gate_tag : short_tag, -1, -1, 1, short_serial[t][n], short_tag);
+    send_group();
+    idle(40);
+    open_gate(gate_serial);
+    drain(300);
+    for (int t = 0; t < 8; t++)
+      for (int n = 1; n < 4; n++)
+        expect_issue($sformatf("short local chain in tile %0d", t), short_serial[t][n], issue_of(short_serial[t][n - 1]) + 1);
+
+    seq_register_reuse();
+
+    // Sparse mixed traffic, so that many ops find a free tile
+    $display("[%0d] chains: sparse mixed traffic", cycle);
+    random_traffic(300, 15, 0, 70);
+    drain(400);
+
+    expect_at_least("exact local checks", model.count_exact_local, 20);
+    expect_at_least("exact remote checks", model.count_exact_remote, 20);
+    expect_at_least("dispatch bound checks", model.count_bound_dispatch, 300);
+  endtask
+
+  // Miss-cycle write: D is selected in the cycle that its load's miss reaches the tiles
+  task automatic seq_miss_cycle_write();
+    int load_serial;
+    int load_tag;
+    int load_issue;
+    int d_serial;
+    int d_tag;
+    int e_serial;
+    int f_serial;
+    int dst;
+    int fill_cycle;
+
+    $display("[%0d] sequence miss-cycle write: D selected in the miss cycle, E and load F read D", cycle);
+    add_op(3, 1'b1, const_tag(0), -1, -1, 1, load_serial, load_tag);
+    miss_plan[load_serial] = PLAN_MANUAL;
+    send_group();
+    wait_issue("miss-cycle write load", load_serial, 100);
+    load_issue = issue_of(load_serial);
+
+    // D reaches its W0 head ten cycles after the load's select, as the miss is applied
+    add_op(7, 1'b0, load_tag, -1, -1, 1, d_serial, d_tag);
+    send_at("miss-cycle write", load_issue + 2);
+    add_op(7, 1'b0, d_tag, -1, -1, 1, e_serial, dst);
+    add_op(7, 1'b1, d_tag, -1, -1, 1, f_serial, dst);
+    miss_plan[f_serial] = PLAN_HIT;
+    send_group();
+    fill_cycle = load_issue + 52;
+    if (!fill_manual(load_serial, fill_cycle))
+      fail("miss-cycle write: the load did not miss");
+    drain(400);
+
+    if (issue_of(d_serial) != load_issue + 10)
+      fail($sformatf("miss-cycle write lost its timing: D issued at %0d, the miss cycle needs %0d",
+                     issue_of(d_serial), load_issue + 10));
+    if (issues_of(d_serial) < 2 || last_issue_of(d_serial) <= fill_cycle)
+      fail($sformatf("miss-cycle write: D issued %0d times, last at %0d, fill at %0d; it must replay after the fill",
+                     issues_of(d_serial), last_issue_of(d_serial), fill_cycle));
+    expect_order("miss-cycle write: first issue of E after the replay of D", issue_of(e_serial), last_issue_of(d_serial), 1);
+    expect_order("miss-cycle write: first issue of load F after the replay of D", issue_of(f_serial), last_issue_of(d_serial), 1);
+    expect_order("miss-cycle write: E final after the replay of D", final_of(e_serial), last_issue_of(d_serial), 1);
+    $display("[%0d] miss-cycle write: load %0d, D %0d..%0d (%0d issues), E %0d, F %0d, fill %0d",
+             cycle, load_issue, issue_of(d_serial), last_issue_of(d_serial), issues_of(d_serial),
+             issue_of(e_serial), issue_of(f_serial), fill_cycle);
+  endtask
+
+  // Squashed entry across bin clears: the fill comes two epochs after the miss
+  task automatic seq_squashed_wait();
+    int load_serial;
+    int load_tag;
+    int load_issue;
+    int d_serial;
+    int dst;
+    int fill_cycle;
+
+    $display("[%0d] sequence squashed entry: D squashed, its bin cleared twice before the fill", cycle);
+    add_op(3, 1'b1, const_tag(1), -1, -1, 1, load_serial, load_tag);
+    miss_plan[load_serial] = PLAN_MANUAL;
+    send_group();
+    add_op(7, 1'b0, load_tag, -1, -1, 1, d_serial, dst);
+    send_group();
+    wait_issue("squashed entry load", load_serial, 100);
+    load_issue = issue_of(load_serial);
+    fill_cycle = load_issue + 52;
+    if (!fill_manual(load_serial, fill_cycle))
+      fail("squashed entry: the load did not miss");
+    drain(400);
+
+    if (issue_of(d_serial) > load_issue + 9 || !spec_of(d_serial))
+      fail($sformatf("squashed entry lost its timing: D issued at %0d (spec %0d), before %0d needed",
+                     issue_of(d_serial), spec_of(d_serial), load_issue + 10));
+    if (issues_of(d_serial) < 2 || last_issue_of(d_serial) <= fill_cycle)
+      fail($sformatf("squashed entry: D issued %0d times, last at %0d; it must replay after the fill at %0d",
+                     issues_of(d_serial), last_issue_of(d_serial), fill_cycle));
+    expect_order("squashed entry: release of D after its replay", final_of(d_serial), last_issue_of(d_serial), 0);
+    $display("[%0d] squashed entry: load %0d, D %0d..%0d, D final %0d, fill %0d",
+             cycle, load_issue, issue_of(d_serial), last_issue_of(d_serial), final_of(d_serial), fill_cycle);
+  endtask
+
+  function automatic string sweep_name(int n);
+    if (n % 2)
+      return "D2";
+    return "D";
+  endfunction
+
+  // Last cycle of an epoch: D's mask is emptied by the bin clear in the cycle after its select,
+  // and D2 takes D's result through the bypass in that cycle. The offset of D after its load is
+  // swept over a whole epoch, because the bench does not see the tiles' epoch counter. The epoch
+  // phase is then taken as the one that explains every iss_spec seen.
+  task automatic seq_epoch_edge_spec();
+    int reps = EPOCH_CYCLES + 1;
+    int load_serial;
+    int load_tag;
+    int d_tag;
+    int dst;
+    int start;
+    int serial [2 * EPOCH_CYCLES + 2];
+    int load_issue [2 * EPOCH_CYCLES + 2];
+    int phase = -1;
+    int release_norm = NEVER_CYCLE;
+    bit edge_seen = 0;
+
+    $display("[%0d] sequence epoch-edge spec: D selected 16 to 32 cycles after its load, D2 on D's bypass", cycle);
+    start = cycle + 8;
+    for (int r = 0; r < reps; r++) begin
+      add_op(7, 1'b1, const_tag(r), -1, -1, 1, load_serial, load_tag);
+      miss_plan[load_serial] = PLAN_HIT;
+      send_at("epoch-edge spec", start + 64 * r);
+      wait_issue("epoch-edge spec load", load_serial, 60);
+      load_issue[2 * r] = issue_of(load_serial);
+      load_issue[2 * r + 1] = load_issue[2 * r];
+      add_op(3, 1'b0, load_tag, -1, -1, 1, serial[2 * r], d_tag);
+      add_op(3, 1'b0, d_tag, -1, -1, 1, serial[2 * r + 1], dst);
+      send_at("epoch-edge spec", load_issue[2 * r] + 8 + r);
+    end
+    drain(400);
+    if (issue_of(serial[1]) != issue_of(serial[0]) + LOCAL_CYCLES)
+      fail($sformatf("epoch-edge spec lost its timing: D2 issued at %0d, D at %0d", issue_of(serial[1]), issue_of(serial[0])));
+
+    // Find the epoch phase that explains iss_spec of every D
+    for (int candidate = 0; candidate < EPOCH_CYCLES && phase < 0; candidate++) begin
+      bit consistent = 1;
+      for (int n = 0; n < 2 * reps; n += 2) begin
+        int offset = issue_of(serial[n]) - load_issue[n] + (load_issue[n] - candidate) % EPOCH_CYCLES;
+        if (spec_of(serial[n]) != (offset < 2 * EPOCH_CYCLES))
+          consistent = 0;
+      end
+      if (consistent)
+        phase = candidate;
+    end
+    if (phase < 0) begin
+      fail("epoch-edge spec: no epoch phase explains iss_spec of the D ops, so a bin clear is not seen in one cycle");
+      for (int n = 0; n < 2 * reps; n++)
+        $display("  rep %0d %s: load %0d, issue %0d, spec %0d, final %0d", n / 2, sweep_name(n), load_issue[n],
+                 issue_of(serial[n]), spec_of(serial[n]), final_of(serial[n]));
+      return;
+    end
+
+    // Check that one bin clear releases its ops together, after every speculative issue
+    for (int n = 0; n < 2 * reps; n++) begin
+      int base = load_issue[n] - (load_issue[n] - phase) % EPOCH_CYCLES;
+      int offset = issue_of(serial[n]) - base;
+      if (n % 2 == 0 && spec_of(serial[n]) && offset <= 2 * EPOCH_CYCLES - 4) begin
+        if (release_norm == NEVER_CYCLE)
+          release_norm = final_of(serial[n]) - base;
+        else if (final_of(serial[n]) - base != release_norm)
+          fail($sformatf("epoch-edge spec: D of rep %0d released at %0d after its epoch start, others at %0d",
+                         n / 2, final_of(serial[n]) - base, release_norm));
+      end
+    end
+    for (int n = 0; n < 2 * reps; n++) begin
+      int base = load_issue[n] - (load_issue[n] - phase) % EPOCH_CYCLES;
+      int offset = issue_of(serial[n]) - base;
+      $display("[%0d] epoch-edge spec rep %0d: %s issued %0d cycles into the load's epoch, iss_spec %0d, final %0d",
+               cycle, n / 2, sweep_name(n), offset, spec_of(serial[n]), final_of(serial[n]) - base);
+      if (spec_of(serial[n]) != (offset < 2 * EPOCH_CYCLES))
+        fail($sformatf("epoch-edge spec: %s of rep %0d issued at %0d with iss_spec %0d, %0d cycles into its load's epoch (bin dead from %0d)",
+                       sweep_name(n), n / 2, issue_of(serial[n]), spec_of(serial[n]), offset, 2 * EPOCH_CYCLES));
+      if (!spec_of(serial[n]))
+        continue;
+      if (release_norm != NEVER_CYCLE && offset >= release_norm)
+        fail($sformatf("epoch-edge spec: rep %0d issued with iss_spec at %0d, not before the release of its bin at %0d",
+                       n / 2, issue_of(serial[n]), base + release_norm));
+      if (offset == 2 * EPOCH_CYCLES - 1) begin
+        edge_seen = 1;
+        if (final_of(serial[n]) == NEVER_CYCLE || final_of(serial[n]) > issue_of(serial[n]) + 4)
+          fail($sformatf("epoch-edge spec: op selected in the last cycle of the epoch issued at %0d, released at %0d",
+                         issue_of(serial[n]), final_of(serial[n])));
+      end
+    end
+    if (!edge_seen)
+      fail("epoch-edge spec: no op was selected in the last cycle of an epoch");
+    if (release_norm == NEVER_CYCLE)
+      fail("epoch-edge spec: no D was confirmed by a bin clear");
+  endtask
+
+  // Miss at the end of an epoch: a load selected in any epoch cycle misses, and D is selected in
+  // the miss cycle, so that some rep puts the drop window against the next bin clear
+  task automatic seq_epoch_edge_miss();
+    int reps = EPOCH_CYCLES;
+    int load_serial;
+    int load_tag;
+    int load_issue;
+    int d_serial;
+    int d_tag;
+    int x_serial;
+    int dst;
+    int fill_cycle;
+    int start;
+
+    $display("[%0d] sequence epoch-edge miss: load selected in each epoch cycle, D in the miss cycle, X in a third tile", cycle);
+    start = cycle + 8;
+    for (int r = 0; r < reps; r++) begin
+      add_op(3, 1'b1, const_tag(r), -1, -1, 1, load_serial, load_tag);
+      miss_plan[load_serial] = PLAN_MANUAL;
+      send_at("epoch-edge miss", start + 81 * r);
+      wait_issue("epoch-edge miss load", load_serial, 60);
+      load_issue = issue_of(load_serial);
+      add_op(7, 1'b0, load_tag, -1, -1, 1, d_serial, d_tag);
+      send_at("epoch-edge miss", load_issue + 2);
+      add_op(1, 1'b0, d_tag, -1, -1, 1, x_serial, dst);
+      send_group();
+      fill_cycle = load_issue + 40;
+      if (!fill_manual(load_serial, fill_cycle))
+        fail("epoch-edge miss: the load did not miss");
+      wait_cycle(fill_cycle + 30);
+      if (issue_of(d_serial) != load_issue + 10)
+        fail($sformatf("epoch-edge miss lost its timing: D issued at %0d, the miss cycle needs %0d",
+                       issue_of(d_serial), load_issue + 10));
+      if (issues_of(d_serial) < 2 || last_issue_of(d_serial) <= fill_cycle)
+        fail($sformatf("epoch-edge miss: D issued %0d times, last at %0d; it must replay after the fill at %0d",
+                       issues_of(d_serial), last_issue_of(d_serial), fill_cycle));
+      expect_order($sformatf("epoch-edge miss rep %0d: X after the replay of D", r),
+                   issue_of(x_serial), last_issue_of(d_serial), REMOTE_CYCLES);
+      $display("[%0d] epoch-edge miss rep %0d: load %0d, D %0d..%0d, X %0d, fill %0d", cycle, r, load_issue,
+               issue_of(d_serial), last_issue_of(d_serial), issue_of(x_serial), fill_cycle);
+    end
+    drain(400);
+  endtask
+
+  // Loads, misses, replays and the load rule
+  task automatic test_loads();
+    int serial;
+    int dst;
+    int gate_serial;
+    int gate_tag;
+    int load_serial;
+    int load_tag;
+    int load7_serial;
+    int load7_tag;
+    int a_serial;
+    int a_tag;
+    int b_serial;
+    int a7_serial;
+    int a7_tag;
+    int b7_serial;
+    int b7_tag;
+    int c7_serial;
+    int tag;
+    int long_serial;
+    int long_tag;
+    int short_serial;
+    int short_tag;
+    int x3_serial;
+    int x3_dispatch;
+    int shadow_serial [20];
+
+    // Load, op, op chains, first hitting and then missing
+    for (int variant = 0; variant < 2; variant++) begin
+      $display("[%0d] loads: load chains that %s", cycle, variant ? "miss" : "hit");
+      gate_load(7, gate_serial, gate_tag);
+      send_group();
+      add_op(3, 1'b1, gate_tag, -1, -1, 1, load_serial, load_tag);
+      add_op(3, 1'b0, load_tag, -1, -1, 1, a_serial, a_tag);
+      add_op(3, 1'b0, a_tag, const_tag(0), -1, 1, b_serial, dst);
+      add_op(7, 1'b1, gate_tag, -1, -1, 1, load7_serial, load7_tag);
+      add_op(0, 1'b0, load7_tag, -1, -1, 1, a7_serial, a7_tag);
+      add_op(1, 1'b0, a7_tag, -1, -1, 1, b7_serial, b7_tag);
+      add_op(1, 1'b0, b7_tag, -1, -1, 1, c7_serial, dst);
+      send_group();
+      miss_plan[load_serial] = variant ? 15 : PLAN_HIT;
+      miss_plan[load7_serial] = variant ? 12 : PLAN_HIT;
+      idle(30);
+      open_gate(gate_serial);
+      drain(300);
+      if (variant == 0) begin
+        expect_issue("same-tile op on a load that hit", a_serial, issue_of(load_serial) + 1);
+        expect_issue("same-tile op on a speculative op", b_serial, issue_of(a_serial) + 1);
+        expect_issue("remote op on a load that hit", a7_serial, issue_of(load7_serial) + 4);
+        expect_issue("remote op on a speculative op", b7_serial, issue_of(a7_serial) + 4);
+        expect_issue("local op on a remote speculative op", c7_serial, issue_of(b7_serial) + 1);
+      end else begin
+        int chain [5] = '{a_serial, b_serial, a7_serial, b7_serial, c7_serial};
+        foreach (chain[n])
+          if (model.issue_count(index_of(chain[n])) < 2)
+            fail($sformatf("op %0d, issued %0d time(s), was not replayed after its load missed",
+                           chain[n], model.issue_count(index_of(chain[n]))));
+      end
+    end
+
+    // Loads that take their address from loads
+    $display("[%0d] loads: load to load chains", cycle);
+    add_op(3, 1'b1, const_tag(0), -1, -1, 1, serial, tag);
+    miss_plan[serial] = PLAN_HIT;
+    add_op(7, 1'b1, tag, -1, -1, 1, serial, tag);
+    miss_plan[serial] = PLAN_HIT;
+    add_op(2, 1'b0, tag, -1, -1, 1, serial, dst);
+    send_group();
+    add_op(3, 1'b1, const_tag(1), -1, -1, 1, serial, tag);
+    miss_plan[serial] = 15;
+    add_op(3, 1'b1, tag, -1, -1, 1, serial, tag);
+    miss_plan[serial] = 6;
+    add_op(4, 1'b0, tag, -1, -1, 1, serial, dst);
+    send_group();
+    add_op(7, 1'b1, const_tag(2), -1, -1, 1, serial, tag);
+    miss_plan[serial] = PLAN_HIT;
+    add_op(6, 1'b0, tag, -1, -1, 1, serial, tag);
+    add_op(3, 1'b1, tag, const_tag(3), -1, 1, serial, tag);
+    miss_plan[serial] = PLAN_HIT;
+    add_op(5, 1'b0, tag, -1, -1, 1, serial, dst);
+    send_group();
+    add_op(7, 1'b1, const_tag(3), -1, -1, 1, serial, tag);
+    miss_plan[serial] = 20;
+    add_op(7, 1'b1, tag, -1, -1, 1, serial, tag);
+    miss_plan[serial] = PLAN_HIT;
+    add_op(7, 1'b0, tag, -1, -1, 1, serial, dst);
+    send_group();
+    drain(400);
+
+    // A load whose address comes from a speculative op waits for its confirmation
+    $display("[%0d] sequence load on a speculative source: load X waits for S to be confirmed", cycle);
+    begin
+      int h_serial;
+      int s_serial;
+      int x_serial;
+      add_op(7, 1'b1, const_tag(2), -1, -1, 1, h_serial, tag);
+      miss_plan[h_serial] = PLAN_HIT;
+      add_op(6, 1'b0, tag, -1, -1, 1, s_serial, tag);
+      add_op(3, 1'b1, tag, const_tag(3), -1, 1, x_serial, tag);
+      miss_plan[x_serial] = PLAN_HIT;
+      send_group();
+      drain(200);
+      if (!spec_of(s_serial))
+        fail($sformatf("load on a speculative source: S issued at %0d without iss_spec", issue_of(s_serial)));
+      else if (issue_of(x_serial) < final_of(s_serial) - 1 || issue_of(x_serial) > final_of(s_serial) + 2)
+        fail($sformatf("load on a speculative source: load X issued at %0d, S released at %0d",
+                       issue_of(x_serial), final_of(s_serial)));
+      else
+        $display("[%0d] load on a speculative source: S issued at %0d, released at %0d, load X issued at %0d",
+                 cycle, issue_of(s_serial), final_of(s_serial), issue_of(x_serial));
+    end
+
+    // Two loads of one bin, one missing and one hitting
+    $display("[%0d] sequence hit and miss in one bin: the hit load's wakeups arrive in the miss's drop window", cycle);
+    for (int rep = 0; rep < 16; rep++) begin
+      int gap = 7 + rep % 4;
+      int miss_serial;
+      int hit_serial;
+      int a_serial;
+      int c_serial;
+      int g_serial;
+      wait_cycle(cycle + 5 * (rep % 4));
+      add_op(3, 1'b1, const_tag(rep), -1, -1, 1, miss_serial, tag);
+      miss_plan[miss_serial] = 30;
+      add_op(2, 1'b0, tag, -1, -1, 1, serial, dst);
+      send_group();
+      idle(gap - 1);
+      add_op(3, 1'b1, const_tag(rep + 1), -1, -1, 1, hit_serial, tag);
+      miss_plan[hit_serial] = PLAN_HIT;
+      add_op(1, 1'b0, tag, -1, -1, 1, a_serial, a_tag);
+      add_op(3, 1'b0, tag, -1, -1, 1, serial, dst);
+      add_op(5, 1'b0, a_tag, -1, -1, 1, c_serial, dst);
+      add_op(6, 1'b0, tag, a_tag, -1, 1, g_serial, dst);
+      send_group();
+      idle(14 + 3 * (rep % 8));
+      wait_issue("hit and miss in one bin", g_serial, 60);
+
+      // Dependents of the hit load in other tiles are never squashed and never wait for the fill
+      expect_issue("hit and miss in one bin: remote op on the hit load", a_serial, issue_of(hit_serial) + REMOTE_CYCLES);
+      expect_issue("hit and miss in one bin: remote op on it", c_serial, issue_of(a_serial) + REMOTE_CYCLES);
+      expect_issue("hit and miss in one bin: remote op on both", g_serial, issue_of(a_serial) + REMOTE_CYCLES);
+      if (issues_of(a_serial) != 1 || issues_of(c_serial) != 1 || issues_of(g_serial) != 1)
+        fail($sformatf("hit and miss in one bin: dependents of the hit load issued %0d, %0d and %0d times",
+                       issues_of(a_serial), issues_of(c_serial), issues_of(g_serial)));
+      $display("[%0d] hit and miss in one bin: miss load at %0d, hit load at %0d", cycle,
+               issue_of(miss_serial), issue_of(hit_serial));
+    end
+    drain(400);
+
+    // Speculative ops that fill a shadow buffer, released all at once by a gate
+    $display("[%0d] sequence shadow buffer full: speculative ops of tile 7 wait for a release", cycle);
+    gate_load(3, gate_serial, gate_tag);
+    send_group();
+    add_op(7, 1'b1, gate_tag, -1, -1, 1, load7_serial, load7_tag);
+    miss_plan[load7_serial] = PLAN_HIT;
+    for (int n = 0; n < 20; n++)
+      add_op(7, 1'b0, load7_tag, const_tag(n), -1, 1, shadow_serial[n], dst);
+    for (int n = 0; n < 16; n++)
+      add_op(6, 1'b0, load7_tag, -1, -1, 1, serial, dst);
+    add_op(7, 1'b1, const_tag(1), -1, -1, 1, serial, dst);
+    send_group();
+    idle(40);
+    model.clear_peaks();
+    open_gate(gate_serial);
+    drain(400);
+    expect_issue("first speculative op behind a load", shadow_serial[0], issue_of(load7_serial) + 1);
+    for (int n = 1; n < iq_reference::SHADOW_DEPTH; n++)
+      expect_issue("speculative op into the shadow buffer", shadow_serial[n], issue_of(shadow_serial[n - 1]) + 1);
+    if (model.spec_peak[7] != iq_reference::SHADOW_DEPTH)
+      fail($sformatf("shadow buffer of tile 7 peaked at %0d unreleased ops, expected %0d",
+                     model.spec_peak[7], iq_reference::SHADOW_DEPTH));
+    begin
+      int first_release = NEVER_CYCLE;
+      for (int n = 0; n < iq_reference::SHADOW_DEPTH; n++)
+        if (final_of(shadow_serial[n]) != NEVER_CYCLE && (first_release == NEVER_CYCLE || final_of(shadow_serial[n]) < first_release))
+          first_release = final_of(shadow_serial[n]);
+      if (first_release == NEVER_CYCLE)
+        fail("shadow buffer full: no speculative op of tile 7 was released");
+      else if (issue_of(shadow_serial[iq_reference::SHADOW_DEPTH]) < first_release - 1 ||
+               issue_of(shadow_serial[iq_reference::SHADOW_DEPTH]) > first_release + 3)
+        fail($sformatf("shadow buffer full: op %0d issued at %0d, the first release of tile 7 came at %0d",
+                       shadow_serial[iq_reference::SHADOW_DEPTH], issue_of(shadow_serial[iq_reference::SHADOW_DEPTH]),
+                       first_release));
+      else
+        $display("[%0d] shadow buffer full: op %0d held until %0d, first release at %0d", cycle,
+                 shadow_serial[iq_reference::SHADOW_DEPTH], issue_of(shadow_serial[iq_reference::SHADOW_DEPTH]), first_release);
+    end
+
+    // A W0 head woken by a fill must stay
+    $display("[%0d] loads: head woken by a fill", cycle);
+    gate_load(3, long_serial, long_tag);
+    gate_load(7, short_serial, short_tag);
+    send_group();
+    for (int n = 0; n < 2 * iq_reference::WINDOW_DEPTH + 3; n++) begin
+      add_op(0, 1'b0, long_tag, -1, -1, 1, serial, dst);
+      send_group();
+    end
+    idle(40);
+    add_op(0, 1'b0, short_tag, -1, -1, 1, x3_serial, dst);
+    send_group();
+    x3_dispatch = cycle - 1;
+    if (!fill_manual(short_serial, x3_dispatch + 2))
+      fail("fill scenario: the short load had not missed");
+    repeat (30) idle(1);
+    if (issue_of(x3_serial) <= x3_dispatch + 2 || issue_of(x3_serial) > x3_dispatch + 2 + 7)
+      fail($sformatf("W0 head woken by a fill at %0d issued at %0d, expected by %0d",
+                     x3_dispatch + 2, issue_of(x3_serial), x3_dispatch + 2 + 7));
+    else
+      $display("[%0d] W0 head woken by a fill at %0d issued at %0d", cycle, x3_dispatch + 2, issue_of(x3_serial));
+    open_gate(long_serial);
+    drain(400);
+
+    // Replay protocol corner cases
+    seq_miss_cycle_write();
+    seq_squashed_wait();
+    seq_epoch_edge_spec();
+    seq_epoch_edge_miss();
+
+    // Random mix with many misses
+    $display("[%0d] loads: random mix", cycle);
+    random_miss_percent = 40;
+    random_fill_max = 30;
+    random_traffic(400, 50, 40, 50);
+    drain(600);
+
+    expect_at_least("replays", model.count_replay, 10);
+    expect_at_least("misses", load_misses, 20);
+    expect_at_least("exact local checks", model.count_exact_local, 3);
+    expect_at_least("exact remote checks", model.count_exact_remote, 3);
+  endtask
+
+  // All lanes at one tile behind long misses. At a depth of 8 a tile holds at most 48 slots
+  // (four windows and the shadow buffer), so the slot free list of 64 never runs out here and
+  // the W0 credits are the limit that stops the crossbar.
+  bit gate_opened;
+  int full_cycles;
+  int one_tile_watch = -1;
+
+  always @(cycle_done)
+    if (one_tile_watch >= 0 && model.spec_open[one_tile_watch] >= SHADOW_DEPTH &&
+        model.waiting(one_tile_watch) >= 4 * WINDOW_DEPTH && disp_ready !== 1'b1)
+      full_cycles++;
+
+  task automatic test_one_tile();
+    int serial;
+    int dst;
+    int gate_serial [3];
+    int gate_tag [3];
+    int low_before;
+
+    for (int round = 0; round < 2; round++) begin
+      int tile = round ? 0 : 3;
+      int load_tile = round ? 7 : 3;
+      $display("[%0d] sequence one tile: all lanes at tile %0d, shadow buffer full of squashed ops", cycle, tile);
+      model.clear_peaks();
+      full_cycles = 0;
+      one_tile_watch = tile;
+
+      // Speculative ops squashed by three misses fill the shadow buffer until the fills
+      for (int n = 0; n < 3; n++) begin
+        gate_load(load_tile, gate_serial[n], gate_tag[n]);
+        send_group();
+        for (int g = 0; g < 2; g++) begin
+          for (int i = 0; i < 5; i++)
+            add_op(tile, 1'b0, gate_tag[n], const_tag(i), -1, 1, serial, dst);
+          send_group();
+        end
+        idle(12);
+      end
+
+      // Open the gates from a side process, since dispatch stalls until they are open
+      low_before = ready_low_cycles;
+      gate_opened = 0;
+      fork
+        begin
+          repeat (200) @(cycle_done);
+          if (ready_low_cycles - low_before < 50)
+            fail($sformatf("disp_ready fell for only %0d cycles with tile %0d full", ready_low_cycles - low_before, tile));
+          for (int n = 0; n < 3; n++)
+            open_gate(gate_serial[n]);
+          gate_opened = 1;
+        end
+      join_none
+      for (int g = 0; g < 12; g++) begin
+        for (int i = 0; i < 8; i++)
+          add_op(tile, 1'b0, (i == 0 || g == 0) ? gate_tag[0] : dst, const_tag(i), -1, 1, serial, dst);
+        send_group();
+      end
+      wait (gate_opened);
+      drain(800);
+      one_tile_watch = -1;
+      expect_at_least($sformatf("peak open ops in tile %0d", tile), model.open_peak[tile], 4 * WINDOW_DEPTH + SHADOW_DEPTH);
+      expect_at_least($sformatf("peak unreleased speculative ops in tile %0d", tile), model.spec_peak[tile], SHADOW_DEPTH);
+      expect_at_least($sformatf("cycles with tile %0d's shadow buffer and windows full and dispatch stopped", tile), full_cycles, 50);
+    end
+  endtask
+
+  // Core reset alone, in mid-traffic
+  task automatic test_reset_core();
+    bit [31:0] data;
+    bit error;
+    random_miss_percent = 25;
+    random_fill_max = 30;
+    fork
+      random_traffic(700, 60, 30, 40);
+    join_none
+    repeat (200) @(cycle_done);
+
+    $display("[%0d] reset_core: rst_n low", cycle);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    repeat (4) @(posedge pclk);
+    apb_expect_read("STATUS in core reset", ADDR_STATUS, 32'h1, 32'h1F, 1'b0);
+    apb_expect_read("ERROR_STATUS in core reset", ADDR_ERROR_STATUS, 32'h0, 32'h0, 1'b1);
+    apb_expect_read("MBIST_RESULT in core reset", ADDR_MBIST_RESULT, 32'h0, 32'h0, 1'b1);
+    apb_expect_write("MBIST_CONTROL in core reset", ADDR_MBIST_CONTROL, 32'h1, 4'hF, 1'b1);
+    @(negedge clk);
+    rst_n = 1'b1;
+    $display("[%0d] reset_core: rst_n high, dispatch held and APB access at once", cycle);
+    apb_read(ADDR_ERROR_STATUS, data, error);
+    if (!error && data != 32'h0)
+      fail($sformatf("ERROR_STATUS just after core reset reads %08h", data));
+    repeat (2) @(posedge pclk);
+    apb_expect_read("STATUS after core reset", ADDR_STATUS, 32'h0, 32'h1F, 1'b0);
+    apb_expect_read("MBIST_RESULT after core reset", ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
+    wait (!traffic_busy);
+    drain(800);
+  endtask
+
+  // APB reset alone, in mid-traffic
+  task automatic test_reset_apb();
+    bit [31:0] data;
+    bit error;
+    fork
+      random_traffic(900, 60, 30, 40);
+    join_none
+    random_miss_percent = 20;
+    repeat (100) @(cycle_done);
+    apb_expect_read("ID", ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0);
+
+    // Reset the APB domain in the middle of a core-side access
+    $display("[%0d] reset_apb: presetn low during a core-side access", cycle);
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= ADDR_MBIST_RESULT;
+    apb_penable <= 1'b0;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    @(negedge pclk);
+    presetn = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      @(posedge pclk);
+      if (n >= 3 && apb_pready !== 1'b0)
+        fail($sformatf("PREADY %b while the APB domain is in reset", apb_pready));
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    @(negedge pclk);
+    presetn = 1'b1;
+    $display("[%0d] reset_apb: presetn high, access at once", cycle);
+    apb_expect_read("ID just after APB reset", ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_read("MBIST_RESULT after APB reset", ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
+    apb_expect_read("STATUS after APB reset", ADDR_STATUS, 32'h0, 32'h1F, 1'b0);
+    apb_expect_write("ERROR_STATUS clear after APB reset", ADDR_ERROR_STATUS, 32'h1, 4'h1, 1'b0);
+    apb_expect_read("ERROR_STATUS after APB reset", ADDR_ERROR_STATUS, 32'h0, 32'h7F1, 1'b0);
+    wait (!traffic_busy);
+    drain(800);
+  endtask
+
+  // MBIST started during traffic
+  bit mbist_watch = 0;
+  bit mbist_running = 0;
+  int mbist_rise = NEVER_CYCLE;
+  int mbist_issues = 0;
+
+  always @(cycle_done) begin
+    if (mbist_watch && mbist_rise == NEVER_CYCLE && disp_ready === 1'b1)
+      mbist_rise = cycle - 1;
+    if (mbist_watch && mbist_running && mbist_rise == NEVER_CYCLE && iss_valid !== 8'h00)
+      mbist_issues++;
+  end
+
+  task automatic test_mbist();
+    bit [31:0] data;
+    bit error;
+    int start_cycle;
+    int running_cycle = NEVER_CYCLE;
+    int polls = 0;
+    int dispatched_before;
+    int ready_after;
+    random_miss_percent = 20;
+    fork
+      random_traffic(1400, 60, 30, 40);
+    join_none
+    repeat (150) @(cycle_done);
+
+    $display("[%0d] mbist: START during traffic", cycle);
+    apb_expect_write("MBIST START", ADDR_MBIST_CONTROL, 32'h1, 4'h1, 1'b0);
+    start_cycle = cycle;
+    repeat (6) @(cycle_done);
+    mbist_watch = 1;
+    do begin
+      apb_read(ADDR_STATUS, data, error);
+      polls++;
+      if (error)
+        fail("STATUS read failed during MBIST");
+      if (data[1] && !data[4] && !data[2]) begin
+        if (running_cycle == NEVER_CYCLE) begin
+          running_cycle = cycle;
+          mbist_running = 1;
+          $display("[%0d] mbist: running", cycle);
+        end
+        if (polls % 8 == 0)
+          apb_expect_write("MBIST START while busy", ADDR_MBIST_CONTROL, 32'h1, 4'h1, 1'b0);
+      end
+    end while (!data[2] && polls < 400);
+    $display("[%0d] mbist: done %0d cycles after START, disp_ready rose at %0d, STATUS %08h",
+             cycle, cycle - start_cycle, mbist_rise, data);
+    if (data[4:1] != 4'b0010)
+      fail($sformatf("STATUS at the end of MBIST is %08h, expected DONE alone", data));
+    if (running_cycle == NEVER_CYCLE)
+      fail("MBIST never seen running");
+    else if (mbist_rise != NEVER_CYCLE && mbist_rise < running_cycle)
+      fail($sformatf("disp_ready rose at %0d, before MBIST was seen running at %0d", mbist_rise, running_cycle));
+    if (mbist_issues != 0)
+      fail($sformatf("%0d cycles with an issue while MBIST ran", mbist_issues));
+    mbist_running = 0;
+    apb_expect_read("MBIST_RESULT", ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
+    apb_expect_read("MBIST_CONTROL reads zero", ADDR_MBIST_CONTROL, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    dispatched_before = model.op_count;
+
+    // Traffic resumes at once, so disp_ready may already be low again for backpressure
+    ready_after = 0;
+    repeat (40) begin
+      @(cycle_done);
+      if (disp_ready === 1'b1)
+        ready_after++;
+    end
+    if (mbist_rise == NEVER_CYCLE || ready_after == 0)
+      fail("disp_ready did not rise again after MBIST finished");
+    mbist_watch = 0;
+    apb_expect_read("STATUS stays idle", ADDR_STATUS, 32'h4, 32'h1F, 1'b0);
+    wait (!traffic_busy);
+    if (model.op_count == dispatched_before)
+      fail("traffic did not resume after MBIST");
+    drain(800);
+  endtask
+
+  // Registers, errors and the load protocol error
+  task automatic test_apb();
+    bit [11:0] unmapped [6] = '{12'h014, 12'h018, 12'h01C, 12'h100, 12'h7FC, 12'hFFC};
+    int serial;
+    int dst;
+
+    $display("[%0d] apb: registers", cycle);
+    apb_expect_read("ID", ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_write("ID is read-only", ADDR_ID, 32'h0, 4'hF, 1'b1);
+    apb_expect_read("ID after write", ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_read("STATUS", ADDR_STATUS, 32'h0, 32'h1F, 1'b0);
+    apb_expect_write("STATUS is read-only", ADDR_STATUS, 32'h1F, 4'hF, 1'b1);
+    apb_expect_read("MBIST_CONTROL reads zero", ADDR_MBIST_CONTROL, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_write("START with byte 0 masked", ADDR_MBIST_CONTROL, 32'h1, 4'hE, 1'b0);
+    apb_expect_write("MBIST_CONTROL zero", ADDR_MBIST_CONTROL, 32'h0, 4'hF, 1'b0);
+    repeat (20) @(cycle_done);
+    apb_expect_read("STATUS after masked START", ADDR_STATUS, 32'h0, 32'h1F, 1'b0);
+    if (disp_ready !== 1'b1)
+      fail("disp_ready fell after a START write with its byte masked");
+    apb_expect_read("MBIST_RESULT", ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
+    apb_expect_write("MBIST_RESULT is read-only", ADDR_MBIST_RESULT, 32'hFF, 4'hF, 1'b1);
+    apb_expect_read("ERROR_STATUS", ADDR_ERROR_STATUS, 32'h0, 32'h7F1, 1'b0);
+    foreach (unmapped[n]) begin
+      apb_expect_read("unmapped read", unmapped[n], 32'h0, 32'h0, 1'b1);
+      apb_expect_write("unmapped write", unmapped[n], 32'hFFFF_FFFF, 4'hF, 1'b1);
+    end
+
+    // Loads for tiles without a load pipe
+    $display("[%0d] apb: load protocol errors", cycle);
+    model.allow_bad_load = 1;
+    add_op(2, 1'b0, const_tag(0), -1, -1, 1, serial, dst);
+    add_op(6, 1'b0, const_tag(0), -1, -1, 1, serial, dst);
+    add_op(0, 1'b1, const_tag(1), -1, -1, 1, serial, dst);
+    add_op(3, 1'b1, const_tag(1), -1, -1, 1, serial, dst);
+    send_group();
+    idle(20);
+    apb_expect_read("ERROR_STATUS after a load to tile 0 lane 2", ADDR_ERROR_STATUS, 32'h0000_0201, 32'h7F1, 1'b0);
+    skip_lane();
+    skip_lane();
+    skip_lane();
+    skip_lane();
+    skip_lane();
+    skip_lane();
+    add_op(5, 1'b1, const_tag(2), -1, -1, 1, serial, dst);
+    send_group();
+    idle(20);
+    apb_expect_read("ERROR_STATUS keeps the first offender", ADDR_ERROR_STATUS, 32'h0000_0201, 32'h7F1, 1'b0);
+    apb_expect_write("ERROR_STATUS clear with byte 0 masked", ADDR_ERROR_STATUS, 32'h1, 4'hE, 1'b0);
+    apb_expect_write("ERROR_STATUS write zero", ADDR_ERROR_STATUS, 32'h0, 4'hF, 1'b0);
+    apb_expect_read("ERROR_STATUS not cleared", ADDR_ERROR_STATUS, 32'h0000_0201, 32'h7F1, 1'b0);
+    apb_expect_write("ERROR_STATUS clear", ADDR_ERROR_STATUS, 32'h1, 4'h1, 1'b0);
+    apb_expect_read("ERROR_STATUS cleared", ADDR_ERROR_STATUS, 32'h0, 32'h7F1, 1'b0);
+    add_op(3, 1'b1, const_tag(2), -1, -1, 1, serial, dst);
+    add_op(4, 1'b1, const_tag(2), -1, -1, 1, serial, dst);
+    add_op(7, 1'b1, const_tag(2), -1, -1, 1, serial, dst);
+    add_op(1, 1'b0, const_tag(2), -1, -1, 1, serial, dst);
+    add_op(2, 1'b0, const_tag(2), -1, -1, 1, serial, dst);
+    add_op(6, 1'b1, const_tag(2), -1, -1, 1, serial, dst);
+    send_group();
+    idle(20);
+    apb_expect_read("ERROR_STATUS records the oldest lane", ADDR_ERROR_STATUS, 32'h0000_0141, 32'h7F1, 1'b0);
+    apb_expect_write("ERROR_STATUS clear", ADDR_ERROR_STATUS, 32'h1, 4'hF, 1'b0);
+    add_op(3, 1'b1, const_tag(3), -1, -1, 1, serial, dst);
+    add_op(7, 1'b1, const_tag(3), -1, -1, 1, serial, dst);
+    send_group();
+    idle(20);
+    apb_expect_read("ERROR_STATUS after legal loads", ADDR_ERROR_STATUS, 32'h0, 32'h7F1, 1'b0);
+    drain(200);
+    model.allow_bad_load = 0;
+  endtask
+
+  task automatic test_random();
+    random_miss_percent = 30;
+    random_fill_max = 40;
+    $display("[%0d] random: seed %0d", cycle, seed);
+    random_traffic(2500, 70, 30, 40);
+    drain(2000);
+  endtask
+
+  // Number of the test process to start
+  function automatic int test_number(string name);
+    case (name)
+      "workload":    return 0;
+      "chains":      return 1;
+      "loads":       return 2;
+      "one_tile":    return 3;
+      "reset_core":  return 4;
+      "reset_apb":   return 5;
+      "mbist":       return 6;
+      "apb":         return 7;
+      "random":      return 8;
+      default:      return -1;
+    endcase
+  endfunction
+
+  // Print the result and stop
+  task automatic finish_run();
+    $display("checks: %0d issues, %0d replays, %0d releases, %0d speculative, exact local %0d, exact remote %0d, dispatch bound %0d, exempt %0d",
+             model.count_issue, model.count_replay, model.count_release, model.count_spec,
+             model.count_exact_local, model.count_exact_remote, model.count_bound_dispatch, model.count_exempt);
+    $display("loads: %0d issued, %0d missed; disp_ready low %0d cycles", load_issues, load_misses, ready_low_cycles);
+    if (model.errors != 0)
+      $display("BENCH FAIL %0d errors in %s", model.errors, test_name);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    run_salt = 32'h3C6E_F372 ^ seed;
+    group.salt = run_salt;
+    reset_generator();
+    clear_schedule();
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    power_on_reset();
+    if (test_number(test_name) < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    run_test = test_number(test_name);
+  end
+
+  // Each test runs in its own process, which keeps every generated routine small
+  initial begin
+    wait (run_test == 0);
+    test_workload();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_test == 1);
+    test_chains();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_test == 2);
+    test_loads();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_test == 3);
+    test_one_tile();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_test == 4);
+    test_reset_core();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_test == 5);
+    test_reset_apb();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_test == 6);
+    test_mbist();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_test == 7);
+    test_apb();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_test == 8);
+    test_random();
+    finish_run();
+  end
+
+endmodule
