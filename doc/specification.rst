@@ -360,10 +360,15 @@ buffer masks, from the mask formed in that cycle for the op selected in the
 last cycle of the previous epoch, from the local write of that cycle, and from
 wakeups that arrive in the first three cycles of the epoch, which were sent
 before it. A register or shadow entry whose mask becomes empty is confirmed.
-The speculative bits read at select still hold the bin in the first cycle, so
-an op selected then whose only bin is the dying one is issued with
-``iss_spec`` high, gets an empty mask and leaves the shadow buffer at the next
-exit.
+A head reads each source's speculative bit as it stood at the start of the
+cycle, before that cycle's bin clear, and a source bypassed from the op
+selected in the previous cycle carries that op's own ``iss_spec``. This keeps
+the bin clear out of the one-cycle loop. So an op selected in the first cycle
+of its bins' death, or one that bypasses from an op issued with ``iss_spec``
+in the previous cycle in the same tile, issues with ``iss_spec`` high. Its
+mask then comes out empty, it enters the shadow buffer and it is released at
+the next shadow exit. A load held by the load rule issues one cycle later in
+that case.
 
 A load selected in cycle s has its miss applied in all tiles in cycle s + M,
 with M = 10: 3 cycles from select to the issue port, ``LOAD_MISS_CYCLES`` to
