@@ -391,14 +391,22 @@ module baroque_iq_tb;
   int stat_last = NEVER_CYCLE;
   bit cascade_on = 0;
   int run_length = 0;
-  int passed_older = 0;
   longint run_latency = 0;
   longint run_ops = 0;
+  int run_overtakes [8];
+  int run_passed_depth [8];
+  int run_passed_double [8];
   int best_length = 0;
   longint best_latency = 0;
   longint best_ops = 0;
+  int best_overtakes [8];
+  int best_passed_depth [8];
+  int best_passed_double [8];
   real run_start_ns;
   real best_start_ns;
+
+  // Younger ops of its tile that issued before each waiting op
+  int passed_by [int];
 
   function automatic void close_run();
     if (run_length > best_length) begin
@@ -406,10 +414,46 @@ module baroque_iq_tb;
       best_length = run_length;
       best_latency = run_latency;
       best_ops = run_ops;
+      best_overtakes = run_overtakes;
+      best_passed_depth = run_passed_depth;
+      best_passed_double = run_passed_double;
     end
     run_length = 0;
     run_latency = 0;
     run_ops = 0;
+    for (int i = 0; i < 8; i++) begin
+      run_overtakes[i] = 0;
+      run_passed_depth[i] = 0;
+      run_passed_double[i] = 0;
+    end
+  endfunction
+
+  // Count the passes made by an op at its first issue, and those it suffered
+  function automatic void count_passes(int k, bit in_run);
+    int tile = model.op_tile[k];
+    int passes = passed_by.exists(k) ? passed_by[k] : 0;
+    bit overtakes = 0;
+    for (int n = 0; n < model.tile_open[tile].size(); n++) begin
+      int older = model.tile_open[tile][n];
+      if (older < k && model.op_issues[older] == 0) begin
+        overtakes = 1;
+        if (passed_by.exists(older))
+          passed_by[older]++;
+        else
+          passed_by[older] = 1;
+      end
+    end
+    passed_by.delete(k);
+    if (!in_run)
+      return;
+    run_latency += cycle - model.op_dispatch[k];
+    run_ops++;
+    if (overtakes)
+      run_overtakes[tile]++;
+    if (passes > WINDOW_DEPTH)
+      run_passed_depth[tile]++;
+    if (passes > 2 * WINDOW_DEPTH)
+      run_passed_double[tile]++;
   endfunction
 
   // Cycle monitor
@@ -448,6 +492,8 @@ module baroque_iq_tb;
         accept_cycle = cycle;
       if (disp_ready !== 1'b1)
         ready_low_cycles++;
+      else
+        model.ready_rose(cycle);
       if (group_accepted)
         for (int i = 0; i < 8; i++)
           if (disp_valid[i])
@@ -497,22 +543,20 @@ module baroque_iq_tb;
           stat_last = cycle;
         end
       end
-      if (cascade_on && iss_valid == 8'hFF) begin
-        if (run_length == 0) begin
-          run_start_ns = $realtime - period_ns;
-        end
-        run_length++;
-        for (int i = 0; i < 8; i++) begin
-          watched = model.find(iss_payload[64*i +: 64]);
-          if (watched != NONE) begin
-            run_latency += cycle - model.op_dispatch[watched];
-            run_ops++;
-            if (model.passes_older(watched))
-              passed_older++;
+      if (cascade_on) begin
+        if (iss_valid == 8'hFF) begin
+          if (run_length == 0)
+            run_start_ns = $realtime - period_ns;
+          run_length++;
+        end else if (run_length != 0)
+          close_run();
+        for (int i = 0; i < 8; i++)
+          if (iss_valid[i] === 1'b1) begin
+            watched = model.find(iss_payload[64*i +: 64]);
+            if (watched != NONE && model.op_issues[watched] == 1 && model.op_first_issue[watched] == cycle)
+              count_passes(watched, iss_valid == 8'hFF);
           end
-        end
-      end else if (run_length != 0)
-        close_run();
+      end
     end
 
     if (cycle > max_cycles) begin
@@ -829,15 +873,34 @@ module baroque_iq_tb;
     $display("[%0d] out of reset", cycle);
   endtask
 
-  // Sustained workload: independent ops, then the cascade
+  // Sustained workload: independent ops, then the cascade. In the cascade each tile takes a
+  // chained op in every fourth group and ready ops in the others. A chained op reads the chained
+  // op of the other tile of its column from four groups earlier, so every chained op waits
+  // CASCADE_LAG cycles after reaching its W0 head and moves on to W3. Because CASCADE_LAG is a
+  // multiple of four, it issues in the very cycle in which its tile's next chained op leaves
+  // the W0 head, and the tile issues in every cycle. The first chained op of each column waits
+  // for a load that missed, which the bench fills at the cycle that sets the lag.
+  localparam int CASCADE_LAG = 28;
+
   task automatic test_workload();
     int independent_groups = 800;
     int cascade_groups = 1400;
-    int cascade_tag [16][8];
+    int gate_serial [4];
+    int gate_tag [4];
+    int gates = 0;
+    int chain_tag [4][2];
+    int next_tag [4][2];
     int serial;
     int dst;
     real rate;
     real mean_latency;
+    int least_overtakes = 1 << 30;
+    int least_depth = 1 << 30;
+    int least_double = 1 << 30;
+    int total_overtakes = 0;
+    int total_depth = 0;
+    int total_double = 0;
+    string per_tile = "";
 
     $display("[%0d] workload: independent phase, %0d groups", cycle, independent_groups);
     stats_on = 1;
@@ -845,21 +908,40 @@ module baroque_iq_tb;
       for (int i = 0; i < 8; i++) begin
         bit load = (i == 3 || i == 7) && (g % 3 == 0);
         add_op(i, load, const_tag(g + i), (g % 2) ? const_tag(g + i + 1) : -1, -1, 1, serial, dst);
+
+        // Hold the last loads far enough from the cascade for their misses to land first
+        if (load && g >= independent_groups - 24 && gates < 4) begin
+          miss_plan[serial] = PLAN_MANUAL;
+          gate_serial[gates] = serial;
+          gate_tag[gates] = dst;
+          gates++;
+        end
       end
       send_group();
     end
 
-    $display("[%0d] sequence cascade: %0d groups, every tile issuing every cycle on remote wakeups", cycle, cascade_groups);
+    $display("[%0d] sequence cascade: %0d groups, chained ops waiting %0d cycles behind ready ops", cycle,
+             cascade_groups, CASCADE_LAG);
     for (int g = 0; g < cascade_groups; g++) begin
-      int back = (g < 15) ? 3 : 4;
+      int column = g % 4;
       if (g == 60)
         cascade_on = 1;
       for (int i = 0; i < 8; i++) begin
-        int source = (g >= back) ? cascade_tag[(g - back) % 16][(i + 1) % 8] : const_tag(i);
-        add_op(i, 1'b0, source, const_tag(g + i), -1, 1, serial, dst);
-        cascade_tag[g % 16][i] = dst;
+        if (i % 4 == column) begin
+          int side = i / 4;
+          int source = (g < 4) ? gate_tag[column] : chain_tag[column][1 - side];
+          add_op(i, 1'b0, source, const_tag(g + i), -1, 1, serial, next_tag[column][side]);
+        end else
+          add_op(i, 1'b0, const_tag(g + i), (g % 2) ? const_tag(g + i + 1) : -1, -1, (g + i) % 3 != 0, serial, dst);
       end
+      chain_tag[column] = next_tag[column];
       send_group();
+
+      // Fill each column's gate so that its first chained op is ready CASCADE_LAG cycles after
+      // its W0 head, the fill taking four cycles to a select
+      if (g < 4)
+        if (!fill_manual(gate_serial[g], accept_cycle + 1 + CASCADE_LAG))
+          fail($sformatf("cascade: gate load %0d had not missed", gate_serial[g]));
     end
     idle(1);
     repeat (40) @(cycle_done);
@@ -875,22 +957,47 @@ module baroque_iq_tb;
       fail($sformatf("sustained issue rate %0.3f below 7.0", rate));
     if (best_length < cascade_groups / 2) begin
       fail($sformatf("longest run with all eight tiles issuing in the cascade is %0d cycles", best_length));
-    end else begin
-      // Trim the run's edges so that the window lies inside it
+      return;
+    end
+
+    // Trim the run's edges so that the window lies inside it
+    begin
       real from_ns = best_start_ns + 8 * period_ns;
       real to_ns = best_start_ns + (best_length - 8) * period_ns;
       mean_latency = real'(best_latency) / real'(best_ops);
       $display("FIGURE power_from_ns %0.3f", from_ns);
       $display("FIGURE power_to_ns %0.3f", to_ns);
       $display("FIGURE power_window_cycles %0d", best_length - 16);
-      $display("FIGURE power_issue_per_cycle 8.000");
+      $display("FIGURE power_issue_per_cycle %0.3f", real'(best_ops) / real'(best_length));
       $display("FIGURE cascade_latency_cycles %0.2f", mean_latency);
-      if (mean_latency <= 8.5)
-        fail($sformatf("cascade ops waited %0.2f cycles from dispatch, so they never waited at a head", mean_latency));
-      else
-        $display("[%0d] cascade: %0d cycles with all eight tiles issuing, mean latency %0.2f, %0d ops passed an older op of their tile",
-                 cycle, best_length, mean_latency, passed_older);
     end
+    if (best_ops != 8 * best_length)
+      fail($sformatf("cascade: %0d first issues in %0d cycles with all eight tiles issuing", best_ops, best_length));
+    if (mean_latency <= 8.5)
+      fail($sformatf("cascade ops waited %0.2f cycles from dispatch, so they never waited at a head", mean_latency));
+
+    // Every tile must show heads that left W0, W1 and W2 unready
+    for (int i = 0; i < 8; i++) begin
+      per_tile = {per_tile, $sformatf(" %0d:%0d/%0d/%0d", i, best_overtakes[i], best_passed_depth[i], best_passed_double[i])};
+      total_overtakes += best_overtakes[i];
+      total_depth += best_passed_depth[i];
+      total_double += best_passed_double[i];
+      if (best_overtakes[i] < least_overtakes)
+        least_overtakes = best_overtakes[i];
+      if (best_passed_depth[i] < least_depth)
+        least_depth = best_passed_depth[i];
+      if (best_passed_double[i] < least_double)
+        least_double = best_passed_double[i];
+    end
+    $display("[%0d] cascade: %0d cycles with all eight tiles issuing, mean latency %0.2f; per tile overtaking ops / ops passed by more than %0d / by more than %0d:%s",
+             cycle, best_length, mean_latency, WINDOW_DEPTH, 2 * WINDOW_DEPTH, per_tile);
+    $display("FIGURE power_overtaking_ops %0d", total_overtakes);
+    $display("FIGURE power_passed_by_depth_ops %0d", total_depth);
+    $display("FIGURE power_passed_by_double_depth_ops %0d", total_double);
+    $display("FIGURE power_tile_least_passed_by_double_depth %0d", least_double);
+    if (least_overtakes == 0 || least_depth == 0 || least_double == 0)
+      fail($sformatf("cascade: a tile in the power window has no op that was overtaken, or passed by more than %0d or %0d younger ops;%s",
+                     WINDOW_DEPTH, 2 * WINDOW_DEPTH, per_tile));
     if (alloc_stalls != 0)
       $display("[%0d] workload: %0d cycles waited for a free register", cycle, alloc_stalls);
   endtask
@@ -1185,93 +1292,87 @@ module baroque_iq_tb;
     return "D";
   endfunction
 
-  // Last cycle of an epoch: D's mask is emptied by the bin clear in the cycle after its select,
-  // and D2 takes D's result through the bypass in that cycle. The offset of D after its load is
-  // swept over a whole epoch, because the bench does not see the tiles' epoch counter. The epoch
-  // phase is then taken as the one that explains every iss_spec seen.
+  // Edge of a bin's death: D reads a load of tile 7 and D2 takes D's result through the bypass.
+  // The load sits at the same place in its epoch in every rep, and D is moved one cycle later
+  // in each, so that D is selected from twelve cycles before the first cycle of the bin's death
+  // to four cycles after it. Heads read the speculative bits as they stood at the start of the
+  // cycle, so D is speculative up to and including that first cycle, and D2 one cycle longer.
   task automatic seq_epoch_edge_spec();
     int reps = EPOCH_CYCLES + 1;
+    int first_offset = -12;
+    int load_place = 4;
     int load_serial;
     int load_tag;
     int d_tag;
     int dst;
     int start;
     int serial [2 * EPOCH_CYCLES + 2];
-    int load_issue [2 * EPOCH_CYCLES + 2];
-    int phase = -1;
+    int death [2 * EPOCH_CYCLES + 2];
     int release_norm = NEVER_CYCLE;
     bit edge_seen = 0;
 
-    $display("[%0d] sequence epoch-edge spec: D selected 16 to 32 cycles after its load, D2 on D's bypass", cycle);
+    $display("[%0d] sequence epoch-edge spec: D selected from %0d to %0d cycles around its bin's death, D2 on D's bypass",
+             cycle, first_offset, first_offset + reps - 1);
+
+    // Place the loads' select cycle at a fixed point of their epoch
     start = cycle + 8;
+    while ((start + DISPATCH_CYCLES - SELECT_TO_PORT - model.epoch_start) % EPOCH_CYCLES != load_place)
+      start++;
+
     for (int r = 0; r < reps; r++) begin
+      int load_issue;
       add_op(7, 1'b1, const_tag(r), -1, -1, 1, load_serial, load_tag);
       miss_plan[load_serial] = PLAN_HIT;
-      send_at("epoch-edge spec", start + 64 * r);
+      send_at("epoch-edge spec", start + 4 * EPOCH_CYCLES * r);
       wait_issue("epoch-edge spec load", load_serial, 60);
-      load_issue[2 * r] = issue_of(load_serial);
-      load_issue[2 * r + 1] = load_issue[2 * r];
+      load_issue = issue_of(load_serial);
+      death[2 * r] = model.bin_death(load_issue);
+      death[2 * r + 1] = death[2 * r];
+      if (load_issue != accept_cycle + DISPATCH_CYCLES)
+        fail($sformatf("epoch-edge spec lost its timing: load dispatched at %0d issued at %0d", accept_cycle, load_issue));
       add_op(3, 1'b0, load_tag, -1, -1, 1, serial[2 * r], d_tag);
       add_op(3, 1'b0, d_tag, -1, -1, 1, serial[2 * r + 1], dst);
-      send_at("epoch-edge spec", load_issue[2 * r] + 8 + r);
+      send_at("epoch-edge spec", death[2 * r] + first_offset + r - DISPATCH_CYCLES);
     end
     drain(400);
-    if (issue_of(serial[1]) != issue_of(serial[0]) + LOCAL_CYCLES)
-      fail($sformatf("epoch-edge spec lost its timing: D2 issued at %0d, D at %0d", issue_of(serial[1]), issue_of(serial[0])));
 
-    // Find the epoch phase that explains iss_spec of every D
-    for (int candidate = 0; candidate < EPOCH_CYCLES && phase < 0; candidate++) begin
-      bit consistent = 1;
-      for (int n = 0; n < 2 * reps; n += 2) begin
-        int offset = issue_of(serial[n]) - load_issue[n] + (load_issue[n] - candidate) % EPOCH_CYCLES;
-        if (spec_of(serial[n]) != (offset < 2 * EPOCH_CYCLES))
-          consistent = 0;
-      end
-      if (consistent)
-        phase = candidate;
-    end
-    if (phase < 0) begin
-      fail("epoch-edge spec: no epoch phase explains iss_spec of the D ops, so a bin clear is not seen in one cycle");
-      for (int n = 0; n < 2 * reps; n++)
-        $display("  rep %0d %s: load %0d, issue %0d, spec %0d, final %0d", n / 2, sweep_name(n), load_issue[n],
-                 issue_of(serial[n]), spec_of(serial[n]), final_of(serial[n]));
-      return;
-    end
-
-    // Check that one bin clear releases its ops together, after every speculative issue
+    // Check the sweep's timing, then iss_spec and the releases against the bin's death
     for (int n = 0; n < 2 * reps; n++) begin
-      int base = load_issue[n] - (load_issue[n] - phase) % EPOCH_CYCLES;
-      int offset = issue_of(serial[n]) - base;
-      if (n % 2 == 0 && spec_of(serial[n]) && offset <= 2 * EPOCH_CYCLES - 4) begin
-        if (release_norm == NEVER_CYCLE)
-          release_norm = final_of(serial[n]) - base;
-        else if (final_of(serial[n]) - base != release_norm)
-          fail($sformatf("epoch-edge spec: D of rep %0d released at %0d after its epoch start, others at %0d",
-                         n / 2, final_of(serial[n]) - base, release_norm));
+      int offset = issue_of(serial[n]) - death[n];
+      int expected = first_offset + n / 2 + n % 2;
+      bit spec_expected = (offset <= n % 2);
+      $display("[%0d] epoch-edge spec rep %0d: %s issued %0d cycles from its bin's death, iss_spec %0d, final %0d",
+               cycle, n / 2, sweep_name(n), offset, spec_of(serial[n]), final_of(serial[n]) - death[n]);
+      if (offset != expected) begin
+        fail($sformatf("epoch-edge spec lost its timing: %s of rep %0d issued at %0d, %0d cycles from its bin's death, planned %0d",
+                       sweep_name(n), n / 2, issue_of(serial[n]), offset, expected));
+        continue;
       end
-    end
-    for (int n = 0; n < 2 * reps; n++) begin
-      int base = load_issue[n] - (load_issue[n] - phase) % EPOCH_CYCLES;
-      int offset = issue_of(serial[n]) - base;
-      $display("[%0d] epoch-edge spec rep %0d: %s issued %0d cycles into the load's epoch, iss_spec %0d, final %0d",
-               cycle, n / 2, sweep_name(n), offset, spec_of(serial[n]), final_of(serial[n]) - base);
-      if (spec_of(serial[n]) != (offset < 2 * EPOCH_CYCLES))
-        fail($sformatf("epoch-edge spec: %s of rep %0d issued at %0d with iss_spec %0d, %0d cycles into its load's epoch (bin dead from %0d)",
-                       sweep_name(n), n / 2, issue_of(serial[n]), spec_of(serial[n]), offset, 2 * EPOCH_CYCLES));
+      if (spec_of(serial[n]) != spec_expected)
+        fail($sformatf("epoch-edge spec: %s of rep %0d issued at %0d with iss_spec %0d, %0d cycles from its bin's death at %0d",
+                       sweep_name(n), n / 2, issue_of(serial[n]), spec_of(serial[n]), offset, death[n]));
       if (!spec_of(serial[n]))
         continue;
-      if (release_norm != NEVER_CYCLE && offset >= release_norm)
-        fail($sformatf("epoch-edge spec: rep %0d issued with iss_spec at %0d, not before the release of its bin at %0d",
-                       n / 2, issue_of(serial[n]), base + release_norm));
-      if (offset == 2 * EPOCH_CYCLES - 1) begin
-        edge_seen = 1;
+
+      // Ops in the shadow buffer at the clear leave together, and those whose mask the clear
+      // empties in the mask stage leave at the next exit
+      if (n % 2 == 0 && offset <= -2) begin
+        if (release_norm == NEVER_CYCLE)
+          release_norm = final_of(serial[n]) - death[n];
+        else if (final_of(serial[n]) - death[n] != release_norm)
+          fail($sformatf("epoch-edge spec: D of rep %0d released %0d cycles after its bin's death, others at %0d",
+                         n / 2, final_of(serial[n]) - death[n], release_norm));
+      end
+      if (offset >= -1) begin
+        if (offset == 0)
+          edge_seen = 1;
         if (final_of(serial[n]) == NEVER_CYCLE || final_of(serial[n]) > issue_of(serial[n]) + 4)
-          fail($sformatf("epoch-edge spec: op selected in the last cycle of the epoch issued at %0d, released at %0d",
-                         issue_of(serial[n]), final_of(serial[n])));
+          fail($sformatf("epoch-edge spec: %s selected %0d cycles from its bin's death issued at %0d, released at %0d",
+                         sweep_name(n), offset, issue_of(serial[n]), final_of(serial[n])));
       end
     end
     if (!edge_seen)
-      fail("epoch-edge spec: no op was selected in the last cycle of an epoch");
+      fail("epoch-edge spec: no op was selected in the first cycle of its bin's death");
     if (release_norm == NEVER_CYCLE)
       fail("epoch-edge spec: no D was confirmed by a bin clear");
   endtask
@@ -1409,12 +1510,14 @@ module baroque_iq_tb;
     send_group();
     drain(400);
 
-    // A load whose address comes from a speculative op waits for its confirmation
+    // A load whose address comes from a speculative op waits for its confirmation. The head reads
+    // S's speculative bit before the bin clear, so X is selected one cycle after the bin's death.
     $display("[%0d] sequence load on a speculative source: load X waits for S to be confirmed", cycle);
     begin
       int h_serial;
       int s_serial;
       int x_serial;
+      int x_expected;
       add_op(7, 1'b1, const_tag(2), -1, -1, 1, h_serial, tag);
       miss_plan[h_serial] = PLAN_HIT;
       add_op(6, 1'b0, tag, -1, -1, 1, s_serial, tag);
@@ -1422,14 +1525,15 @@ module baroque_iq_tb;
       miss_plan[x_serial] = PLAN_HIT;
       send_group();
       drain(200);
+      x_expected = model.bin_death(issue_of(h_serial)) + LOCAL_CYCLES;
       if (!spec_of(s_serial))
         fail($sformatf("load on a speculative source: S issued at %0d without iss_spec", issue_of(s_serial)));
-      else if (issue_of(x_serial) < final_of(s_serial) - 1 || issue_of(x_serial) > final_of(s_serial) + 2)
-        fail($sformatf("load on a speculative source: load X issued at %0d, S released at %0d",
-                       issue_of(x_serial), final_of(s_serial)));
+      else if (issue_of(x_serial) != x_expected)
+        fail($sformatf("load on a speculative source: load X issued at %0d, expected %0d, one cycle after the death of the bin of load H at %0d (S released at %0d)",
+                       issue_of(x_serial), x_expected, issue_of(h_serial), final_of(s_serial)));
       else
-        $display("[%0d] load on a speculative source: S issued at %0d, released at %0d, load X issued at %0d",
-                 cycle, issue_of(s_serial), final_of(s_serial), issue_of(x_serial));
+        $display("[%0d] load on a speculative source: H issued at %0d, S issued at %0d, released at %0d, load X issued at %0d",
+                 cycle, issue_of(h_serial), issue_of(s_serial), final_of(s_serial), issue_of(x_serial));
     end
 
     // Two loads of one bin, one missing and one hitting

@@ -15,8 +15,7 @@ package iq_reference;
   localparam int EPOCH_CYCLES = 16;
   localparam int MISS_APPLY_CYCLES = 10;
   localparam int WAKE_CYCLES = 3;
-  localparam int BIN_MIN_LIFE = EPOCH_CYCLES + 1;
-  localparam int BIN_MAX_LIFE = 2 * EPOCH_CYCLES;
+  localparam int SELECT_TO_PORT = 3;
   localparam int MAX_OPS = 65536;
   localparam int MAX_LINKS = 3 * MAX_OPS;
   localparam int HISTORY = 256;
@@ -26,6 +25,7 @@ package iq_reference;
   class scoreboard;
 
     int cycle;
+    int epoch_start;
     int errors;
     int quiet_errors;
     bit allow_bad_load;
@@ -185,6 +185,7 @@ package iq_reference;
     endfunction
 
     function void flush();
+      epoch_start = NEVER;
       for (int k = 0; k < op_count; k++)
         if (!op_final[k])
           op_dropped[k] = 1;
@@ -213,6 +214,25 @@ package iq_reference;
 
     function int max2(int a, int b);
       return (a > b) ? a : b;
+    endfunction
+
+    // The spine loads disp_ready high at the end of its first cycle out of reset, and the
+    // tiles start epoch 0 in that same cycle
+    function void ready_rose(int now);
+      if (epoch_start == NEVER)
+        epoch_start = now - 1;
+    endfunction
+
+    // Port cycle of an op selected in the first cycle of the death of the bin of a load
+    // that was on its port at load_issue
+    function int bin_death(int load_issue);
+      int select = load_issue - SELECT_TO_PORT;
+      int epoch = (select - epoch_start) / EPOCH_CYCLES;
+      if (epoch_start == NEVER) begin
+        fail("a load issued before the first disp_ready after reset");
+        return NEVER;
+      end
+      return epoch_start + (epoch + 2) * EPOCH_CYCLES + SELECT_TO_PORT;
     endfunction
 
     function bit miss_between(int low, int high);
@@ -444,6 +464,7 @@ package iq_reference;
       int origin = NONE;
       int origin_any = NONE;
       int tile = op_tile[k];
+      bit bypass_spec = 0;
 
       // Producers must have issued first, and a missed load must have filled
       for (int j = 0; j < 3; j++) begin
@@ -472,16 +493,27 @@ package iq_reference;
           if (op_origin_any[p] != NONE)
             origin_any = max2(origin_any, op_origin_any[p]);
         end
+
+        // A speculative op of this tile selected in the previous cycle passes its speculation on
+        // through the bypass, even when its bin died in the cycle it was selected
+        if (op_tile[p] == tile && op_last_spec[p] && op_last_issue[p] == cycle - LOCAL_CYCLES)
+          bypass_spec = 1;
       end
       op_origin[k] = origin;
       op_origin_any[k] = origin_any;
 
-      if ((!op_last_spec[k] || op_load[k]) && origin != NONE && cycle < origin + BIN_MIN_LIFE)
-        fail($sformatf("%s issued %s at %0d while a source still carried the bin of the load issued at %0d",
-                       describe(k), op_load[k] ? "as a load" : "non-speculatively", cycle, origin));
-      if (op_last_spec[k] && (origin_any == NONE || cycle > origin_any + BIN_MAX_LIFE - 1))
-        fail($sformatf("%s issued with iss_spec at %0d but no source depends on a live load (latest %0d);%s",
-                       describe(k), cycle, origin_any, producers_text(k)));
+      // Heads read the speculative bits as they stood before the bin clear of their cycle
+      if ((!op_last_spec[k] || op_load[k]) && origin != NONE && cycle <= bin_death(origin))
+        fail($sformatf("%s issued %s at %0d while a source still carried the bin of the load issued at %0d (bin dead from %0d)",
+                       describe(k), op_load[k] ? string'("as a load") : string'("non-speculatively"), cycle, origin,
+                       bin_death(origin)));
+      if (op_load[k] && bypass_spec)
+        fail($sformatf("%s issued as a load at %0d on the bypass of a speculative op;%s",
+                       describe(k), cycle, producers_text(k)));
+      if (op_last_spec[k] && !bypass_spec && (origin_any == NONE || cycle > bin_death(origin_any)))
+        fail($sformatf("%s issued with iss_spec at %0d but no source depends on a live load (latest %0d, bin dead from %0d) or bypasses a speculative op;%s",
+                       describe(k), cycle, origin_any, (origin_any == NONE) ? NEVER : bin_death(origin_any),
+                       producers_text(k)));
 
       // A producer that issues again invalidates consumers that are already final
       for (int l = op_consumers[k]; l != NONE; l = link_next[l]) begin
@@ -556,9 +588,15 @@ package iq_reference;
         exempt = 1;
 
       // Loads wait for confirmation; speculative ops wait for shadow room
-      // A load held by the load rule is selected at the latest in the first cycle of the bin's
-      // death, BIN_MAX_LIFE cycles after its source load
-      maybe_spec = op_last_spec[k] || (op_origin_any[k] != NONE && cycle - op_origin_any[k] <= BIN_MAX_LIFE);
+      // A load held by the load rule is selected at the latest in the cycle after the first
+      // cycle of the bin's death, or two cycles after a speculative producer of its tile
+      maybe_spec = op_last_spec[k] || (op_origin_any[k] != NONE && cycle <= bin_death(op_origin_any[k]) + 1);
+      for (int j = 0; j < 3; j++) begin
+        int p = op_producer[k][j];
+        if (p != NONE && op_src_valid[k][j] && op_tile[p] == tile && op_last_spec[p] &&
+            op_last_issue[p] >= cycle - 2 * LOCAL_CYCLES)
+          maybe_spec = 1;
+      end
       if (op_load[k] && maybe_spec)
         exempt = 1;
       if (maybe_spec)
@@ -638,9 +676,9 @@ package iq_reference;
       end
       if (op_last_issue[k] >= cycle)
         fail($sformatf("release of %s at %0d, not after its last issue at %0d", describe(k), cycle, op_last_issue[k]));
-      if (op_origin[k] != NONE && cycle < op_origin[k] + BIN_MIN_LIFE)
-        fail($sformatf("release of %s at %0d while the bin of the load issued at %0d was live",
-                       describe(k), cycle, op_origin[k]));
+      if (op_origin[k] != NONE && cycle < bin_death(op_origin[k]))
+        fail($sformatf("release of %s at %0d while the bin of the load issued at %0d was live until %0d",
+                       describe(k), cycle, op_origin[k], bin_death(op_origin[k])));
       finalize(k);
     endfunction
 
@@ -700,15 +738,6 @@ package iq_reference;
 
     function bit first_spec(int k);
       return (k == NONE) ? 0 : op_first_spec[k];
-    endfunction
-
-    // An op issued while an older op of its tile has not issued yet
-    function bit passes_older(int k);
-      int tile = op_tile[k];
-      for (int n = 0; n < tile_open[tile].size(); n++)
-        if (tile_open[tile][n] < k && op_issues[tile_open[tile][n]] == 0)
-          return 1;
-      return 0;
     endfunction
 
     // Ops of a tile dispatched and not yet issued
