@@ -157,9 +157,11 @@ with its seed where it has one.
        kept pace with dispatch, no head moved between windows, and the power
        window understated the peak power.
      - medium
-     - The cascade phase first reads three groups back until issue lags by
-       four cycles, then four back. The bench checks movement between windows
-       and the issue rate in the power window.
+     - Reading three groups back and then four still let every op reach its
+       head just as its wakeup arrived, so the cascade phase now gives each
+       tile a chained op in every fourth group that waits 28 cycles. The bench
+       checks overtaking and passes beyond W1 and W2 in every tile, and eight
+       issues a cycle, in the power window.
      - ``workload``
    * - M1
      - An op D selected in the cycle of a miss of its bin writes its

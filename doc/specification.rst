@@ -1152,14 +1152,22 @@ Exact latencies are checked on an op's first issue only.
    * - ``random +seed=1`` and ``random +seed=2``
      - 2,500 cycles of random traffic in which 30% of the loads miss
 
-In the cascade phase of ``workload`` each op reads the destination of an op
-in another tile three groups earlier for the first 15 groups and four groups
-earlier after that. Because a wakeup between tiles takes 4 cycles, issue falls
-behind dispatch, heads move between windows and every tile issues every
-cycle. The power window is the longest stretch in which all eight tiles
-issue. The run fails if its mean dispatch-to-issue latency in that stretch is
-not over 8.5 cycles, which shows that heads moved, and it prints
-``FIGURE issue_per_cycle N``, where N must be at least 7.0.
+In the cascade phase of ``workload`` each tile takes a chained op in every
+fourth group and ready ops in the others. A chained op reads the chained op
+of four groups earlier in the other tile of its column, so it waits 28
+cycles. Each chained op reaches its W0 head unready and moves down through
+W1, W2 and W3 while the ready ops behind it issue, and because the lag is a
+multiple of four, the tile still issues every cycle. A first attempt, in
+which every op read a result three and then four groups back, settled where
+each op reached its head just as its wakeup arrived, so no head moved.
+
+The power window is the longest stretch in which all eight tiles issue
+every cycle. The run fails unless, in that window, every tile has ops
+overtaken by younger ops of their own tile, some passed by more than
+``WINDOW_DEPTH`` and some by more than twice that (moves beyond W1 and W2),
+and the mean dispatch-to-issue latency is over 8.5 cycles. It prints
+``FIGURE issue_per_cycle N``, where N must be at least 7.0, and the window's
+bounds as ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``.
 
 The same testbench serves for the netlists, where it must show the one-cycle
 loop and the fixed latencies. A scan shift simulation passes data through
