@@ -5,6 +5,11 @@ SHELL := /bin/bash
 
 BUILD   ?= build
 THREADS ?= 4
+
+# Installed flow, whose ASAP7 platform holds the kit's views
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 LEVELS  := iq_tile baroque_iq
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
@@ -15,6 +20,7 @@ MODELS     := models/fakeregfile_64x64.v
 # Tool-specific commands live in tools/
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 -include model/model.mk
 
 .PHONY: help lint ci ci-equiv signoff-function signoff-early check-targets handoff signoff clean

@@ -1,0 +1,31 @@
+# Project checks beside sign-off
+
+BUILD      ?= build
+THREADS    ?= 4
+CHECKS_DIR ?= $(BUILD)/checks
+
+# Simulator hook and timer
+SIMULATE   ?= tools/simulate.sh
+FLAT_TIMER ?= $(PNR)
+FLAT_LEVEL ?= auto
+FLAT_JOBS  ?= 1
+
+.PHONY: scan-sim scan-sim-tile scan-sim-block reset-sim flat-timing
+
+# Shift, capture and shift again through every chain
+scan-sim: scan-sim-tile scan-sim-block
+
+scan-sim-tile:
+	python3 scripts/scan_sim.py tile --simulate $(SIMULATE) --out $(CHECKS_DIR)/scan/tile
+
+scan-sim-block:
+	python3 scripts/scan_sim.py block --simulate $(SIMULATE) --out $(CHECKS_DIR)/scan/block
+
+# Reset the RTL and the synthesized netlists from an unknown state
+reset-sim:
+	python3 scripts/reset_sim.py --simulate $(SIMULATE) --out $(CHECKS_DIR)/reset
+
+# Time both levels flat, or the tile alone until the block is routed
+flat-timing:
+	python3 scripts/flat_timing.py --timer "$(FLAT_TIMER)" --level $(FLAT_LEVEL) --jobs $(FLAT_JOBS) \
+	  --threads $(THREADS) --out $(CHECKS_DIR)/flat
