@@ -69,5 +69,22 @@ ci-equiv: $(TILE_BUILD)/global_place.odb
 ci: signoff-function tile-global-place check-targets ci-equiv signoff-early
 	@echo "ci: all steps passed"
 
+# Rebuild every level to GDS and run the full sign-off and the project's checks
+signoff: tile-final top-final
+	signoff run signoff/iq_tile.toml -j $(THREADS)
+	signoff run signoff/baroque_iq.toml -j $(THREADS)
+	$(MAKE) scan-sim reset-sim flat-timing layout-check
+
+# Collect the hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+
+handoff: tile-final top-final
+	@mkdir -p $(HANDOFF)/iq_tile $(HANDOFF)/baroque_iq
+	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/iq_tile.lef $(TILE_BUILD)/iq_tile_*.lib $(TILE_BUILD)/iq_tile_*.spef $(HANDOFF)/iq_tile/
+	cp constraints/iq_tile.*.sdc $(HANDOFF)/iq_tile/
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(HANDOFF)/baroque_iq/
+	cp constraints/baroque_iq.*.sdc $(HANDOFF)/baroque_iq/
+	@echo "handoff: views in $(HANDOFF)"
+
 clean:
 	rm -rf $(BUILD)/*

@@ -2,29 +2,49 @@
 
 PNR ?= openroad -exit -no_init
 PICTURE ?= env QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+KLAYOUT ?= klayout
 FLOW_THREADS ?= $(if $(THREADS),$(THREADS),4)
 
 TILE_NETLIST ?= build/synth/iq_tile/synth.v
 TILE_SDC ?= constraints/iq_tile.func.sdc
+TILE_SHIFT_SDC ?= constraints/iq_tile.shift.sdc
 TILE_BUILD ?= build/tile
 TOP_NETLIST ?= build/synth/baroque_iq/synth.v
 TOP_SDC ?= constraints/baroque_iq.func.sdc
 TOP_BUILD ?= build/top
-export FLOW_THREADS TILE_NETLIST TILE_SDC TILE_BUILD TOP_NETLIST TOP_SDC TOP_BUILD
+export FLOW_THREADS TILE_NETLIST TILE_SDC TILE_SHIFT_SDC TILE_BUILD TOP_NETLIST TOP_SDC TOP_BUILD
 
 FLOW_SHARED := flow/common.tcl flow/pins.tcl flow/report.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 TILE_SETTINGS := flow/tile/settings.tcl $(FLOW_SHARED)
+TILE_CLOSING := flow/closing.tcl flow/tile/closure_settings.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) constraints/iq_tile.ports.sdc
 TOP_SETTINGS := flow/top/settings.tcl $(FLOW_SHARED)
+TOP_CLOSING := flow/closing.tcl flow/top/closure_settings.tcl flow/top/closing.tcl
+TILE_SLOW_VIEWS := $(TILE_BUILD)/iq_tile.lef $(TILE_BUILD)/iq_tile_ss.lib
+TILE_VIEWS := $(TILE_SLOW_VIEWS) $(TILE_BUILD)/iq_tile_ff.lib
 
-.PHONY: tile-floorplan tile-global-place tile-place tile-abstract top-floorplan top-place layout-pictures layout-check FORCE
+.PHONY: tile-floorplan tile-global-place tile-place tile-cts tile-route tile-gds tile-views tile-abstract tile-report \
+    tile-final top-floorplan top-place top-cts top-route top-gds top-report top-picture top-final layout-pictures \
+    layout-check FORCE
 FORCE:
 
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-global-place: $(TILE_BUILD)/global_place.odb
 tile-place: $(TILE_BUILD)/place.odb
-tile-abstract: $(TILE_BUILD)/iq_tile.lef
+tile-cts: $(TILE_BUILD)/cts.odb
+tile-route: $(TILE_BUILD)/final.odb
+tile-gds: $(TILE_BUILD)/final.gds
+tile-views: $(TILE_BUILD)/iq_tile.lef
+tile-abstract: tile-views
+tile-report: $(TILE_BUILD)/reports/final_summary.txt
+tile-final: tile-gds tile-views tile-report
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
+top-report: $(TOP_BUILD)/reports/final_summary.txt
+top-picture: $(TOP_BUILD)/route.png
+top-final: top-gds top-report
 
 # Record the content of a stage's inputs and the command that runs it. The file changes only when
 # one of them does, so dates never trigger a rerun, and a database of another tool is never reused.
@@ -37,7 +57,8 @@ endef
 # Run one stage script and keep its log
 define run_stage
 	$(PNR) $(1) > $(@D)/$(basename $(notdir $(1))).log 2>&1 || (tail -20 $(@D)/$(basename $(notdir $(1))).log; exit 1)
-	@grep -E "^(utilization|worst slack|tns|path slack|scan chain|scan:|pins:|core |netlist:|die |tile |spine |saved)" $(@D)/$(basename $(notdir $(1))).log || true
+	@grep -E "^(utilization|worst slack|tns|path slack|scan chain|scan:|pins:|ports:|core |netlist:|die |tile |spine |saved|scan_en|global route|router|parasitics|func |shift |setup |hold |clock |cells:|vt mix)" \
+	  $(@D)/$(basename $(notdir $(1))).log || true
 endef
 
 # Tile stages
@@ -60,31 +81,103 @@ $(TILE_BUILD)/place.inputs: $(TILE_BUILD)/global_place.odb flow/tile/place.tcl $
 $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.inputs
 	$(call run_stage,flow/tile/place.tcl)
 
-$(TILE_BUILD)/abstract.inputs: $(TILE_BUILD)/place.odb flow/tile/abstract.tcl $(TILE_SETTINGS) FORCE
+$(TILE_BUILD)/cts.inputs: $(TILE_BUILD)/place.odb flow/tile/cts.tcl $(TILE_SETTINGS) $(TILE_CLOSING) FORCE
 	$(record_inputs)
 
-$(TILE_BUILD)/iq_tile.lef: $(TILE_BUILD)/abstract.inputs
-	$(call run_stage,flow/tile/abstract.tcl)
+$(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.inputs
+	$(call run_stage,flow/tile/cts.tcl)
+
+$(TILE_BUILD)/route.inputs: $(TILE_BUILD)/cts.odb flow/tile/route.tcl $(TILE_SETTINGS) $(TILE_CLOSING) FORCE
+	$(record_inputs)
+
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/route.inputs
+	$(call run_stage,flow/tile/route.tcl)
+
+$(TILE_BUILD)/gds.inputs: $(TILE_BUILD)/final.odb flow/gds.py FORCE
+	$(record_inputs)
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.inputs
+	$(KLAYOUT) -zz -rd def_file=$(TILE_BUILD)/final.def -rd gds_file=$@ -rd design=iq_tile -r flow/gds.py \
+	  > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+	@grep "^gds:" $(@D)/gds.log
+
+# One session for each corner, since a view written with several corners loaded takes the slow clock-to-output
+$(TILE_BUILD)/views.inputs: $(TILE_BUILD)/final.odb flow/tile/views.tcl $(TILE_SETTINGS) $(TILE_CLOSING) FORCE
+	$(record_inputs)
+
+$(TILE_BUILD)/iq_tile.lef: $(TILE_BUILD)/views.inputs
+	@for corner in slow typical fast; do \
+	  echo "VIEW_CORNER=$$corner $(PNR) flow/tile/views.tcl"; \
+	  VIEW_CORNER=$$corner $(PNR) flow/tile/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	  grep -E "^(worst slack|saved)" $(@D)/views_$$corner.log; \
+	done
+
+$(TILE_BUILD)/iq_tile_ss.lib $(TILE_BUILD)/iq_tile_tt.lib $(TILE_BUILD)/iq_tile_ff.lib: $(TILE_BUILD)/iq_tile.lef ;
+
+$(TILE_BUILD)/report.inputs: $(TILE_BUILD)/final.odb flow/tile/final_report.tcl scripts/vt_mix.py $(TILE_SETTINGS) \
+    $(TILE_CLOSING) FORCE
+	$(record_inputs)
+
+$(TILE_BUILD)/reports/final_summary.txt: $(TILE_BUILD)/report.inputs
+	$(call run_stage,flow/tile/final_report.tcl)
 
 # Block stages
-$(TOP_BUILD)/floorplan.inputs: $(TOP_NETLIST) $(TOP_SDC) $(TILE_BUILD)/iq_tile.lef $(TILE_BUILD)/iq_tile_ss.lib \
-    flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl $(TOP_SETTINGS) FORCE
+$(TOP_BUILD)/floorplan.inputs: $(TOP_NETLIST) $(TOP_SDC) $(TILE_SLOW_VIEWS) flow/top/floorplan.tcl flow/top/pins.tcl \
+    flow/top/pdn.tcl $(TOP_SETTINGS) FORCE
 	$(record_inputs)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	$(call run_stage,flow/top/floorplan.tcl)
 
-$(TOP_BUILD)/global_place.inputs: $(TOP_BUILD)/floorplan.odb flow/top/global_place.tcl $(TOP_SETTINGS) FORCE
+$(TOP_BUILD)/global_place.inputs: $(TOP_BUILD)/floorplan.odb $(TILE_SLOW_VIEWS) flow/top/global_place.tcl \
+    $(TOP_SETTINGS) FORCE
 	$(record_inputs)
 
 $(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/global_place.inputs
 	$(call run_stage,flow/top/global_place.tcl)
 
-$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/global_place.odb flow/top/place.tcl $(TOP_SETTINGS) FORCE
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/global_place.odb $(TILE_SLOW_VIEWS) flow/top/place.tcl $(TOP_SETTINGS) FORCE
 	$(record_inputs)
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 	$(call run_stage,flow/top/place.tcl)
+
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb $(TILE_VIEWS) flow/top/cts.tcl $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
+	$(record_inputs)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
+	$(call run_stage,flow/top/cts.tcl)
+
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb $(TILE_VIEWS) flow/top/route.tcl $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
+	$(record_inputs)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.inputs
+	$(call run_stage,flow/top/route.tcl)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb ;
+
+# The SRAM model has no layout, so its cell stays empty in the GDS
+$(TOP_BUILD)/gds.inputs: $(TOP_BUILD)/final.def $(TILE_BUILD)/iq_tile.lef $(TILE_BUILD)/final.gds flow/top/gds.py FORCE
+	$(record_inputs)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
+	$(KLAYOUT) -zz -rd def_file=$(TOP_BUILD)/final.def -rd gds_file=$@ -rd design=baroque_iq \
+	  -rd macro_lefs="$(TILE_BUILD)/iq_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef" \
+	  -rd macro_gds=$(TILE_BUILD)/final.gds -rd allow_empty="fake*" -r flow/top/gds.py \
+	  > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+	@grep "^gds:" $(@D)/gds.log
+
+$(TOP_BUILD)/report.inputs: $(TOP_BUILD)/final.odb $(TILE_VIEWS) flow/top/final_report.tcl scripts/vt_mix.py \
+    $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
+	$(record_inputs)
+
+$(TOP_BUILD)/reports/final_summary.txt: $(TOP_BUILD)/report.inputs
+	$(call run_stage,flow/top/final_report.tcl)
+
+$(TOP_BUILD)/route.png: $(TOP_BUILD)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_LEFS=$(TILE_BUILD)/iq_tile.lef \
+	  $(PICTURE) flow/picture.tcl > $(TOP_BUILD)/route_picture.log 2>&1
 
 # Pictures of the placed levels
 layout-pictures: runs/iq_tile_place.png runs/baroque_iq_place.png

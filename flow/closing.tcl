@@ -1,0 +1,154 @@
+# Corners and checks of the closing stages
+
+# Cell libraries of one process corner (SS, TT or FF), every flavour
+proc corner_libs {process} {
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    lappend libs \
+      $::lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  }
+  return $libs
+}
+
+# Read kit views with the Liberty of each named corner: slow (SS), typical (TT) or fast (FF)
+# A single corner is read without define_corners, so that a timing view holds that corner alone.
+proc read_corner_views {corners} {
+  set process {slow SS typical TT fast FF}
+  source $::platform_dir/liberty_suppressions.tcl
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    foreach lib [corner_libs [dict get $process $corner]] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
+  }
+}
+
+# Drop the congestion markers of earlier global routes
+proc clear_overflow {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
+# Count the gcell edges that the last global route left over capacity
+proc count_overflow {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    return 0
+  }
+  return [$category getMarkerCount]
+}
+
+# Buffers that fan a net out, each with its level below the net's driver
+proc fanout_buffers {net {level 1}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend found [list [$inst getName] $level]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[fanout_buffers [$output getNet] [expr {$level + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# Drive the given pins by bins of a grid over the core, with new buffers of at most the given fanout
+# Pins are odb instance terminals; the input terminals of the new buffers are returned.
+proc buffer_by_grid {iterms bins fanout cell name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set bin_width [expr {double([$core dx]) / $bins}]
+  set bin_height [expr {double([$core dy]) / $bins}]
+  set groups [dict create]
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set column [expr {min($bins - 1, int(($x - [$core xMin]) / $bin_width))}]
+    set row [expr {min($bins - 1, int(($y - [$core yMin]) / $bin_height))}]
+    dict lappend groups "$column $row" [list $x $y $iterm]
+  }
+  set inputs {}
+  dict for {bin members} $groups {
+    set members [lsort -integer -index 0 $members]
+    set count [expr {int(ceil(double([llength $members]) / $fanout))}]
+    set size [expr {int(ceil(double([llength $members]) / $count))}]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      set group [lrange $members $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group]) / $dbu}]
+      set pins [lmap member $group {
+        set iterm [lindex $member 2]
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name $name]
+      foreach iterm [[$block findInst [get_name $buffer]] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+    }
+  }
+  return $inputs
+}
+
+# Setup and hold slack of a mode at each corner, as lines of a summary
+proc timing_summary {mode corners} {
+  set lines {}
+  foreach corner $corners {
+    foreach {check side} {setup max hold min} {
+      lappend lines [format "%s %s %s: wns %.1f ps, tns %.1f ps" $mode $check $corner \
+        [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+    }
+  }
+  return $lines
+}
+
+# Write the slew, capacitance and fanout violators to a file and count them
+proc electrical_violations {file} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set report [open $file]
+  set count [regexp -all -line {\(VIOLATED\)} [read $report]]
+  close $report
+  return $count
+}
+
+# Data ports whose net meets a cell other than a buffer or an inverter on the port's side
+proc unbuffered_ports {} {
+  set data_ports [lmap port [concat [all_inputs -no_clocks] [all_outputs]] {get_name $port}]
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] ni $data_ports} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inward [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {$inward && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}

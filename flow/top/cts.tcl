@@ -1,0 +1,167 @@
+# Block clock tree
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common.tcl
+source $flow_dir/closing.tcl
+source $flow_dir/top/settings.tcl
+source $flow_dir/top/closure_settings.tcl
+source $flow_dir/top/closing.tcl
+source $flow_dir/report.tcl
+
+# Load the placement at both corners, tiles included
+read_block_views
+read_db $build_dir/place.odb
+set_dont_use $dont_use_cells
+read_sdc $sdc
+set_wire_values
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Gather the clock multiplexers and the phase generator at the centre of the spine
+# The placer pulls them towards the clock pins on the north edge. From the centre, the feeds to
+# the north and south tiles of a pair are equally long.
+set clock_roots {}
+foreach inst [$block getInsts] {
+  if {[string match $clock_mux_pattern [$inst getName]] || [string match $phase_generator_pattern [$inst getName]]} {
+    lappend clock_roots $inst
+  }
+}
+set y_min 1e12
+set y_max -1e12
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y_min [expr {min($y_min, [$box yMin])}]
+  set y_max [expr {max($y_max, [$box yMax])}]
+}
+set spine_centre_y [expr {($y_min + $y_max) / 2}]
+set spine_centre_x [[$block getDieArea] xCenter]
+set x_min 1e12
+set y_min 1e12
+set x_max -1e12
+set y_max -1e12
+foreach inst $clock_roots {
+  set box [$inst getBBox]
+  set x_min [expr {min($x_min, [$box xMin])}]
+  set y_min [expr {min($y_min, [$box yMin])}]
+  set x_max [expr {max($x_max, [$box xMax])}]
+  set y_max [expr {max($y_max, [$box yMax])}]
+}
+set shift_x [expr {round($spine_centre_x - ($x_min + $x_max) / 2.0)}]
+set shift_y [expr {round($spine_centre_y - ($y_min + $y_max) / 2.0)}]
+foreach inst $clock_roots {
+  set location [$inst getLocation]
+  $inst setLocation [expr {[lindex $location 0] + $shift_x}] [expr {[lindex $location 1] + $shift_y}]
+}
+puts [format "clock roots: %d cells moved by (%.1f, %.1f) um to the spine centre (%.1f, %.1f) um" \
+  [llength $clock_roots] [expr {double($shift_x) / $dbu}] [expr {double($shift_y) / $dbu}] \
+  [expr {double($spine_centre_x) / $dbu}] [expr {double($spine_centre_y) / $dbu}]]
+detailed_placement
+
+# Take the SRAM clock pins off the spine clock while the tree is built
+# The tree builder would otherwise put them on the tiles' macro tree and clock them well before
+# the spine registers that they exchange data with.
+set sram_clock_pins [filter_clock_pins \
+  [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"]] $sram_master]
+foreach pin $sram_clock_pins {
+  disconnect_pin [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+}
+puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off the spine clock"
+
+# Build the trees
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_cts
+
+# Hang each SRAM clock pin on the nearest leaf of the spine register tree
+# Only leaves that clock registers serve, since those that feed the clock gates come 150 ps
+# earlier. The read and write clock pins of an SRAM stand next to each other in its pin row. On one
+# net the router joined them with a wire that shorted the neighbouring pins, so each takes its own leaf.
+set spine_root [$block findITerm $spine_clock_root]
+set register_nets [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  dict set register_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+set leaf_drivers {}
+foreach net [clock_leaf_nets [$spine_root getNet]] {
+  if {[dict exists $register_nets [$net getName]]} {
+    lappend leaf_drivers [net_driver $net] $net
+  }
+}
+puts "clock tree: [expr {[llength $leaf_drivers] / 2}] register leaves of the spine tree"
+set sram_leaves [dict create]
+foreach pin $sram_clock_pins {
+  set iterm [$block findITerm [get_full_name $pin]]
+  set sram [[$iterm getInst] getName]
+  set box [$iterm getBBox]
+  set nearest NULL
+  set nearest_distance 1e12
+  foreach {driver net} $leaf_drivers {
+    if {[dict exists $sram_leaves $sram] && [$net getName] in [dict get $sram_leaves $sram]} {
+      continue
+    }
+    set location [$driver getLocation]
+    set distance [expr {abs([lindex $location 0] - [$box xCenter]) + abs([lindex $location 1] - [$box yCenter])}]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  connect_pin [$nearest getName] [get_full_name $pin]
+  dict lappend sram_leaves $sram [$nearest getName]
+  puts [format "clock tree: %s on %s, %.1f um from its driver" [get_full_name $pin] [$nearest getName] \
+    [expr {double($nearest_distance) / $dbu}]]
+}
+
+# Time the ports against the mean clock arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_block_timing
+report_clock_arrivals
+
+# Buffer scan_en if placement left its loads on the port
+# Case analysis holds scan_en in the functional SDC, so repair skips it until that is lifted.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set scan_enable_loads [$scan_enable_net getITermCount]
+puts "scan_en drives $scan_enable_loads pins from the port"
+if {$scan_enable_loads > $scan_enable_fanout} {
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  puts "scan_en now drives [$scan_enable_net getITermCount] pins from the port"
+}
+
+# Repair setup and hold at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Legalise and connect the new cells
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+# Report timing behind the tree
+set report_dir $build_dir/reports
+file mkdir $report_dir
+estimate_parasitics -placement
+report_placed_utilization
+report_block_timing
+report_clock_arrivals
+report_clock_skew
+report_clock_latency -clock clk -include_internal_latency -corner slow
+report_worst_paths 5
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
+
+save_stage $build_dir cts

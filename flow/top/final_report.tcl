@@ -1,0 +1,147 @@
+# Block routed timing and figures
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common.tcl
+source $flow_dir/closing.tcl
+source $flow_dir/top/settings.tcl
+source $flow_dir/top/closure_settings.tcl
+source $flow_dir/top/closing.tcl
+source $flow_dir/report.tcl
+
+# Load the routed block at both corners, tiles included
+read_block_views
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set summary {}
+
+# Count the router's violations, fill included
+drt::check_drc -output_file $report_dir/final_drc.rpt
+set check_report [open $report_dir/final_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $check_report]]
+close $check_report
+lappend summary "router violations: $violations"
+lappend summary "global route overflow: [count_overflow] gcell edges"
+
+# Extract the routed wires, or estimate them from the global routes
+# The same rules serve both corners, because the kit has one set. Extraction refuses a layout
+# with shorts, which the SRAM pin rows still have.
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "extraction failed: $message"
+  estimate_parasitics -global_routing
+  lappend summary "parasitics: estimated from the global routes, as extraction failed"
+} else {
+  write_spef $build_dir/final.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final.spef
+  }
+  lappend summary "parasitics: extracted with rcx_patterns.rules"
+}
+
+# Report setup and hold at both corners
+foreach corner {slow fast} {
+  foreach {check side} {setup max hold min} {
+    lappend summary [format "%s %s: wns %.1f ps, tns %.1f ps" $check $corner \
+      [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
+  }
+}
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_setup_slow.rpt
+report_checks -path_delay max -corner fast -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_setup_fast.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_hold_fast.rpt
+report_checks -path_delay min -corner slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/final_hold_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+report_worst_paths 10
+
+# Report the tree with derates, uncertainty and CRPR
+# Tile clock pins count with the tile's own insertion delay from its timing view.
+foreach corner {slow fast} {
+  report_clock_skew -clock clk -include_internal_latency -corner $corner
+  with_output_to_variable text {report_clock_skew -clock clk -include_internal_latency -corner $corner}
+  if {[regexp {([-0-9.]+) setup skew} $text -> skew]} {
+    lappend summary "setup skew $corner: $skew ps, with uncertainty, derates and CRPR"
+  }
+}
+
+# Measure insertion delay and skew of the tree alone, without derates
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+foreach corner {slow fast} {
+  with_output_to_variable text {report_clock_latency -clock clk -include_internal_latency -corner $corner}
+  if {![regexp {([-0-9.]+)\s+([-0-9.]+) latency} $text -> earliest latest]} {
+    error "no clock latency at the $corner corner"
+  }
+  lappend summary [format "clock %s: insertion %.1f to %.1f ps, skew %.1f ps, tile registers included" \
+    $corner $earliest $latest [expr {$latest - $earliest}]]
+}
+set summary [concat $summary [report_clock_arrivals]]
+
+# Count cells and the area they fill, taps included, fill and decap left out
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set cell_count 0
+set fill_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    incr fill_count
+    continue
+  }
+  incr cell_count
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+lappend summary [format "cells: %d placed, %d fill and decap" $cell_count $fill_count]
+lappend summary [format "utilization: %.1f um2 of cells in %.1f um2 of rows, %.2f%%" \
+  $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
+
+# Share of SLVT cells
+lappend summary "vt mix: [exec python3 scripts/vt_mix.py $build_dir/final.def]"
+
+# Estimate static drop of the spine cells from the bumps
+# The kit gives M8 and M9 no resistance, and the drop analysis stops without one. Tiles and
+# SRAMs draw no current here, because their views carry no power.
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -vsrc $build_dir/bumps_$net.csv \
+    -voltage_file $report_dir/final_ir_$net.csv -error_file $report_dir/final_grid_$net.rpt
+  set worst 0.0
+  set voltages [open $report_dir/final_ir_$net.csv]
+  foreach line [split [read $voltages] "\n"] {
+    set fields [split $line ","]
+    if {[llength $fields] < 4 || ![string is double -strict [string trim [lindex $fields end]]]} {
+      continue
+    }
+    set voltage [string trim [lindex $fields end]]
+    set drop [expr {$net eq "VDD" ? $supply_voltage - $voltage : $voltage}]
+    set worst [expr {max($worst, $drop)}]
+  }
+  close $voltages
+  lappend summary [format "ir drop %s: %.2f mV, %.2f%% of %.2f V, spine cells only" \
+    $net [expr {1000 * $worst}] [expr {100 * $worst / $supply_voltage}] $supply_voltage]
+}
+
+# Write the summary
+set summary_file [open $report_dir/final_summary.txt w]
+foreach line $summary {
+  puts $line
+  puts $summary_file $line
+}
+close $summary_file
+puts "saved $report_dir/final_summary.txt"
