@@ -108,3 +108,9 @@ input_ns = [0.0, 9.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Load ownership on wakeup lanes
+[[allow]]
+what = "unread_input"
+names = ["wake_in_own[0]", "wake_in_own[1]", "wake_in_own[2]", "wake_in_own[4]", "wake_in_own[5]", "wake_in_own[6]"]
+reason = "only tiles 3 and 7 issue loads, so only wakeup lanes 3 and 7 can carry a load's own bin and the tile reads just those two"
