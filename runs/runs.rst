@@ -77,3 +77,36 @@ column.
      -
      - 37,748 spine cells, 424.2 x 266.2 um
      - ``block_placement.rst``
+   * - tile route
+     - a626d04
+     - ``iq_tile``
+     - routed, GDS, views
+     - +18.0 (sign-off)
+     - 0
+     - +4.6 (FF, sign-off)
+     - 0
+     - 0 router violations
+     - 48,671 cells, 67.4% of rows
+     - ``tile_route.rst``
+   * - block route
+     - a626d04
+     - ``baroque_iq``
+     - routed with violations
+     - +117.0 (global-route parasitics)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 6,331 router violations
+     - 44,381 spine cells
+     - ``block_route.rst``
+   * - mutants
+     - 046ae54
+     - both
+     - sign-off mutant check
+     -
+     -
+     -
+     -
+     -
+     - tile 17/30 and 16/20, block 20/30 and 11/20
+     - ``mutants.rst``
