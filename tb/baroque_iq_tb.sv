@@ -1197,6 +1197,7 @@ module baroque_iq_tb;
         expect_issue($sformatf("short local chain in tile %0d", t), short_serial[t][n], issue_of(short_serial[t][n - 1]) + 1);
 
     seq_register_reuse();
+    seq_stay_lanes();
 
     // Sparse mixed traffic, so that many ops find a free tile
     $display("[%0d] chains: sparse mixed traffic", cycle);
@@ -1421,6 +1422,403 @@ module baroque_iq_tb;
     drain(400);
   endtask
 
+  // Dispatch cycle, from earliest on, whose op is selected at a given place of an epoch of a given parity
+  function automatic int epoch_slot(int earliest, int place, int parity);
+    int start = earliest;
+    while ((start + DISPATCH_CYCLES - SELECT_TO_PORT - model.epoch_start) % EPOCH_CYCLES != place ||
+           ((start + DISPATCH_CYCLES - SELECT_TO_PORT - model.epoch_start) / EPOCH_CYCLES) % 2 != parity)
+      start++;
+    return start;
+  endfunction
+
+  // Ops sent to a tile since reset, which gives the age of its next op
+  function automatic int tile_ops(int tile);
+    int total = 0;
+    for (int k = 0; k < model.op_count; k++)
+      if (model.op_tile[k] == tile)
+        total++;
+    return total;
+  endfunction
+
+  // Send independent ops to a tile until its next op takes the given age
+  task automatic pad_tile_age(input int tile, input int age);
+    int serial;
+    int dst;
+    int count = tile_ops(tile);
+    while (count % 256 != age) begin
+      add_op(tile, 1'b0, const_tag(count), -1, -1, 1'b0, serial, dst);
+      count++;
+    end
+    drain(200);
+  endtask
+
+  // Replay order: a load misses and squashes the ops of its bin in one tile, whose sources all stay
+  // ready, so they replay oldest first and every other cycle. Sixteen ops reach the tile one a
+  // cycle and fill its shadow buffer in the order they issue. The four oldest (A) wait for P, so
+  // the first ones of the others take lower entries. Two of the others (C) hold only the bin of
+  // the other pipe and stay until its death. Age sets where the ops fall in the 8-bit age range.
+  task automatic seq_replay_order(input int tile, input int early, input int c_entry, input int parity,
+                                  input int age);
+    int load_tile = (tile == 3) ? 7 : 3;
+    int hops = (early == 1) ? 2 : (early + 1) / 4;
+    int chain_tiles [2];
+    int chain_tag;
+    int dst;
+    int start;
+    int first;
+    int hit_serial;
+    int hit_tag;
+    int other_serial;
+    int other_tag;
+    int miss_serial;
+    int miss_tag;
+    int p_serial;
+    int op_serial [16];
+    int op_entry [16];
+    bit op_c [16];
+    int replays = 0;
+    int last_replay = NEVER_CYCLE;
+
+    $display("[%0d] sequence replay order: tile %0d, A ops at entries %0d to %0d, C ops at %0d and %0d, parity %0d, ages from %0d",
+             cycle, tile, early, early + 3, c_entry, c_entry + 1, parity, age);
+    pad_tile_age(tile, age);
+    start = epoch_slot(cycle + 8, 0, parity);
+    for (int t = 0, n = 0; t < 8 && n < 2; t++)
+      if (t != tile && t != 3 && t != 7) begin
+        chain_tiles[n] = t;
+        n++;
+      end
+
+    // P ends a chain that starts with the loads and wakes the A ops once the early ops have issued.
+    // A chain of two local ops gives P two cycles, and each hop between tiles four.
+    chain_tag = const_tag(0);
+    for (int n = 0; n <= hops; n++) begin
+      int chain_tile = (early == 1 || (hops - n) % 2 == 0) ? chain_tiles[0] : chain_tiles[1];
+      add_op(chain_tile, 1'b0, chain_tag, -1, -1, 1'b1, p_serial, chain_tag);
+    end
+    add_op(load_tile, 1'b1, const_tag(2), -1, -1, 1'b1, hit_serial, hit_tag);
+    miss_plan[hit_serial] = PLAN_HIT;
+    add_op(10 - load_tile, 1'b1, const_tag(3), -1, -1, 1'b1, other_serial, other_tag);
+    miss_plan[other_serial] = PLAN_HIT;
+    send_at("replay order", start);
+
+    // The ops of the tile in age order, A ops first
+    for (int n = 0; n < 16; n++) begin
+      op_entry[n] = (n < 4) ? early + n : ((n - 4 < early) ? n - 4 : n);
+      op_c[n] = (op_entry[n] == c_entry || op_entry[n] == c_entry + 1);
+      if (n < 4)
+        add_op(tile, 1'b0, chain_tag, hit_tag, -1, 1'b1, op_serial[n], dst);
+      else if (op_c[n])
+        add_op(tile, 1'b0, -1, const_tag(n), other_tag, 1'b1, op_serial[n], dst);
+      else
+        add_op(tile, 1'b0, const_tag(n), hit_tag, -1, 1'b1, op_serial[n], dst);
+      if (n == 7)
+        send_at("replay order", start + 1);
+    end
+    send_at("replay order", start + 2);
+
+    // The missing load of the same bin is selected two cycles after the last op
+    add_op(load_tile, 1'b1, const_tag(0), -1, -1, 1'b1, miss_serial, miss_tag);
+    miss_plan[miss_serial] = 12;
+    send_at("replay order", start + 12);
+    drain(400);
+
+    // Check the plan, then one replay each in age order
+    first = issue_of(hit_serial) + DISPATCH_CYCLES - SELECT_TO_PORT;
+    foreach (op_serial[n])
+      if (issue_of(op_serial[n]) != first + op_entry[n])
+        fail($sformatf("replay order lost its timing: op %0d for entry %0d issued at %0d, planned %0d", op_serial[n],
+                       op_entry[n], issue_of(op_serial[n]), first + op_entry[n]));
+    if (issue_of(miss_serial) - issue_of(hit_serial) >= EPOCH_CYCLES ||
+        issue_of(miss_serial) + MISS_APPLY_CYCLES < first + 15)
+      fail($sformatf("replay order lost its timing: hit load %0d, miss load %0d", issue_of(hit_serial),
+                     issue_of(miss_serial)));
+    foreach (op_serial[n]) begin
+      if (op_c[n]) begin
+        if (issues_of(op_serial[n]) != 1 || !spec_of(op_serial[n]))
+          fail($sformatf("replay order in tile %0d: op %0d at entry %0d of the other pipe's bin issued %0d times, iss_spec %0d",
+                         tile, op_serial[n], op_entry[n], issues_of(op_serial[n]), spec_of(op_serial[n])));
+      end else if (issues_of(op_serial[n]) != 2)
+        fail($sformatf("replay order in tile %0d: op %0d at entry %0d issued %0d times, expected one replay after the miss",
+                       tile, op_serial[n], op_entry[n], issues_of(op_serial[n])));
+      else begin
+        if (last_issue_of(op_serial[n]) < last_replay + 2)
+          fail($sformatf("replay order in tile %0d: op %0d at entry %0d replayed at %0d, the older op before it at %0d",
+                         tile, op_serial[n], op_entry[n], last_issue_of(op_serial[n]), last_replay));
+        last_replay = last_issue_of(op_serial[n]);
+        replays++;
+      end
+    end
+    $display("[%0d] replay order: miss load %0d, %0d replays up to %0d", cycle, issue_of(miss_serial), replays,
+             last_replay);
+  endtask
+
+  // Miss kill over the scoreboard: in each round a load of one bin misses after ops in every tile
+  // took fresh tags from it, and ops of tile 3 read those tags only after the miss. The rounds walk
+  // the tag allocator over every tag and the misses over all four bins.
+  task automatic seq_kill_sweep(input int rounds);
+    $display("[%0d] sequence miss kill: %0d rounds over the bins", cycle, rounds);
+    for (int round = 0; round < rounds; round++) begin
+      int bin = round % 4;
+      int load_tile = (bin >= 2) ? 7 : 3;
+      int load_serial;
+      int load_tag;
+      int hit_serial;
+      int hit_tag;
+      int serial;
+      int dst;
+      int start;
+      int d_tag [32];
+      int d_count = 0;
+
+      start = epoch_slot(cycle + 8, 2, bin % 2);
+      add_op(load_tile, 1'b1, const_tag(round), -1, -1, 1'b1, load_serial, load_tag);
+      miss_plan[load_serial] = PLAN_MANUAL;
+      add_op(10 - load_tile, 1'b1, const_tag(round + 1), -1, -1, 1'b1, hit_serial, hit_tag);
+      miss_plan[hit_serial] = PLAN_HIT;
+      send_at("miss kill", start);
+      for (int t = 0; t < 8; t++)
+        for (int n = 0; n < ((t == 3) ? 8 : 3); n++) begin
+          add_op(t, 1'b0, load_tag, -1, -1, 1'b1, serial, d_tag[d_count]);
+          d_count++;
+        end
+
+      // Ops of tile 3 that only the hit load's bin holds, confirmed at its death
+      add_op(3, 1'b0, -1, hit_tag, -1, 1'b1, serial, dst);
+      add_op(3, 1'b0, hit_tag, const_tag(round), -1, 1'b0, serial, dst);
+      send_group();
+
+      // Read every killed register from tile 3 after the miss, then fill
+      wait_issue("miss kill load", load_serial, 100);
+      wait_cycle(issue_of(load_serial) + LOAD_MISS_CYCLES + 4);
+      for (int n = 0; n < d_count; n++) begin
+        int source [3];
+        for (int j = 0; j < 3; j++)
+          source[j] = (j == n % 3) ? d_tag[n] : ((j == (n + 1) % 3) ? const_tag(n) : -1);
+        add_op(3, 1'b0, source[0], source[1], source[2], 1'b0, serial, dst);
+      end
+      send_group();
+      open_gate(load_serial);
+      drain(600);
+    end
+  endtask
+
+  // Stale speculation: D of tile 3 is squashed and replays without speculation after its load's
+  // fill, while its register still holds the load's bin. E waits at the head of each window in
+  // turn, held there by blockers behind a gate, and takes D's result on the bypass as final.
+  task automatic seq_stale_spec();
+    int gate_serial;
+    int gate_tag;
+    int blockers = 0;
+    int serial;
+    int dst;
+
+    $display("[%0d] sequence stale speculation: E takes a final replay on the bypass at each window head", cycle);
+    gate_load(7, gate_serial, gate_tag);
+    send_group();
+    wait_issue("stale speculation gate", gate_serial, 100);
+    wait_cycle(issue_of(gate_serial) + LOAD_MISS_CYCLES + 4);
+    for (int window = 3; window >= 0; window--) begin
+      while (blockers < WINDOW_DEPTH * (3 - window)) begin
+        add_op(3, 1'b0, gate_tag, -1, -1, 1'b0, serial, dst);
+        blockers++;
+      end
+      idle(30);
+      for (int position = 0; position < 3; position++) begin
+        int load_serial;
+        int load_tag;
+        int d_serial;
+        int d_tag;
+        int e_serial;
+        int source [3];
+        int start = epoch_slot(cycle + 8, 0, (window + position) % 2);
+        add_op(7, 1'b1, const_tag(position), -1, -1, 1'b1, load_serial, load_tag);
+        miss_plan[load_serial] = PLAN_MANUAL;
+        add_op(3, 1'b0, load_tag, -1, -1, 1'b1, d_serial, d_tag);
+        send_at("stale speculation", start);
+        wait_issue("stale speculation load", load_serial, 60);
+        wait_cycle(issue_of(load_serial) + LOAD_MISS_CYCLES + 4);
+        for (int j = 0; j < 3; j++)
+          source[j] = (j == position) ? d_tag : const_tag(j);
+        add_op(3, 1'b0, source[0], source[1], source[2], 1'b0, e_serial, dst);
+        send_group();
+        if (!fill_manual(load_serial, cycle + 8))
+          fail("stale speculation: the load did not miss");
+        wait_issue("stale speculation consumer", e_serial, 100);
+        if (issues_of(d_serial) != 2 || !spec_of(d_serial) || model.op_last_spec[index_of(d_serial)])
+          fail($sformatf("stale speculation lost its timing: D issued %0d times, first with iss_spec %0d",
+                         issues_of(d_serial), spec_of(d_serial)));
+        else begin
+          expect_issue($sformatf("stale speculation: W%0d head on the bypass of a final replay, source %0d", window, position),
+                       e_serial, last_issue_of(d_serial) + LOCAL_CYCLES);
+          if (spec_of(e_serial))
+            fail($sformatf("stale speculation: E at the W%0d head issued with iss_spec after a final replay of D",
+                           window));
+        end
+      end
+    end
+    open_gate(gate_serial);
+    drain(600);
+  endtask
+
+  // Heads and wakeup lanes: a head whose source is woken by an arriving wakeup stays and issues in
+  // the next cycle. Blockers behind a gate fill the windows above, so a head that moved on would
+  // wait for the gate. Each lane carries tag 85 and then 170, which set and clear every tag bit. A
+  // head with an unready source that no wakeup names moves on at once and lets the op behind it up.
+  task automatic seq_stay_lanes();
+    int gate_serial;
+    int gate_tag;
+    int blockers = 0;
+    int serial;
+    int dst;
+    int start;
+
+    $display("[%0d] sequence woken heads on every wakeup lane and window", cycle);
+    gate_load(7, gate_serial, gate_tag);
+    send_group();
+    wait_issue("woken heads gate", gate_serial, 100);
+    wait_cycle(issue_of(gate_serial) + LOAD_MISS_CYCLES + 4);
+
+    // Wakeups on every lane that name none of the head's sources
+    for (int position = 0; position < 3; position++) begin
+      int h_serial;
+      int r_serial;
+      int source [3];
+      start = cycle + 10;
+      for (int t = 0; t < 8; t++)
+        if (t != 3)
+          add_op(t, 1'b0, const_tag(t), -1, -1, 1'b1, serial, dst);
+      send_at("unrelated wakeups", start);
+      for (int j = 0; j < 3; j++)
+        source[j] = (j == position) ? gate_tag : const_tag(j);
+      add_op(3, 1'b0, source[0], source[1], source[2], 1'b0, h_serial, dst);
+      add_op(3, 1'b0, const_tag(position), -1, -1, 1'b0, r_serial, dst);
+      send_at("unrelated wakeups", start + 3);
+      wait_issue("unrelated wakeups", r_serial, 40);
+      expect_issue($sformatf("op behind a W0 head whose source %0d no wakeup names", position), r_serial,
+                   start + 3 + DISPATCH_CYCLES + 1);
+      blockers++;
+    end
+
+    // Each window, with the next one holding blockers
+    for (int window = 2; window >= 0; window--) begin
+      while (blockers < WINDOW_DEPTH * (3 - window) - WINDOW_DEPTH + 1) begin
+        add_op(3, 1'b0, gate_tag, -1, -1, 1'b0, serial, dst);
+        blockers++;
+      end
+      idle(30);
+      for (int lane = 0; lane < 8; lane++)
+        for (int rep = 0; rep < 2; rep++) begin
+          int tag = rep ? 170 : 85;
+          int p_serial;
+          int h_serial;
+          int source [3];
+          int waited = 0;
+          if (lane == 3)
+            continue;
+          while (!model.quiescent(tag) && waited < 100) begin
+            @(cycle_done);
+            waited++;
+          end
+          start = cycle + 6;
+          add_op_to(lane, 1'b0, const_tag(lane), -1, -1, tag, p_serial);
+          send_at("woken heads", start - 3 + window);
+          for (int j = 0; j < 3; j++)
+            source[j] = (j == (lane + rep) % 3) ? tag : const_tag(j);
+          add_op(3, 1'b0, source[0], source[1], source[2], 1'b0, h_serial, dst);
+          send_at("woken heads", start);
+          wait_issue("woken heads", h_serial, 40);
+          if (issue_of(p_serial) != start - 3 + window + DISPATCH_CYCLES)
+            fail($sformatf("woken heads lost their timing: producer on lane %0d issued at %0d", lane, issue_of(p_serial)));
+          else if (issue_of(h_serial) != issue_of(p_serial) + REMOTE_CYCLES)
+            fail($sformatf("W%0d head woken on lane %0d by tag %0d in source %0d issued at %0d, producer at %0d",
+                           window, lane, tag, (lane + rep) % 3, issue_of(h_serial), issue_of(p_serial)));
+        end
+      $display("[%0d] woken heads: W%0d done with %0d blockers", cycle, window, blockers);
+    end
+    open_gate(gate_serial);
+    drain(600);
+  endtask
+
+  // MBIST start while a load of tile 3 is held by the load rule. Nothing else is in flight in
+  // that tile, and the drain must still wait for the load.
+  localparam int MBIST_CYCLES = 643;
+  bit start_written;
+
+  task automatic seq_mbist_held_load();
+    int h_serial;
+    int h_tag;
+    int x_serial;
+    int dst;
+    int polls = 0;
+    int start;
+    int fall = NEVER_CYCLE;
+    bit [31:0] data;
+    bit error;
+
+    $display("[%0d] sequence MBIST start with a load held by the load rule", cycle);
+    start = epoch_slot(cycle + 40, 0, 0);
+
+    // Start the write ten cycles ahead, so that it reaches the core after H has issued and while
+    // X is held
+    wait_cycle(start - 10);
+    start_written = 0;
+    fork
+      begin
+        apb_expect_write("MBIST START with a held load", ADDR_MBIST_CONTROL, 32'h1, 4'h1, 1'b0);
+        start_written = 1;
+      end
+    join_none
+    add_op(7, 1'b1, const_tag(0), -1, -1, 1'b1, h_serial, h_tag);
+    miss_plan[h_serial] = PLAN_HIT;
+    add_op(3, 1'b1, h_tag, -1, -1, 1'b1, x_serial, dst);
+    miss_plan[x_serial] = PLAN_HIT;
+    send_at("MBIST with a held load", start);
+    while (disp_ready === 1'b1 && cycle < start + 100)
+      @(cycle_done);
+    fall = cycle;
+    wait (start_written);
+    do begin
+      apb_read(ADDR_STATUS, data, error);
+      polls++;
+    end while (!data[2] && polls < 400);
+    if (data[4:1] != 4'b0010)
+      fail($sformatf("STATUS after MBIST with a held load is %08h", data));
+    if (fall < issue_of(h_serial) + 2 || fall > model.bin_death(issue_of(h_serial)) - 4)
+      fail($sformatf("MBIST with a held load lost its timing: disp_ready fell at %0d, H issued at %0d",
+                     fall, issue_of(h_serial)));
+    if (issue_of(x_serial) != model.bin_death(issue_of(h_serial)) + LOCAL_CYCLES)
+      fail($sformatf("MBIST with a held load: load X issued at %0d, expected %0d", issue_of(x_serial),
+                     model.bin_death(issue_of(h_serial)) + LOCAL_CYCLES));
+    else
+      $display("[%0d] MBIST with a held load: H issued at %0d, disp_ready fell at %0d, X issued at %0d", cycle,
+               issue_of(h_serial), fall, issue_of(x_serial));
+    drain(200);
+
+    // Time a run on an empty block from the fall of disp_ready to its rise
+    start_written = 0;
+    polls = 0;
+    fork
+      begin
+        apb_expect_write("MBIST START on an empty block", ADDR_MBIST_CONTROL, 32'h1, 4'h1, 1'b0);
+        start_written = 1;
+      end
+    join_none
+    while (disp_ready === 1'b1 && polls < 1000) begin
+      @(cycle_done);
+      polls++;
+    end
+    fall = cycle;
+    while (disp_ready !== 1'b1 && cycle - fall < 2000)
+      @(cycle_done);
+    wait (start_written);
+    $display("[%0d] MBIST on an empty block: disp_ready low from %0d for %0d cycles", cycle, fall, cycle - fall);
+    if (cycle - fall < MBIST_CYCLES || cycle - fall > MBIST_CYCLES + 8)
+      fail($sformatf("MBIST on an empty block held disp_ready low for %0d cycles, expected %0d to %0d",
+                     cycle - fall, MBIST_CYCLES, MBIST_CYCLES + 8));
+    drain(200);
+  endtask
+
   // Loads, misses, replays and the load rule
   task automatic test_loads();
     int serial;
@@ -1641,6 +2039,15 @@ module baroque_iq_tb;
     seq_squashed_wait();
     seq_epoch_edge_spec();
     seq_epoch_edge_miss();
+    for (int tile = 0; tile < 8; tile++)
+      for (int half = 0; half < 2; half++) begin
+        seq_replay_order(tile, 1, 5, (tile + half) % 2, half ? 170 : 40);
+        seq_replay_order(tile, 7, 4, (tile + half + 1) % 2, half ? 40 : 170);
+        seq_replay_order(tile, 3, 10, (tile + half + 1) % 2, half ? 40 : 170);
+        seq_replay_order(tile, 11, 4, (tile + half) % 2, half ? 170 : 40);
+      end
+    seq_kill_sweep(12);
+    seq_stale_spec();
 
     // Random mix with many misses
     $display("[%0d] loads: random mix", cycle);
@@ -1871,6 +2278,7 @@ module baroque_iq_tb;
     if (model.op_count == dispatched_before)
       fail("traffic did not resume after MBIST");
     drain(800);
+    seq_mbist_held_load();
   endtask
 
   // Registers, errors and the load protocol error
