@@ -36,3 +36,38 @@ The survivors group as follows.
 
 Both levels stand in ``signoff/pending`` with these figures while the bench is
 extended. The RTL is not changed for any mutant.
+
+Second mutant runs
+------------------
+
+The bench then gained replay-order checks in every tile, misses in all four
+bins with fresh tags, stale speculation after a replay, the stay rule for
+every wakeup lane and window, and MBIST around a held load (commit f92dd21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Over all modules
+     - Control logic
+   * - ``iq_tile``
+     - 27 of 30 (90%, met)
+     - 17 of 20 (85%, met)
+   * - ``baroque_iq``
+     - 22 of 30 (73%, open)
+     - 15 of 20 (75%, met)
+
+Of the block's eight survivors, five were read as unreachable: a window
+counter bit that can't change a load of one, a stale clear that the spine's
+longer reset hides, the APB side's reset wait whose values are rewritten
+before use, a net that drives nothing in the mutant netlist, and an MBIST
+fault that needs a faulty RAM. The prover timed out on the block, so they
+count as survivors. The slot free list's upper slots (a tile holds at most
+about 50 of its 64 slots) and two shift-mode mutants, which the gate-level
+runs hold off, remain. This draw therefore allows at most 25 of 30, and
+reaching the bar needs another draw or a bench of the spine alone.
+
+A probe of the MBIST run saw a group dispatched about 4 cycles before an
+MBIST START reached the core issue its two loads with the slot's previous
+payload. The bench was moved off that timing while its cause is unknown, and
+the case stands in ``signoff/pending`` as ``mbist_dispatch_race``.
