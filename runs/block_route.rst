@@ -9,27 +9,49 @@ clean database yet.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (flow's own report)
+   * - Figure (flow's own report, extracted)
      - Value
    * - Router violations
-     - 6,331
+     - 6,331, about 99% at the SRAM pin rows
    * - Setup WNS at SS, FF
-     - +117.0 ps, +323.3 ps (parasitics from the global routes)
+     - +144.3 ps, +308.1 ps
    * - Hold WNS at SS, FF
-     - +28.3 ps, +10.8 ps
+     - +26.0 ps, +8.5 ps
    * - Clock arrival at the tiles' clock pins, SS
-     - 209 to 224 ps (tiles add 160 to 187 ps inside)
+     - 205 to 222 ps (tiles add 160 to 187 ps inside)
    * - Clock arrival at the spine's registers, SS
-     - 370 to 430 ps
+     - 368 to 424 ps
    * - Clock arrival at the SRAM clock pins, SS
-     - 288 to 435 ps
+     - 392 to 430 ps
    * - Spine cells
-     - 44,381, SLVT 0.7%
+     - 42,892, SLVT 1.3%, about 3,000 of them hold buffers
    * - Static IR drop, spine cells only
-     - 2.66% VDD, 2.58% VSS (limit 1.8%)
+     - 2.65% VDD, 2.58% VSS (limit 1.8%)
 
-Parasitic extraction of the routed block failed on the router's faults
-(RCX-0577), so the timing above uses global-route estimates and the block
-has not been flat-timed. The IR estimate leaves out the tiles' current, so
+The violations come from the floorplan. The SRAMs are turned a quarter turn
+so that their pins face the spine centre, which puts their 24 nm M4 pins on a
+96 nm pitch across the routing direction. Each pin needs an 84 nm patch to
+meet the M4 minimum area, which leaves 12 nm to the next pin where the rule
+wants 40. The next run must either leave the SRAMs unturned (their pins then
+face west, and the spine grows) or place their pins on a wider pitch through
+a project view of the macro.
+
+A timing check by the sign-off command on this database (slack, electrical
+and clocks only) passed functional mode at every corner (setup +167 ps at SS,
+hold +2.5 ps at FF) and failed elsewhere:
+
+::
+
+   hold/shift       -66 ps   scan_in[n] to the tiles' scan_in pins
+   setup/capture/SS -27 ps   apb_paddr to u_apb_regs
+   slew/SS          378 ps   clock gate SE pins and the clock mux select (limit 320)
+   port_buffers     13 apb_* inputs without a buffer
+
+The flow repairs only functional mode, and the test controls are held
+constant by case analysis while the slew is repaired, so the next run needs a
+repair pass under the shift and capture constraints and a buffer on every
+APB input.
+
+The block has not been flat-timed. The IR estimate leaves out the tiles' current, so
 the real drop is higher, and the grid must be strengthened. No sign-off run
 has been made on the block.

@@ -92,12 +92,12 @@ column.
      - a626d04
      - ``baroque_iq``
      - routed with violations
-     - +117.0 (global-route parasitics)
+     - +144.3
      - 0
-     - +10.8 (FF)
+     - +8.5 (FF)
      - 0
      - 6,331 router violations
-     - 44,381 spine cells
+     - 42,892 spine cells
      - ``block_route.rst``
    * - mutants
      - 046ae54

@@ -25,20 +25,20 @@ uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz, setup and hold at SS and FF in func, shift and capture | tile: setup +18.0 ps, hold +4.6 ps, all three modes, sign-off timing checks PASS; block: not yet timed by sign-off | `signoff run signoff/iq_tile.toml --only slack,electrical,clocks` on the routed tile |
+| Core clock | 800 MHz, setup and hold at SS and FF in func, shift and capture | tile: setup +18.0 ps, hold +4.6 ps, all three modes, sign-off timing checks PASS; block: functional mode passes (+167 ps, +2.5 ps), shift hold -66 ps and capture setup -27 ps open | `signoff run signoff/iq_tile.toml --only slack,electrical,clocks` on the routed tile |
 | Sustained issue rate | at least 7.0 a cycle | 7.899 (power window 8.000) | bench run `test=workload` |
 | One-cycle loop, 4-cycle wakeup, 8-cycle dispatch to issue | asserted by the bench | asserted, all ten runs pass | sign-off bench check at both levels |
 | Tile size | about 26,000 cells, ceiling 52,000 | 41,505 synthesized at `WINDOW_DEPTH` 8, 48,671 placed | `make synth`, tile flow |
-| Top's own size | about 18,000 cells, ceiling 36,000 | 27,249 synthesized, 44,381 placed | `make synth`, block flow |
+| Top's own size | about 18,000 cells, ceiling 36,000 | 27,249 synthesized, 42,892 placed after routing | `make synth`, block flow |
 | Tile utilization | 62%, near square | 61.89% of the core from the netlist, core 95.904 x 95.850 um; 67.4% of the rows after routing | `scripts/check_targets.py`, tile report |
 | Channels | at most 10 um | 8.64 um | `scripts/check_targets.py top` |
 | Die | fixed at RTL freeze (not yet) | 424.224 x 266.220 um | block floorplan |
-| SLVT share | at most 25% of cells per level | tile 2.5%, top 0.7% | `scripts/vt_mix.py` on the routed DEFs |
+| SLVT share | at most 25% of cells per level | tile 2.5%, top 1.3% | `scripts/vt_mix.py` on the routed DEFs |
 | Scan | chains of at most 600 flops, one phase each | 9 tile chains (551), 85 block chains (554), all shift, capture and shift again | `scripts/check_targets.py`, `make scan-sim` |
 | Tile routing | no violations | 0 router violations, 0 overflow | tile route stage |
-| Block routing | no violations | 6,327 router violations, 0 overflow | block route stage (open) |
+| Block routing | no violations | 6,331 router violations at the SRAM pin rows, 0 overflow | block route stage (open, `runs/block_route.rst`) |
 | Placed timing | within 5% of the period (-62 ps) | tile +71.8 ps, block +91.7 ps | placement stages, ideal clocks |
-| Static IR drop | 0.6% tile, 1.8% block, at the workload's power | block 2.66% VDD, 2.58% VSS, spine cells only (flow's own estimate) | block report stage (open) |
+| Static IR drop | 0.6% tile, 1.8% block, at the workload's power | block 2.65% VDD, 2.58% VSS, spine cells only (flow's own estimate) | block report stage (open) |
 | Mutants | 85% of 30, 70% of 20 in control | tile 57% and 80%, block 67% and 55% | sign-off mutant check (open) |
 | Sign-off | `SIGNOFF PASS` at both levels | not reached | |
 
@@ -62,9 +62,13 @@ Open, each with its figure in `signoff/pending` or above:
 
 * Mutant scores at both levels are below the bars, and the bench is being
   extended for the survivors (`runs/mutants.rst`).
-* The block has 6,327 router violations, its parasitic extraction failed, so
-  it is not yet flat-timed or signed off.
-* The block's IR-drop estimate (2.66%) exceeds its 1.8% share.
+* The block has 6,331 router violations at the SRAM pin rows, which the
+  SRAMs' quarter turn causes, and misses shift hold and capture setup. It is
+  not yet flat-timed or signed off.
+* The block's IR-drop estimate (2.65%, spine cells only) exceeds its 1.8%
+  share.
+* A bench probe saw an MBIST start close behind a dispatch lose two payloads
+  (`mbist_dispatch_race` in `signoff/pending`).
 * No whole `signoff run` has passed at either level. RTL is not frozen, so
   the outline is not fixed and coverage does not run in CI yet.
 * The tile is 1.6 times its size estimate at the smallest legal depth, which
