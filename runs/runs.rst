@@ -110,3 +110,14 @@ column.
      -
      - tile 17/30 and 16/20, block 20/30 and 11/20
      - ``mutants.rst``
+   * - tile sign-off, first
+     - a626d04 (bench in edit)
+     - ``iq_tile``
+     - whole sign-off, unfinished
+     - +18.0
+     - 0
+     - +4.6
+     - 0
+     -
+     - structure and bench fail, timing, lvs, equiv, ir pass
+     - ``tile_signoff_first.rst``
