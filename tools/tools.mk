@@ -2,7 +2,7 @@
 
 # Tool commands
 GATESYN ?= gatesyn
-PNR     := laypnr -exit -no_init -threads $(THREADS)
+PNR      = laypnr -exit -no_init -threads $(FLOW_THREADS)
 POPPY   ?= poppy
 EQCHECK ?= eqcheck
 
