@@ -254,7 +254,12 @@ def check_square(report, design, core, settings):
     ratio = max(width, height) / min(width, height)
     limit = float(settings["aspect_limit"])
     report.check("near-square core", ratio <= limit, f"{width:.3f} x {height:.3f} um, ratio {ratio:.3f}, limit {limit}")
-    report.check("die", True, f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+    margins = (float(settings["core_margin_x"]), float(settings["core_margin_y"]))
+    offsets = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+    report.check("die", all(abs(offset - margins[index % 2]) < 0.001 for index, offset in enumerate(offsets)),
+                 f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, core margins "
+                 + " ".join(f"{offset:.3f}" for offset in offsets) + " um (west south east north), "
+                 f"settings {margins[0]} and {margins[1]} um")
 
 
 def check_layers(report, design, settings, level):

@@ -29,3 +29,12 @@ reset-sim:
 flat-timing:
 	python3 scripts/flat_timing.py --timer "$(FLAT_TIMER)" --level $(FLAT_LEVEL) --jobs $(FLAT_JOBS) \
 	  --threads $(THREADS) --out $(CHECKS_DIR)/flat
+
+# Run every own check on good inputs and on inputs broken on purpose
+# The timer gets the check's thread count, because the flow's own count is higher.
+.PHONY: selftest
+
+selftest: FLOW_THREADS = $(THREADS)
+selftest:
+	python3 tests/selftest.py --simulate $(SIMULATE) --timer "$(FLAT_TIMER)" --threads $(THREADS) \
+	  --tile-build $(TILE_BUILD) --top-build $(TOP_BUILD) --synth-dir $(SYNTH_DIR) --out $(BUILD)/selftest

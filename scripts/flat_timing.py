@@ -163,18 +163,19 @@ def run_session(session, args):
             raise Failure(f"{name}: the timer ran past {args.timeout} s; see {log_path}")
     with open(log_path) as log:
         text = log.read()
+    cause = next((": " + line.strip() for line in text.splitlines() if re.match(r"\[ERROR|Error\b", line)), "")
 
     # Read the session's figures
     result = {"session": session, "log": log_path, "seconds": time.time() - started}
     for check in ("setup", "hold"):
         match = re.search(rf"^flat: {check} wns (\S+) tns (\S+)$", text, re.M)
         if not match:
-            raise Failure(f"{name}: no {check} slack in {log_path} (timer exit {status})")
+            raise Failure(f"{name}: no {check} slack in {log_path} (timer exit {status}){cause}")
         result[check] = tuple(float(value) for value in match.groups())
     annotation = re.search(r"^flat: unannotated drivers (\d+)", text, re.M)
     instances = re.search(r"^flat: linked \S+, (\d+) instances", text, re.M)
     if status != 0 or not re.search(r"^flat: done$", text, re.M) or not annotation or not instances:
-        raise Failure(f"{name}: the timer did not finish (exit {status}); see {log_path}")
+        raise Failure(f"{name}: the timer did not finish (exit {status}); see {log_path}{cause}")
     result["unannotated"] = int(annotation.group(1))
     result["instances"] = int(instances.group(1))
     report(f"flat: {name}: setup wns {result['setup'][0]:.1f} ps, hold wns {result['hold'][0]:.1f} ps, "

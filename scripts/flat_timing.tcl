@@ -67,6 +67,14 @@ puts "flat: unannotated drivers $unannotated, $unloaded more that drive nothing"
 # Read the mode's constraints on the built clock trees
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+
+# Stop on a clock without a source
+# A clock whose port or pin is missing from the netlist leaves its paths untimed, and the slack then reads as infinite.
+foreach clock [all_clocks] {
+  if {[llength [get_property $clock sources]] == 0} {
+    error "clock [get_name $clock] has no source pin or port in $top"
+  }
+}
 set_propagated_clock [all_clocks]
 set clock_names {}
 foreach clock [all_clocks] {

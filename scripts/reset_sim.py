@@ -17,6 +17,9 @@ TESTBENCH = "tests/cases/reset_tb.sv"
 SRAM_MODEL = "models/fakeregfile_64x64.v"
 RTL_FOLDERS = ["rtl/common", "rtl/tile", "rtl/spine"]
 FLAVOUR_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_(?:L|SL))\s", re.M)
+TILE_WATCH = re.compile(r"`TILE_WATCH\(tile, t, ([\w.\[\]]+)\)")
+RESET_BRANCH = re.compile(r"^(\s*)if \(rst\)(.*)$")
+RESET_TARGET = re.compile(r"^\s*(\w+)\s*(?:\[[^\]]*\])?\s*<=")
 
 
 class Failure(Exception):
@@ -48,14 +51,60 @@ def sources_of(view, args, out_dir, pins):
     return files + [wrappers, SRAM_MODEL]
 
 
+def tile_reset_registers(args):
+    """Registers that the tile RTL resets, as (file, name)"""
+    found = []
+    folder = os.path.join(args.rtl_root, "rtl", "tile")
+    paths = sorted(glob.glob(os.path.join(folder, "*.v")))
+    if not paths:
+        raise Failure(f"no RTL in {folder}")
+    for path in paths:
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+        for number, line in enumerate(lines):
+            branch = RESET_BRANCH.match(line)
+            if not branch:
+                continue
+            if branch.group(2).strip() != "begin":
+                raise Failure(f"{path}:{number + 1}: reset branch not in the form 'if (rst) begin': {line.strip()}")
+            indent = branch.group(1)
+            for inner in lines[number + 1:]:
+                if re.match(rf"^{indent}end\b", inner):
+                    break
+                target = RESET_TARGET.match(inner)
+                if target:
+                    found.append((os.path.basename(path), target.group(1)))
+    if not found:
+        raise Failure(f"no reset registers found in {folder}")
+    return found
+
+
+def check_watch_list(args):
+    """Refuse a tile RTL that resets a register the testbench does not watch"""
+    with open(TESTBENCH) as handle:
+        watched = {path.split(".")[-1].split("[")[0] for path in TILE_WATCH.findall(handle.read())}
+    registers = tile_reset_registers(args)
+    missing = sorted({f"{name} ({file_name})" for file_name, name in registers if name not in watched})
+    if missing:
+        raise Failure(f"rtl: the testbench does not watch these reset registers of the tile: {', '.join(missing)}")
+    print(f"reset: rtl: {len(registers)} reset registers in the tile RTL, every one watched", flush=True)
+
+
 def simulate(view, args, models, pins):
     started = time.time()
     out_dir = os.path.abspath(os.path.join(args.out, view))
     os.makedirs(out_dir, exist_ok=True)
     files = sources_of(view, args, out_dir, pins)
+    if view == "rtl":
+        check_watch_list(args)
+
+    # Tell the testbench its view, so that it watches the tile registers in the RTL only
+    view_header = os.path.join(out_dir, "view.vh")
+    with open(view_header, "w") as handle:
+        handle.write("`define RESET_VIEW_RTL\n" if view == "rtl" else "`undef RESET_VIEW_RTL\n")
     sources = os.path.join(out_dir, "sources.f")
     with open(sources, "w") as handle:
-        handle.write("\n".join(os.path.abspath(path) for path in [TESTBENCH] + files) + "\n")
+        handle.write("\n".join(os.path.abspath(path) for path in [view_header, TESTBENCH] + files) + "\n")
     libraries = os.path.join(out_dir, "libraries.f")
     with open(libraries, "w") as handle:
         handle.write("\n".join(models) + "\n")

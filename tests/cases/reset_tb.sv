@@ -89,6 +89,24 @@ module reset_tb;
     int          checks = 0;
     int          failures = 0;
 
+    // Tile signals
+    // Every tile output is watched except scan_out, which a stitched netlist
+    // drives from a scan flop that is never reset, and free_slot lane 1, which
+    // is read from a shadow entry that is never reset and means nothing while
+    // free_valid[1] is low. The RTL view also watches every register that the
+    // tile RTL resets, because an X in one that feeds no output
+    // (bypass_valid_q) is masked at the outputs.
+    localparam int TILES = 8;
+    localparam int TILE_CYCLES = 128;
+    int          tile_cycle = 0;
+    string       tile_names [$];
+    int          tile_unknown [string];
+    int          tile_samples [string];
+    int          tile_first_cycle [string];
+    logic [TILES-1:0] tile_unknown_tiles [string];
+    logic [TILES-1:0] tile_reset_start;
+    int          tile_reset_fell [TILES] = '{default: -1};
+
     // Run both clocks from time 0
     always #(CLK_HALF) clk = ~clk;
     always #(PCLK_HALF) pclk = ~pclk;
@@ -113,6 +131,130 @@ module reset_tb;
         end
     end
 
+    // Sample one tile signal and report its first unknown value in any tile
+    task automatic observe_tile(int tile, string name, logic [255:0] value, int width);
+        if (!tile_samples.exists(name)) begin
+            tile_names.push_back(name);
+            tile_unknown[name] = 0;
+            tile_samples[name] = 0;
+            tile_unknown_tiles[name] = '0;
+        end
+        tile_samples[name]++;
+        if ($isunknown(value)) begin
+            if (tile_unknown[name] == 0) begin
+                tile_first_cycle[name] = tile_cycle;
+                $display("reset: %0t ps: u_tile%0d.%s is %s, %0d clk cycles after rst_n", $time, tile, name,
+                         bits_text(value, width), tile_cycle);
+            end
+            tile_unknown[name]++;
+            tile_unknown_tiles[name][tile] = 1'b1;
+        end
+    endtask
+
+    `define TILE_WATCH(tile, t, name) observe_tile(tile, `"name`", t.name, $bits(t.name));
+
+    // List the outputs of one tile
+    `define TILE_OUTPUTS(tile, t) \
+        `TILE_WATCH(tile, t, rst) \
+        `TILE_WATCH(tile, t, iss_valid) \
+        `TILE_WATCH(tile, t, iss_replay) \
+        `TILE_WATCH(tile, t, iss_spec) \
+        `TILE_WATCH(tile, t, iss_load) \
+        `TILE_WATCH(tile, t, iss_bin) \
+        `TILE_WATCH(tile, t, iss_src_valid) \
+        `TILE_WATCH(tile, t, iss_src_tag) \
+        `TILE_WATCH(tile, t, iss_dst_valid) \
+        `TILE_WATCH(tile, t, iss_dst_tag) \
+        `TILE_WATCH(tile, t, iss_slot) \
+        `TILE_WATCH(tile, t, wake_out_valid) \
+        `TILE_WATCH(tile, t, wake_out_tag) \
+        `TILE_WATCH(tile, t, wake_out_mask) \
+        `TILE_WATCH(tile, t, wake_out_own) \
+        `TILE_WATCH(tile, t, free_valid) \
+        `TILE_WATCH(tile, t, free_slot[5:0]) \
+        `TILE_WATCH(tile, t, credit_valid) \
+        `TILE_WATCH(tile, t, idle)
+
+    // List the reset registers of one tile
+    // Synthesis renames registers, so the netlist view is held to the outputs.
+`ifdef RESET_VIEW_RTL
+    `define TILE_REGISTERS(tile, t) \
+        `TILE_WATCH(tile, t, in_valid_q) \
+        `TILE_WATCH(tile, t, clr_valid_q) \
+        `TILE_WATCH(tile, t, wake_valid_q) \
+        `TILE_WATCH(tile, t, miss_valid_q) \
+        `TILE_WATCH(tile, t, fill_valid_q) \
+        `TILE_WATCH(tile, t, epoch_cycle_q) \
+        `TILE_WATCH(tile, t, epoch_parity_q) \
+        `TILE_WATCH(tile, t, miss_bins_1) \
+        `TILE_WATCH(tile, t, miss_bins_2) \
+        `TILE_WATCH(tile, t, miss_bins_3) \
+        `TILE_WATCH(tile, t, age_q) \
+        `TILE_WATCH(tile, t, write_valid_q) \
+        `TILE_WATCH(tile, t, issue_valid_q) \
+        `TILE_WATCH(tile, t, issue_replay_q) \
+        `TILE_WATCH(tile, t, issue_spec_q) \
+        `TILE_WATCH(tile, t, bypass_valid_q) \
+        `TILE_WATCH(tile, t, wake_valid_out_q) \
+        `TILE_WATCH(tile, t, free_issue_q) \
+        `TILE_WATCH(tile, t, wake_mask_out_q) \
+        `TILE_WATCH(tile, t, wake_own_out_q) \
+        `TILE_WATCH(tile, t, credit_q) \
+        `TILE_WATCH(tile, t, idle_q) \
+        `TILE_WATCH(tile, t, g_window[0].u_window.read_q) \
+        `TILE_WATCH(tile, t, g_window[0].u_window.write_q) \
+        `TILE_WATCH(tile, t, g_window[0].u_window.count_q) \
+        `TILE_WATCH(tile, t, g_window[0].u_window.head_valid) \
+        `TILE_WATCH(tile, t, g_window[1].u_window.read_q) \
+        `TILE_WATCH(tile, t, g_window[1].u_window.write_q) \
+        `TILE_WATCH(tile, t, g_window[1].u_window.count_q) \
+        `TILE_WATCH(tile, t, g_window[1].u_window.head_valid) \
+        `TILE_WATCH(tile, t, g_window[2].u_window.read_q) \
+        `TILE_WATCH(tile, t, g_window[2].u_window.write_q) \
+        `TILE_WATCH(tile, t, g_window[2].u_window.count_q) \
+        `TILE_WATCH(tile, t, g_window[2].u_window.head_valid) \
+        `TILE_WATCH(tile, t, g_window[3].u_window.read_q) \
+        `TILE_WATCH(tile, t, g_window[3].u_window.write_q) \
+        `TILE_WATCH(tile, t, g_window[3].u_window.count_q) \
+        `TILE_WATCH(tile, t, g_window[3].u_window.head_valid) \
+        `TILE_WATCH(tile, t, u_scoreboard.ready_q) \
+        `TILE_WATCH(tile, t, u_scoreboard.own_q) \
+        `TILE_WATCH(tile, t, u_scoreboard.bin_q[0]) \
+        `TILE_WATCH(tile, t, u_scoreboard.bin_q[1]) \
+        `TILE_WATCH(tile, t, u_scoreboard.bin_q[2]) \
+        `TILE_WATCH(tile, t, u_scoreboard.bin_q[3]) \
+        `TILE_WATCH(tile, t, u_shadow.valid_q) \
+        `TILE_WATCH(tile, t, u_shadow.waiting_q) \
+        `TILE_WATCH(tile, t, u_shadow.pending_q) \
+        `TILE_WATCH(tile, t, u_shadow.release_valid) \
+        `TILE_WATCH(tile, t, u_shadow.skip_q) \
+        `TILE_WATCH(tile, t, u_shadow.replay_valid)
+`else
+    `define TILE_REGISTERS(tile, t)
+`endif
+
+    // Add the reset input, which must still be high at the release of rst_n
+    `define TILE_ALL(tile, t) \
+        `TILE_OUTPUTS(tile, t) \
+        `TILE_REGISTERS(tile, t) \
+        if (tile_cycle == 0) tile_reset_start[tile] = t.rst; \
+        if (t.rst === 1'b0 && tile_reset_fell[tile] < 0) tile_reset_fell[tile] = tile_cycle;
+
+    // Watch every tile from the release of rst_n for TILE_CYCLES cycles
+    always @(negedge clk) begin
+        if (core_acted && tile_cycle < TILE_CYCLES) begin
+            `TILE_ALL(0, dut.u_tile0)
+            `TILE_ALL(1, dut.u_tile1)
+            `TILE_ALL(2, dut.u_tile2)
+            `TILE_ALL(3, dut.u_tile3)
+            `TILE_ALL(4, dut.u_tile4)
+            `TILE_ALL(5, dut.u_tile5)
+            `TILE_ALL(6, dut.u_tile6)
+            `TILE_ALL(7, dut.u_tile7)
+            tile_cycle++;
+        end
+    end
+
     always @(negedge pclk) begin
         if (apb_acted) begin
             observe(5, {7'd0, apb_pready});
@@ -133,9 +275,17 @@ module reset_tb;
         if (!passed) failures++;
     endtask
 
-    function automatic string bits_text(logic [7:0] value, int width);
+    function automatic string bits_text(logic [255:0] value, int width);
         string text = "";
         for (int bit_index = width - 1; bit_index >= 0; bit_index--) text = {text, $sformatf("%b", value[bit_index])};
+        return text;
+    endfunction
+
+    function automatic string tiles_text(logic [TILES-1:0] tiles);
+        string text = "";
+        for (int tile = 0; tile < TILES; tile++) begin
+            if (tiles[tile]) text = {text, (text == "") ? "" : " ", $sformatf("%0d", tile)};
+        end
         return text;
     endfunction
 
@@ -215,10 +365,44 @@ module reset_tb;
         judge(read_unknown == 0 && read_samples != 0);
         $display("reset: %-12s %-21s %0d of %0d: %s", "apb_prdata", "with psel and pready", read_unknown, read_samples,
                  (read_unknown == 0 && read_samples != 0) ? "pass" : "FAIL");
+
+        // Report the tile reset and each tile signal
+        wait (tile_cycle == TILE_CYCLES);
+        report_tile_reset();
+        $display("reset: %0d signals of each of %0d tiles watched for %0d clk cycles from the release of rst_n",
+                 tile_names.size(), TILES, TILE_CYCLES);
+        $display("reset: %-41s %s", "tile signal", "unknown samples");
+        foreach (tile_names[index]) report_tile_signal(tile_names[index]);
         $display("reset: %0d passed, %0d failed", checks - failures, failures);
         if (failures != 0) $error("reset: %0d failures", failures);
         $finish;
     end
+
+    // Judge that every tile was in reset at the release of rst_n and left it in one cycle
+    task automatic report_tile_reset();
+        bit passed = tile_reset_start === '1;
+        for (int tile = 0; tile < TILES; tile++) passed &= tile_reset_fell[tile] == tile_reset_fell[0];
+        passed &= tile_reset_fell[0] > 0;
+        judge(passed);
+        if (passed) begin
+            $display("reset: every tile reset fell %0d clk cycles after rst_n", tile_reset_fell[0]);
+        end else begin
+            $display("reset: tile rst at the release of rst_n %b (tile 7 first), fell after %p cycles (-1 never): FAIL",
+                     tile_reset_start, tile_reset_fell);
+        end
+    endtask
+
+    task automatic report_tile_signal(string name);
+        bit passed = tile_unknown[name] == 0 && tile_samples[name] == TILES * TILE_CYCLES;
+        judge(passed);
+        if (tile_unknown[name] == 0) begin
+            $display("reset: tile %-36s %0d of %0d: %s", name, tile_unknown[name], tile_samples[name],
+                     passed ? "pass" : "FAIL");
+        end else begin
+            $display("reset: tile %-36s %0d of %0d, from cycle %0d in tiles %s: FAIL", name, tile_unknown[name],
+                     tile_samples[name], tile_first_cycle[name], tiles_text(tile_unknown_tiles[name]));
+        end
+    endtask
 
     // Keep the values seen at the end of each reset
     always @(posedge rst_n) begin
