@@ -11,6 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 LEVELS  := iq_tile baroque_iq
+FUNCTION_TARGETS := $(addprefix function-,$(LEVELS))
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
 RTL_TILE   := $(sort $(wildcard rtl/tile/*.v))
@@ -23,7 +24,7 @@ include flow/flow.mk
 include scripts/checks.mk
 -include model/model.mk
 
-.PHONY: help lint ci ci-equiv signoff-function signoff-early check-targets handoff signoff clean
+.PHONY: help lint ci ci-layout ci-equiv signoff-function $(FUNCTION_TARGETS) signoff-early check-targets handoff signoff clean
 
 help:
 	@echo "make ci          the test command: function checks, tile flow to global placement, equivalence, early checks, targets"
@@ -41,13 +42,14 @@ lint:
 	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Run the function checks at both levels
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_THREADS ?= 6
 
-signoff-function:
-	@for level in $(LEVELS); do \
-	  echo "== function checks of $$level"; \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$$level.function || exit 1; \
-	done
+signoff-function: $(FUNCTION_TARGETS)
+
+$(FUNCTION_TARGETS): function-%:
+	@echo "== function checks of $*"
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/$*.function
 
 # Judge constraints and taps before routing
 signoff-early: $(TILE_BUILD)/global_place.odb $(SYNTH_DIR)/baroque_iq/synth.v
@@ -66,7 +68,16 @@ check-targets: $(TILE_BUILD)/global_place.odb
 ci-equiv: $(TILE_BUILD)/global_place.odb
 	$(MAKE) equiv-tile EQUIV_TILE_NETLIST=$(TILE_BUILD)/global_place.v
 
-ci: signoff-function tile-global-place check-targets ci-equiv signoff-early
+# Place the tile and judge it and both levels' constraints, one step after another
+ci-layout:
+	$(MAKE) tile-global-place
+	$(MAKE) check-targets
+	$(MAKE) ci-equiv
+	$(MAKE) signoff-early
+
+# Run the function checks of both levels beside the layout steps, each with its own output
+ci:
+	$(MAKE) -j 3 --output-sync=target $(FUNCTION_TARGETS) ci-layout
 	@echo "ci: all steps passed"
 
 # Rebuild every level to GDS and run the full sign-off and the project's checks
@@ -82,7 +93,8 @@ handoff: tile-final top-final
 	@mkdir -p $(HANDOFF)/iq_tile $(HANDOFF)/baroque_iq
 	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/iq_tile.lef $(TILE_BUILD)/iq_tile_*.lib $(TILE_BUILD)/iq_tile_*.spef $(HANDOFF)/iq_tile/
 	cp constraints/iq_tile.*.sdc $(HANDOFF)/iq_tile/
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(HANDOFF)/baroque_iq/
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/baroque_iq.lef $(TOP_BUILD)/baroque_iq_*.lib \
+	  $(TOP_BUILD)/baroque_iq_*.spef $(HANDOFF)/baroque_iq/
 	cp constraints/baroque_iq.*.sdc $(HANDOFF)/baroque_iq/
 	@echo "handoff: views in $(HANDOFF)"
 

@@ -118,8 +118,9 @@ with its seed where it has one.
        50 um spine with SRAMs at both edges gives only about 1,000 routable
        M4 and M6 tracks after the router's reserve.
      - high
-     - The spine is 64.8 um high.
-     - block global route (not yet run)
+     - The spine is 75.6 um high, with both SRAMs of a column upright at
+       its north edge, so that 45 um of height stays free at every column.
+     - block global route (no overflow, tightest spot 122%)
    * - R12
      - 4,500 flops on 8 chains is 563 a chain, over the planned 560. At depth
        16 a tile has about 5,200 flops, 649 a chain, over the limit of 600.

@@ -816,21 +816,26 @@ on the row and track grid, and a die of 98.496 um by 98.550 um with margins
 of 1.296 um east and west and 1.35 um north and south. This replaces the
 first estimate of 80 um by 80 um, which assumed 26,000 cells. Tile signals
 route on M1 to M6. All signal pins are on M3 or M5 along the tile's south
-edge (the spine edge) and supply pins are on M6.
+edge (the spine edge), in two groups on either side of a 22 um gap at the
+middle for the column's SRAMs, and supply pins are on M6.
 
 The tile has 368 signal pins: 281 inputs (of which 9 are scan inputs) and 87
-outputs (of which 9 are scan outputs). A 98.496 um edge has 2,736 M3 tracks
-and 2,052 M5 tracks, so pins on every fourth track give about 1,200 sites.
+outputs (of which 9 are scan outputs). The 76.5 um of edge outside the gap has
+2,125 M3 tracks and 1,594 M5 tracks, so pins on every fourth track give about
+930 sites.
 
 Spine
 ~~~~~
 
 The spine height is set by the east-west wires at the worst column cut. The
-SRAMs are turned a quarter turn, R90 in the north row and MYR90 in the south
-row, so that their pins face the middle of the spine. Each one then blocks M1
-to M4 over 8.36 um of height at the spine's north or south edge. Cut k lies
-between columns k-1 and k, and the clear and miss broadcast registers and the
-MBIST controller sit at cut 2.
+SRAMs stand upright, so that their pin rows on the west or east edge run along
+M4's direction. Both SRAMs of a column sit side by side at the spine's north
+edge, in a 22 um gap that the tile leaves in the middle of its pin row, the
+north tile's SRAM in R0 with its pins facing west and the south tile's in MY
+with its pins facing east. Together they block M1 to M4 over 28 um of the
+spine's height and about 19 um of its length, and leave the rest of the height
+free at every column. Cut k lies between columns k-1 and k, and the clear and
+miss broadcast registers and the MBIST controller sit at cut 2.
 
 .. list-table::
    :header-rows: 1
@@ -895,29 +900,31 @@ already carry it east, so it adds no wires.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Routing at a spine height of 64.8 um
+   * - Routing at a spine height of 75.6 um, at an SRAM column
      - Pitch (nm)
      - Tracks
-   * - M4, less two SRAM heights of 8.36 um
+   * - M4, less one SRAM height of 28 um and its halo
      - 48
-     - 1,001
+     - 945
    * - M6, less a tenth for power straps
      - 64
-     - 911
+     - 1,063
    * - sum
      -
-     - 1,912
+     - 2,008
    * - after the router's 25% reserve
      -
-     - 1,434
+     - 1,506
 
-This leaves about 5% over the 1,368 wires of cut 3. A 50 um spine would give
-about 1,050 tracks, which is too few. If the block's global route shows
-overflow at cut 3, the MBIST compare can move beside each SRAM, so that one
-fail bit replaces 64 data wires for each SRAM of column 3.
+This leaves about 10% over the 1,368 wires of cut 3, and the SRAMs take only
+19 um of each column's length. The spine was 64.8 um high while the SRAMs were
+turned a quarter turn. That orientation put their 24 nm M4 pins 96 nm apart
+across M4's direction, where the router could not fit its minimum-area
+patches, and upright SRAMs in a 64.8 um spine overflowed the global route at
+columns 0 and 1 (``runs/block_route.rst``).
 
 The two spine ends carry the dispatch and issue pins on the horizontal layers
-M4 and M6. On 64.8 um, pins on every second track give about 1,180 sites.
+M4 and M6. On 75.6 um, pins on every second track give about 1,380 sites.
 
 .. list-table::
    :header-rows: 1
@@ -936,15 +943,14 @@ M4 and M6. On 64.8 um, pins on every second track give about 1,180 sites.
      - 263
      - APB, clocks, resets and test
 
-The north pins reach the spine on M7 over the north row. The SRAMs sit two to
-a column along the spine's north and south edges, beside their own tiles, with
-a halo.
+The north pins reach the spine on M7 over the north row, on tracks clear of
+the M7 supply straps, because no horizontal layer is free over a tile.
 
 Block
 ~~~~~
 
 The block places four tiles a row with channels of 8.64 um between them,
-within the 10 um allowed, and edge margins of 2.16 um. The spine is 64.8 um
+within the 10 um allowed, and edge margins of 2.16 um. The spine is 75.6 um
 high. The outline below replaces the first estimate of 356 um by 229 um.
 
 .. list-table::
@@ -955,8 +961,8 @@ high. The outline below replaces the first estimate of 356 um by 229 um.
      - Derivation
    * - width about 424 um
      - 2.16 + 4 x 98.496 + 3 x 8.64 + 2.16 (edge margins, tiles, channels)
-   * - height about 266 um
-     - 2.16 + 98.55 + 64.8 + 98.55 + 2.16 (edge margins, north row, spine,
+   * - height about 277 um
+     - 2.16 + 98.55 + 75.6 + 98.55 + 2.16 (edge margins, north row, spine,
        south row)
 
 The top routes signals on M1 to M7. M8 and M9 carry power only.

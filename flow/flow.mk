@@ -3,7 +3,8 @@
 PNR ?= openroad -exit -no_init
 PICTURE ?= env QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 KLAYOUT ?= klayout
-FLOW_THREADS ?= $(if $(THREADS),$(THREADS),4)
+# Layout runs repeat exactly only at one thread count, so it is fixed here
+FLOW_THREADS := 8
 
 TILE_NETLIST ?= build/synth/iq_tile/synth.v
 TILE_SDC ?= constraints/iq_tile.func.sdc
@@ -23,8 +24,8 @@ TILE_SLOW_VIEWS := $(TILE_BUILD)/iq_tile.lef $(TILE_BUILD)/iq_tile_ss.lib
 TILE_VIEWS := $(TILE_SLOW_VIEWS) $(TILE_BUILD)/iq_tile_ff.lib
 
 .PHONY: tile-floorplan tile-global-place tile-place tile-cts tile-route tile-gds tile-views tile-abstract tile-report \
-    tile-final top-floorplan top-place top-cts top-route top-gds top-report top-picture top-final layout-pictures \
-    layout-check FORCE
+    tile-final top-floorplan top-place top-cts top-route top-gds top-views top-report top-picture top-final layout-pictures \
+    layout-check bump-sources FORCE
 FORCE:
 
 tile-floorplan: $(TILE_BUILD)/floorplan.odb
@@ -44,7 +45,8 @@ top-route: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-report: $(TOP_BUILD)/reports/final_summary.txt
 top-picture: $(TOP_BUILD)/route.png
-top-final: top-gds top-report
+top-views: $(TOP_BUILD)/baroque_iq.lef
+top-final: top-gds top-report top-views $(TOP_BUILD)/bumps.toml
 
 # Record the content of a stage's inputs and the command that runs it. The file changes only when
 # one of them does, so dates never trigger a rerun, and a database of another tool is never reused.
@@ -149,7 +151,24 @@ $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb $(TILE_VIEWS) flow/top/cts.tcl $
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	$(call run_stage,flow/top/cts.tcl)
 
-$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb $(TILE_VIEWS) flow/top/route.tcl $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
+# Shift and capture get a repair session each, since constraints can't be unloaded
+$(TOP_BUILD)/shift.inputs: $(TOP_BUILD)/cts.odb $(TILE_VIEWS) flow/top/test_modes.tcl constraints/baroque_iq.shift.sdc \
+    $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
+	$(record_inputs)
+
+$(TOP_BUILD)/shift.odb: $(TOP_BUILD)/shift.inputs
+	TEST_MODE=shift $(PNR) flow/top/test_modes.tcl > $(@D)/shift.log 2>&1 || (tail -20 $(@D)/shift.log; exit 1)
+	@grep -E "^(shift|saved)" $(@D)/shift.log
+
+$(TOP_BUILD)/capture.inputs: $(TOP_BUILD)/shift.odb $(TILE_VIEWS) flow/top/test_modes.tcl \
+    constraints/baroque_iq.capture.sdc $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
+	$(record_inputs)
+
+$(TOP_BUILD)/capture.odb: $(TOP_BUILD)/capture.inputs
+	TEST_MODE=capture $(PNR) flow/top/test_modes.tcl > $(@D)/capture.log 2>&1 || (tail -20 $(@D)/capture.log; exit 1)
+	@grep -E "^(capture|saved)" $(@D)/capture.log
+
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/capture.odb $(TILE_VIEWS) flow/top/route.tcl $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
 	$(record_inputs)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.inputs
@@ -167,6 +186,28 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 	  -rd macro_gds=$(TILE_BUILD)/final.gds -rd allow_empty="fake*" -r flow/top/gds.py \
 	  > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 	@grep "^gds:" $(@D)/gds.log
+
+# Feed points of the drop analysis under the bumps; bump-sources renews the committed copy
+$(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(TOP_BUILD)/final.def $(TOP_BUILD) $@
+
+bump-sources: $(TOP_BUILD)/bumps.toml
+	cp $< signoff/baroque_iq.bumps.toml
+
+# One session for each corner, as for the tile
+$(TOP_BUILD)/views.inputs: $(TOP_BUILD)/final.odb $(TILE_VIEWS) $(TILE_BUILD)/iq_tile_tt.lib flow/top/views.tcl \
+    $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
+	$(record_inputs)
+
+$(TOP_BUILD)/baroque_iq.lef: $(TOP_BUILD)/views.inputs
+	@for corner in slow typical fast; do \
+	  echo "VIEW_CORNER=$$corner $(PNR) flow/top/views.tcl"; \
+	  VIEW_CORNER=$$corner $(PNR) flow/top/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	  grep -E "^(worst slack|saved)" $(@D)/views_$$corner.log; \
+	done
+
+$(TOP_BUILD)/baroque_iq_ss.lib $(TOP_BUILD)/baroque_iq_tt.lib $(TOP_BUILD)/baroque_iq_ff.lib: $(TOP_BUILD)/baroque_iq.lef ;
 
 $(TOP_BUILD)/report.inputs: $(TOP_BUILD)/final.odb $(TILE_VIEWS) flow/top/final_report.tcl scripts/vt_mix.py \
     $(TOP_SETTINGS) $(TOP_CLOSING) FORCE

@@ -55,3 +55,62 @@ APB input.
 The block has not been flat-timed. The IR estimate leaves out the tiles' current, so
 the real drop is higher, and the grid must be strengthened. No sign-off run
 has been made on the block.
+
+Upright SRAMs and a taller spine
+--------------------------------
+
+The SRAMs now stand upright, so that their pin rows run along M4. Three
+floorplans were judged at placement by the trial global route (RTL of
+commit 13e5347 with the drain fix, routed tile of this commit's flow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Congestion (gcell edges over)
+     - Tightest spot
+   * - spine 64.8 um, upright SRAMs on both edges, 9 um apart in x
+     - 5,334
+     - 311%, at tile 5's pins under its SRAM
+   * - spine 64.8 um, both SRAMs in a gap of the tile's pin row, opposite
+       edges
+     - 16,809
+     - 375%, where the east-west wires step between the two SRAMs
+   * - spine 75.6 um, both SRAMs side by side at the north edge, in the gap
+     - 1
+     - 122%
+
+The tile leaves a 22 um gap in the middle of its pin row for its column's
+SRAMs, so no tile pin faces an SRAM. The M7 straps moved to a 5.4 um pitch, so
+that every SRAM's own grid meets a pair of them, and the north pins keep off
+the M7 supply shapes, because a pin under a strap could not leave the tile
+area (one gcell edge over a tile overflowed in the first routed try).
+
+The block then routed in detail with no router violation and no antenna
+violation, in about 13 minutes from floorplan to GDS on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's own report, extracted)
+     - Value
+   * - Router violations, antenna nets
+     - 0, 0
+   * - Setup WNS at SS, FF (func)
+     - +52.7 ps, +302.6 ps
+   * - Hold WNS at SS, FF (func)
+     - +31.9 ps, +15.0 ps
+   * - Shift hold before and after its repair session, FF
+     - -79.5 ps, +19.0 ps
+   * - Capture setup before and after its repair session, SS
+     - -54.4 ps, +52.6 ps
+   * - Clock arrival at the tile clock pins, SS
+     - 241.3 to 249.4 ps
+   * - Spine cells placed, SLVT
+     - 43,786, 0.4%
+   * - Static drop from the bumps, spine cells and SRAM pins, no tile current
+     - 2.71% VDD, 2.40% VSS, worst at the SRAMs
+
+The flow's drop figure is worst at the SRAM supply pins. The sign-off drop
+analysis, fed under the bumps through ``signoff/baroque_iq.bumps.toml``, is
+the one that counts.

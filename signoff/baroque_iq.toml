@@ -1,10 +1,15 @@
 # Baroque-IQ block sign-off
-include = "signoff/baroque_iq.limits.toml"
+include = ["signoff/baroque_iq.limits.toml", "signoff/baroque_iq.bumps.toml"]
 design = "design.json"
 
 # Folder of the hardened tile's views
 [vars]
 tile_views = "build/tile"
+
+# The committed feed points equal those made from the final layout
+[[rebuilt]]
+committed = "signoff/baroque_iq.bumps.toml"
+built = "build/top/bumps.toml"
 
 [files]
 synth = "build/synth/baroque_iq/synth.v"

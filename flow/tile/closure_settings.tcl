@@ -28,8 +28,9 @@ set setup_margin 0
 set hold_margin 10
 
 # Global routing
-# From 0.15 up, single gcell edges overflow their adjusted capacity in the timed route.
-set route_adjustment 0.12
+# With the pins gathered on either side of the SRAM gap, 0.12 left three gcell edges at the tile's
+# centre over their adjusted capacity (with free tracks), so less is held back.
+set route_adjustment 0.10
 
 # Fill
 # Each flavour needs fill of its own, or filler_placement stops at the first row of another implant.

@@ -24,6 +24,7 @@ set min_clock_layer M4
 # Pins, west to east along the south edge
 set pin_layers {M5 M3}
 set pin_edge_margin 2.0
+set pin_gap 22.0
 set pin_depth 0.3
 set pin_groups {
   {in_*}

@@ -3,6 +3,11 @@
 # Views of the routed tile at each corner
 set tile_libs [dict create slow $tile_build/iq_tile_ss.lib fast $tile_build/iq_tile_ff.lib]
 set tile_gds $tile_build/final.gds
+set tile_view_libs [dict create slow $tile_build/iq_tile_ss.lib typical $tile_build/iq_tile_tt.lib \
+  fast $tile_build/iq_tile_ff.lib]
+
+# Hand-off views, one session a corner
+set view_corners {slow ss typical tt fast ff}
 
 # Clock tree
 # Estimate clock wires as M5 (19 ohm/um), where the tree is routed. The kit's own value of
@@ -22,6 +27,18 @@ set scan_enable_fanout 64
 # Timing repair, in ps
 set setup_margin 0
 set hold_margin 10
+
+# Test modes, repaired one session each after the tree, shift first
+set test_mode_sdcs [dict create \
+  shift [expr {[info exists ::env(TOP_SHIFT_SDC)] ? $::env(TOP_SHIFT_SDC) : "constraints/baroque_iq.shift.sdc"}] \
+  capture [expr {[info exists ::env(TOP_CAPTURE_SDC)] ? $::env(TOP_CAPTURE_SDC) : "constraints/baroque_iq.capture.sdc"}]]
+set test_mode_inputs [dict create shift cts capture shift]
+set route_input capture
+# Hold in shift is repaired with more margin, because the route stage repairs functional mode alone.
+set test_hold_margin 20
+
+# Port buffers
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Slew repair on the global routes, in ps
 # Extraction read up to 15 ps more slew than the global routes on long spine nets, against the

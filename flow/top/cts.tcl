@@ -59,6 +59,19 @@ puts [format "clock roots: %d cells moved by (%.1f, %.1f) um to the spine centre
   [expr {double($spine_centre_x) / $dbu}] [expr {double($spine_centre_y) / $dbu}]]
 detailed_placement
 
+# Buffer the ports that meet logic directly
+# The APB inputs end at the register block's decoder, and sign-off wants a buffer at each port.
+foreach bterm [unbuffered_ports] {
+  set port [get_ports [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+      -buffer_name port_buffer -net_name port_buffer
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer -net_name port_buffer
+  }
+}
+puts "ports: [llength [unbuffered_ports]] meet logic directly"
+
 # Take the SRAM clock pins off the spine clock while the tree is built
 # The tree builder would otherwise put them on the tiles' macro tree and clock them well before
 # the spine registers that they exchange data with.

@@ -51,10 +51,16 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
 }
 
-# Place each SRAM on the spine edge beside its own tile, pins towards the spine centre
+# Place each column's two SRAMs upright and side by side at the spine's north edge, in the gap
+# at the middle of the north tile's pin row, the north tile's west of the centre with its pins
+# facing west and the south tile's east of it facing east
+# Turned a quarter, the 24 nm M4 pins stood 96 nm apart across M4's direction, too close for the
+# router's minimum-area patches (runs/block_route.rst). On opposite edges, upright SRAMs forced the
+# spine's east-west wires through the narrow step between them.
 set sram [$db findMaster $sram_master]
-set sram_long [expr {double([$sram getHeight]) / $dbu}]
-set sram_short [expr {double([$sram getWidth]) / $dbu}]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set y [expr {$row_height * floor(($spine_top - $sram_gap - $sram_height) / $row_height)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
@@ -63,16 +69,17 @@ foreach inst [$block getInsts] {
     error "SRAM [$inst getName] has no index"
   }
   set column [expr {$index % 4}]
-  set tile_x [expr {$edge_margin_x + $column * ($tile_width + $channel_width)}]
-  set x [expr {$width_grid * round(($tile_x + ($tile_width - $sram_long) / 2) / $width_grid)}]
+  set centre [expr {$edge_margin_x + $column * ($tile_width + $channel_width) + $tile_width / 2}]
   if {$index < 4} {
-    set y [expr {$row_height * floor(($spine_top - $sram_gap - $sram_short) / $row_height)}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $north_sram_orient
+    set x [expr {$width_grid * floor(($centre - $sram_spacing / 2 - $sram_width) / $width_grid)}]
+    set orient $west_sram_orient
   } else {
-    set y [expr {$row_height * ceil(($spine_bottom + $sram_gap) / $row_height)}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $south_sram_orient
+    set x [expr {$width_grid * ceil(($centre + $sram_spacing / 2) / $width_grid)}]
+    set orient $east_sram_orient
   }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
+  puts [format "sram: %s at (%.3f, %.3f) um %s" [$inst getName] $x $y $orient]
 }
 
 # Keep the spine's cells between the tile rows
@@ -91,7 +98,8 @@ check_scan_ports $scan_chain_limit
 # Read constraints after the swap, so that exceptions bind to the scan flops
 read_sdc $sdc
 
-source $flow_dir/top/pins.tcl
+# Build the grid before the pins, which keep off its M7 straps
 source $flow_dir/top/pdn.tcl
+source $flow_dir/top/pins.tcl
 
 save_stage $build_dir floorplan

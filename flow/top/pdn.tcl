@@ -61,10 +61,12 @@ add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -halo [lrepeat 4 $grid_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# Cross the turned SRAMs' M4 supply bars with M6 straps of their own
+# Cross the SRAMs' M4 supply bars with M5 straps, and join those to M7 through M6
 define_pdn_grid -name srams -macro -cells $sram_master -voltage_domains CORE -halo [lrepeat 4 $grid_halo]
+add_pdn_stripe -grid srams -layer M5 -width $m5_width -spacing $m5_spacing -pitch $sram_strap_pitch -offset 1.0
 add_pdn_stripe -grid srams -layer M6 -width $m6_width -spacing $m6_spacing -pitch $sram_strap_pitch -offset 1.0
-add_pdn_connect -grid srams -layers {M4 M6}
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -7,9 +7,9 @@ source $flow_dir/top/settings.tcl
 source $flow_dir/top/closure_settings.tcl
 source $flow_dir/top/closing.tcl
 
-# Load the clock tree at both corners, tiles included
+# Load the repaired clock tree at both corners, tiles included
 read_block_views
-read_db $build_dir/cts.odb
+read_db $build_dir/$route_input.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -14,7 +14,7 @@ set sram_master fakeregfile_64x64
 # Floorplan
 set channel_width 8.64
 set channel_limit 10.0
-set spine_height 64.8
+set spine_height 75.6
 set edge_margin_x 2.16
 set edge_margin_y 2.16
 set core_margin 1.08
@@ -24,8 +24,9 @@ set tile_index_pattern {u_tile([0-9]+)}
 set sram_index_pattern {u_ram([0-9]+)}
 set north_tile_orient R0
 set south_tile_orient MX
-set north_sram_orient R90
-set south_sram_orient MYR90
+set west_sram_orient R0
+set east_sram_orient MY
+set sram_spacing 2.16
 set sram_gap 1.08
 set macro_halo 1.08
 
@@ -40,6 +41,7 @@ set north_pin_layers {M7}
 set pin_depth 0.3
 set pin_spine_margin 1.0
 set north_pin_step 0.32
+set north_strap_clearance 0.2
 set west_groups {{disp_*}}
 set east_issue_groups {{iss_* rel_*}}
 set east_load_groups {{lp_*}}
@@ -64,7 +66,8 @@ set m6_pitch 10.8
 set m6_offset 0.513
 set m7_width 0.544
 set m7_spacing 0.192
-set m7_pitch 10.8
+# M7 at half the M6 pitch puts a pair of straps over every upright SRAM, whose own grid reaches them
+set m7_pitch 5.4
 set m7_offset 2.0
 set mesh_width 1.6
 set mesh_spacing 6.4
