@@ -186,6 +186,10 @@ module baroque_iq_tb;
     forever #5.0 pclk = ~pclk;
   end
 
+  // Test mode, held in functional mode but for one MBIST sequence
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+
   // Dispatch port
   logic [7:0]   disp_valid = '0;
   logic [23:0]  disp_tile = '0;
@@ -235,8 +239,8 @@ module baroque_iq_tb;
     .pclk           (pclk),
     .presetn        (presetn),
     .scan_clk       (1'b0),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .scan_in        ('0),
     .scan_out       (),
     .disp_valid     (disp_valid),
@@ -292,6 +296,9 @@ module baroque_iq_tb;
   int reset_low_cycles = 0;
   bit group_accepted = 0;
   int ready_low_cycles = 0;
+  bit ready_high = 0;
+  int ready_fall_cycle = NEVER_CYCLE;
+  int ready_rise_cycle = NEVER_CYCLE;
   int accept_cycle = NEVER_CYCLE;
 
   // Bench failures outside the model
@@ -490,10 +497,16 @@ module baroque_iq_tb;
       group_accepted = (disp_valid != 8'h00) && (disp_ready === 1'b1);
       if (group_accepted)
         accept_cycle = cycle;
-      if (disp_ready !== 1'b1)
+      if (disp_ready !== 1'b1) begin
+        if (ready_high)
+          ready_fall_cycle = cycle;
         ready_low_cycles++;
-      else
+      end else begin
+        if (!ready_high)
+          ready_rise_cycle = cycle;
         model.ready_rose(cycle);
+      end
+      ready_high = (disp_ready === 1'b1);
       if (group_accepted)
         for (int i = 0; i < 8; i++)
           if (disp_valid[i])
@@ -1553,6 +1566,79 @@ module baroque_iq_tb;
              last_replay);
   endtask
 
+  // Shadow entry reuse: eight ops fill entries 0 to 7 of a tile's shadow buffer in age order.
+  // The op at entry 5 holds only the bin of load LA, which dies an epoch before the bin of load
+  // LB that the others hold. N then takes entry 5 as the youngest op. A miss in LB's bin squashes
+  // the other seven and N, which must replay in age order across the reused entry.
+  localparam int REUSED_ENTRY = 5;
+
+  task automatic seq_shadow_reuse(input int tile, input int parity);
+    int load_tile = (tile == 7) ? 3 : 7;
+    int start;
+    int la_serial;
+    int la_tag;
+    int lb_serial;
+    int lb_tag;
+    int miss_serial;
+    int miss_tag;
+    int n_serial;
+    int dst;
+    int op_serial [8];
+    int order [8];
+    int last_replay = NEVER_CYCLE;
+
+    $display("[%0d] sequence shadow entry reuse: tile %0d, entry %0d, parity %0d", cycle, tile, REUSED_ENTRY, parity);
+    start = epoch_slot(cycle + 8, 0, parity);
+
+    // LA in one epoch, LB at the start of the next, the eight ops once LB's result is ready
+    add_op(load_tile, 1'b1, const_tag(0), -1, -1, 1'b1, la_serial, la_tag);
+    miss_plan[la_serial] = PLAN_HIT;
+    send_at("shadow entry reuse", start);
+    add_op(load_tile, 1'b1, const_tag(1), -1, -1, 1'b1, lb_serial, lb_tag);
+    miss_plan[lb_serial] = PLAN_HIT;
+    send_at("shadow entry reuse", start + EPOCH_CYCLES);
+    for (int n = 0; n < 8; n++)
+      add_op(tile, 1'b0, const_tag(n), (n == REUSED_ENTRY) ? la_tag : lb_tag, -1, 1'b1, op_serial[n], dst);
+    send_at("shadow entry reuse", start + EPOCH_CYCLES + 5);
+
+    // The missing load ends LB's epoch, and N follows LA's bin death
+    add_op(load_tile, 1'b1, const_tag(2), -1, -1, 1'b1, miss_serial, miss_tag);
+    miss_plan[miss_serial] = 12;
+    send_at("shadow entry reuse", start + 2 * EPOCH_CYCLES - 1);
+    add_op(tile, 1'b0, lb_tag, const_tag(3), -1, 1'b1, n_serial, dst);
+    send_at("shadow entry reuse", start + 2 * EPOCH_CYCLES + 4);
+    drain(400);
+
+    // Check the plan
+    for (int n = 0; n < 8; n++)
+      if (issue_of(op_serial[n]) != issue_of(op_serial[0]) + n || !spec_of(op_serial[n]))
+        fail($sformatf("shadow entry reuse lost its timing: op %0d for entry %0d issued at %0d, iss_spec %0d",
+                       op_serial[n], n, issue_of(op_serial[n]), spec_of(op_serial[n])));
+    if (issues_of(op_serial[REUSED_ENTRY]) != 1 || final_of(op_serial[REUSED_ENTRY]) >= issue_of(n_serial) ||
+        !spec_of(n_serial))
+      fail($sformatf("shadow entry reuse lost its timing: entry %0d released at %0d, N issued at %0d, iss_spec %0d",
+                     REUSED_ENTRY, final_of(op_serial[REUSED_ENTRY]), issue_of(n_serial), spec_of(n_serial)));
+
+    // One replay each in age order, N last
+    for (int n = 0, k = 0; n < 8; n++)
+      if (n != REUSED_ENTRY) begin
+        order[k] = op_serial[n];
+        k++;
+      end
+    order[7] = n_serial;
+    foreach (order[n]) begin
+      if (issues_of(order[n]) != 2)
+        fail($sformatf("shadow entry reuse in tile %0d: op %0d issued %0d times, expected one replay after the miss",
+                       tile, order[n], issues_of(order[n])));
+      else if (last_issue_of(order[n]) < last_replay + 2)
+        fail($sformatf("shadow entry reuse in tile %0d: op %0d replayed at %0d, the older op before it at %0d",
+                       tile, order[n], last_issue_of(order[n]), last_replay));
+      else
+        last_replay = last_issue_of(order[n]);
+    end
+    $display("[%0d] shadow entry reuse: N issued at %0d, replays up to %0d", cycle, issue_of(n_serial), last_replay);
+  endtask
+
   // Miss kill over the scoreboard: in each round a load of one bin misses after ops in every tile
   // took fresh tags from it, and ops of tile 3 read those tags only after the miss. The rounds walk
   // the tag allocator over every tag and the misses over all four bins.
@@ -1819,6 +1905,172 @@ module baroque_iq_tb;
     drain(200);
   endtask
 
+  // MBIST START that reaches the core from one cycle before to nine cycles after a full group
+  // is dispatched, so that the group is in every stage of the path to the tiles when the drain
+  // begins. The fall of disp_ready two cycles after START arrives gives the arrival cycle.
+  localparam int MARCH_CYCLES = 640;
+  localparam int RACE_FIRST = -1;
+  localparam int RACE_LAST = 9;
+
+  int race_serial [8];
+  int race_start_lead = NEVER_CYCLE;
+
+  // Stage eight ops: one for each tile, or two for each of four tiles with cross-tile readers
+  task automatic stage_race_group(input int layout);
+    int one_each [8] = '{2, 7, 0, 5, 3, 6, 1, 4};
+    int two_each [8] = '{3, 7, 0, 5, 3, 7, 0, 5};
+    int tile;
+    bit load;
+    int src [3];
+    int dst;
+    for (int i = 0; i < 8; i++) begin
+      tile = (layout == 0) ? one_each[i] : two_each[i];
+      load = (tile == 3 || tile == 7) && (i % 2 == 0 || layout == 0);
+      src[0] = const_tag(i);
+      src[1] = (i % 3 == 0) ? -1 : pick_source(tile, 0, 16);
+      src[2] = (i % 3 == 2) ? const_tag(i + 1) : -1;
+      if (layout == 1 && i >= 6)
+        src[1] = group.dst[i - 6];
+      add_op(tile, load, src[0], src[1], src[2], 1'b1, race_serial[i], dst);
+      if (load)
+        miss_plan[race_serial[i]] = PLAN_HIT;
+    end
+  endtask
+
+  // Wait for the APB clock, then fork the START write, so that it always takes the same time
+  task automatic fork_start(output int write_cycle);
+    @(posedge pclk);
+    @(cycle_done);
+    write_cycle = cycle;
+    start_written = 0;
+    fork
+      begin
+        apb_expect_write("MBIST START in the dispatch race", ADDR_MBIST_CONTROL, 32'h1, 4'h1, 1'b0);
+        start_written = 1;
+      end
+    join_none
+  endtask
+
+  // Wait for the end of the run, check its status and return the fall and rise of disp_ready
+  task automatic finish_mbist(input string what, input int after, output int fall, output int rise);
+    bit [31:0] data;
+    bit error;
+    while (ready_fall_cycle < after && cycle < after + 200)
+      @(cycle_done);
+    fall = ready_fall_cycle;
+    while (ready_rise_cycle < fall && cycle < after + 2000)
+      @(cycle_done);
+    rise = ready_rise_cycle;
+    if (fall < after || rise < fall)
+      fail($sformatf("%s: disp_ready did not fall and rise again after cycle %0d", what, after));
+    wait (start_written);
+    apb_read(ADDR_STATUS, data, error);
+    if (error || data[4:1] != 4'b0010)
+      fail($sformatf("%s: STATUS after MBIST is %08h, PSLVERR %0d", what, data, error));
+    apb_expect_read(what, ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
+  endtask
+
+  task automatic seq_mbist_dispatch_race();
+    int write_cycle;
+    int start_cycle;
+    int target;
+    int fall;
+    int rise;
+    int k;
+    int last;
+    string what;
+
+    $display("[%0d] sequence MBIST START against a dispatch, offsets %0d to %0d", cycle, RACE_FIRST, RACE_LAST);
+    idle(4);
+
+    // Measure the time from the write to the fall of disp_ready on an empty block
+    fork_start(write_cycle);
+    finish_mbist("MBIST race calibration", write_cycle, fall, rise);
+    race_start_lead = fall - write_cycle;
+    $display("[%0d] MBIST race: disp_ready falls %0d cycles after the write starts", cycle, race_start_lead);
+    if (race_start_lead - 2 - RACE_LAST < 2)
+      fail($sformatf("MBIST race: START lead of %0d cycles leaves no room for the dispatch", race_start_lead));
+    drain(200);
+
+    for (int layout = 0; layout < 2; layout++)
+      for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+        what = $sformatf("MBIST race layout %0d offset %0d", layout, offset);
+        stage_race_group(layout);
+        fork_start(write_cycle);
+        start_cycle = write_cycle + race_start_lead - 2;
+        target = start_cycle - offset;
+        send_at(what, target);
+        finish_mbist(what, write_cycle, fall, rise);
+        if (fall != start_cycle + 2)
+          fail($sformatf("%s lost its timing: disp_ready fell at %0d, planned %0d", what, fall, start_cycle + 2));
+        drain(200);
+
+        // Every op issued once, before the march took the SRAMs
+        last = NEVER_CYCLE;
+        for (int i = 0; i < 8; i++) begin
+          k = index_of(race_serial[i]);
+          if (last_issue_of(race_serial[i]) > last)
+            last = last_issue_of(race_serial[i]);
+          if (issues_of(race_serial[i]) != 1)
+            fail($sformatf("%s: %s issued %0d times", what, model.describe(k), issues_of(race_serial[i])));
+          else if (last_issue_of(race_serial[i]) >= rise - MARCH_CYCLES)
+            fail($sformatf("%s: %s issued at %0d, inside the march that ended with disp_ready at %0d",
+                           what, model.describe(k), last_issue_of(race_serial[i]), rise));
+        end
+        $display("[%0d] %s: dispatched %0d, START at %0d, disp_ready %0d..%0d, last op issued at %0d", cycle,
+                 what, target, start_cycle, fall, rise, last);
+      end
+  endtask
+
+  // Shift mode with scan_clk stopped, entered in the middle of a march on an empty block. No
+  // register of the core or the APB side takes an edge then, so the march stands still and
+  // disp_ready rises exactly as many cycles later as shift mode lasted.
+  localparam int SHIFT_HOLD_CYCLES = 40;
+
+  // Switch modes while clk and pclk are low, so that no clock multiplexer makes an edge
+  task automatic set_shift(input bit on);
+    @(negedge pclk);
+    @(negedge clk);
+    #(period_ns / 4.0);
+    test_mode = on;
+    scan_en = on;
+  endtask
+
+  task automatic seq_mbist_shift_hold();
+    int write_cycle;
+    int fall;
+    int rise;
+    int plain;
+    int held;
+    int enter_cycle;
+    int leave_cycle;
+
+    $display("[%0d] sequence MBIST with shift mode held in the march", cycle);
+    fork_start(write_cycle);
+    finish_mbist("MBIST without shift mode", write_cycle, fall, rise);
+    plain = rise - fall;
+    drain(100);
+
+    fork_start(write_cycle);
+    while (ready_fall_cycle < write_cycle && cycle < write_cycle + 200)
+      @(cycle_done);
+    wait_cycle(ready_fall_cycle + 100);
+    set_shift(1'b1);
+    enter_cycle = cycle;
+    repeat (SHIFT_HOLD_CYCLES) @(cycle_done);
+    set_shift(1'b0);
+    leave_cycle = cycle;
+    finish_mbist("MBIST with shift mode held", write_cycle, fall, rise);
+    held = rise - fall;
+    if (held != plain + leave_cycle - enter_cycle)
+      fail($sformatf("MBIST with shift mode held for %0d cycles: disp_ready low for %0d cycles, expected %0d",
+                     leave_cycle - enter_cycle, held, plain + leave_cycle - enter_cycle));
+    else
+      $display("[%0d] MBIST with shift mode held for %0d cycles: disp_ready low for %0d cycles, %0d without",
+               cycle, leave_cycle - enter_cycle, held, plain);
+    drain(100);
+  endtask
+
   // Loads, misses, replays and the load rule
   task automatic test_loads();
     int serial;
@@ -2046,6 +2298,8 @@ module baroque_iq_tb;
         seq_replay_order(tile, 3, 10, (tile + half + 1) % 2, half ? 40 : 170);
         seq_replay_order(tile, 11, 4, (tile + half) % 2, half ? 170 : 40);
       end
+    for (int tile = 0; tile < 8; tile++)
+      seq_shadow_reuse(tile, tile % 2);
     seq_kill_sweep(12);
     seq_stale_spec();
 
@@ -2158,6 +2412,53 @@ module baroque_iq_tb;
     apb_expect_read("MBIST_RESULT after core reset", ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
     wait (!traffic_busy);
     drain(800);
+    seq_reset_stale_request();
+  endtask
+
+  // A core-side read whose request rises just after the core enters reset stays unanswered by the
+  // core, so the APB side ends it with PSLVERR and leaves the request up. The core answers that
+  // stale request with an error once it leaves reset. A read made just after the reset must wait
+  // for that answer and then get its own.
+  task automatic seq_reset_stale_request();
+    bit [31:0] data;
+    bit error;
+    bit first_done = 0;
+    realtime first_start;
+    realtime first_end;
+
+    $display("[%0d] sequence core reset under a waiting request", cycle);
+    idle(4);
+
+    // Raise the request one pclk cycle after the core reset, before the APB side has seen it
+    first_start = $realtime;
+    fork
+      begin
+        apb_read(ADDR_MBIST_RESULT, data, error);
+        first_end = $realtime;
+        if (!error)
+          fail("MBIST_RESULT read during the core reset completed without PSLVERR");
+        first_done = 1;
+      end
+    join_none
+    @(posedge pclk);
+    #2.0;
+    rst_n = 1'b0;
+    wait (first_done);
+    if (first_end - first_start < 60.0)
+      fail($sformatf("core reset under a waiting request lost its timing: the read took only %0.1f ns",
+                     first_end - first_start));
+    repeat (16) @(cycle_done);
+
+    // Release the core and read at once. The read reaches the APB side after it has seen the
+    // release and before the core answers the stale request.
+    @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    apb_expect_read("MBIST_RESULT with a stale request", ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
+    apb_expect_read("STATUS after a stale request", ADDR_STATUS, 32'h0, 32'h1F, 1'b0);
+    repeat (20) @(cycle_done);
+    if (disp_ready !== 1'b1)
+      fail("disp_ready low after the core reset under a waiting request");
   endtask
 
   // APB reset alone, in mid-traffic
@@ -2279,6 +2580,8 @@ module baroque_iq_tb;
       fail("traffic did not resume after MBIST");
     drain(800);
     seq_mbist_held_load();
+    seq_mbist_dispatch_race();
+    seq_mbist_shift_hold();
   endtask
 
   // Registers, errors and the load protocol error

@@ -22,10 +22,21 @@ module iq_drain_monitor (
     wire tile_busy;
     wire inbound_busy;
     wire outbound_busy;
+    reg  tile_input_q;
+
+    // Hold an op sent on in_valid for one more cycle. The tile input register holds it then, and
+    // the tile's registered idle output shows that register only a cycle later.
+    always @(posedge clk) begin
+        if (reset) begin
+            tile_input_q <= 1'b0;
+        end else begin
+            tile_input_q <= |in_valid;
+        end
+    end
 
     // Count an op as in flight until its last release and credit have left the spine
     assign tile_busy = (|tile_iss_valid) | (|tile_free_valid) | (|tile_credit_valid) | ~(&tile_idle);
-    assign inbound_busy = ~group_empty | (|crossbar_valid) | (|in_valid);
+    assign inbound_busy = ~group_empty | (|crossbar_valid) | (|in_valid) | tile_input_q;
     assign outbound_busy = (|issue_valid) | (|free_valid) | (|credit_valid) | (|iss_valid) | (|rel_valid);
 
     // Wait for disp_ready to fall as well, because a group accepted in this cycle is not yet in the buffer
