@@ -37,9 +37,10 @@ help:
 
 # Lint the RTL
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SPECIFYIGN -Wno-TIMESCALEMOD scripts/lint.vlt \
 	  --top-module baroque_iq $(RTL_COMMON) $(RTL_TILE) $(RTL_SPINE) $(MODELS) \
-	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	  $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 # Run the function checks at both levels
 CI_CHECKS ?= lock,design,bench,coverage,mutants

@@ -204,7 +204,9 @@ with its seed where it has one.
 
 Smaller points were settled at the first review and are part of the
 specification. An MBIST start drops ``disp_ready`` and waits for the block to
-drain. The replay head competes by age with the winning window head. A fill
+drain. A bench sequence that starts MBIST at every offset behind a dispatch
+later showed that the drain missed an op in a tile's input register for one
+cycle, and the drain monitor now counts it (``mbist``). The replay head competes by age with the winning window head. A fill
 clears the register's own bin. The Murphi model has both load pipes. The SRAM
 read is budgeted at 310 ps at SS, and the flow's drop analysis is given
 resistances for M8 and M9.

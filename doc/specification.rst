@@ -587,7 +587,9 @@ takes about 643 cycles after the drain.
 A start over APB first drops ``disp_ready`` and waits for the block to
 drain. The drained flag is registered, and it needs ``disp_ready`` low, an
 empty group buffer, every tile's ``idle`` output high and no valid bit in any
-spine register or tile output. Misses and fills are applied as usual while it
+spine register or tile output. An op sent to a tile is still counted in the
+cycle after it leaves the spine, because the tile's registered ``idle`` shows
+its input register only one cycle later. Misses and fills are applied as usual while it
 drains, and the drain cannot finish while an op waits for a fill. It then runs
 the test, records one fail flag per SRAM, and lets ``disp_ready`` rise again.
 The payload SRAMs hold no live data at that point. A core reset aborts MBIST

@@ -71,3 +71,61 @@ A probe of the MBIST run saw a group dispatched about 4 cycles before an
 MBIST START reached the core issue its two loads with the slot's previous
 payload. The bench was moved off that timing while its cause is unknown, and
 the case stands in ``signoff/pending`` as ``mbist_dispatch_race``.
+
+Third mutant run
+----------------
+
+The bench gained MBIST runs that pause in shift mode, a shadow entry reused
+behind an older live one in every tile, and a core reset with an APB request
+outstanding (commit 693eb31). The draw is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Over all modules
+     - Control logic
+   * - ``baroque_iq``
+     - 23 of 30 (77%, open)
+     - 18 of 20 (90%, met)
+
+Mutants 19 (``scan_en`` in the shift select), 92 (the shadow age matrix) and
+94 and 104 (``reset_wait_q``) are now caught. The second run's record called
+94 and 104 registers rewritten before use, which was wrong. The survivors are
+these, the first seven from the draw over all modules and the last two from
+the control draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the bench does not catch it
+   * - 0, ``count_q[0]`` stuck at 0 in ``count_q <= ONE``
+     - read as equivalent: clearing bit 0 changes no comparison with one
+   * - 9, reset of the broadcast's ``clr_valid``
+     - read as equivalent: the only stale clear falls in the first reset
+       cycle, which the tiles' own reset drops
+   * - 21, a write of the shadow age matrix
+     - the mutated net drives nothing in the mutant netlist
+   * - 7, ``count_q == 1`` stuck at 1 in the slot free list
+     - matters only when a tile holds 63 or more slots, and a tile holds at
+       most about 53
+   * - 29, slot 17 of tile 5 never returned
+     - changes only which slots are used until a tile holds all 64
+   * - 14, ``|word`` in the MBIST compare
+     - needs a faulty SRAM, which the bench cannot make from outside
+   * - 16, the phase ring's shift condition
+     - needs ``scan_clk`` in shift mode, which shifts the chains of the final
+       netlist but not of the RTL, so no run passes at both
+   * - 98 (control), ``entry_mask`` write enable stuck at 1
+     - read as equivalent: the decay write overrides it, and enter and
+       update write the same value
+   * - 107 (control), ``handshake_idle`` stuck at 1 for
+       ``command_select_q``
+     - read as equivalent: the core reads the command only at a serve that
+       is not fresh, and the command cannot change before one
+
+The prover gives each survivor 20 s of CPU and decided none of them, so the
+ones read as equivalent still count as survivors. A longer ``patience`` did
+not change that limit. No bench run can catch any of the seven, so this draw
+allows at most 23 of 30 over all modules, below the bar of 26.
