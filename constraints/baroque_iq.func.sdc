@@ -33,10 +33,32 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan data
-set_input_delay {*}$outside -max 450 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 625 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# The chain of the APB domain runs on pclk in this mode, so its scan port pair is timed against
+# pclk. Against clk, whose tree is 180 ps longer, the router's hold repair delayed its scan_out
+# by 600 ps, which capture mode then missed. Before stitching no scan_out has a driver.
+set chains [llength [get_ports {scan_out[*]}]]
+for {set bit 0} {$bit < $chains} {incr bit} {
+    set domain_outside $outside
+    set net [get_nets -quiet -of_objects [get_ports "scan_out\[$bit\]"]]
+    while {[llength $net] == 1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+            if {[string match {u_apb_regs.*} [get_full_name $cell]] || [string match {u_reset_sync_apb.*} [get_full_name $cell]]} {
+                set domain_outside $apb_outside
+            }
+            break
+        }
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    set_input_delay {*}$domain_outside -max 450 [get_ports "scan_in\[$bit\]"]
+    set_input_delay {*}$domain_outside -min 0 [get_ports "scan_in\[$bit\]"]
+    set_output_delay {*}$domain_outside -max 625 [get_ports "scan_out\[$bit\]"]
+    set_output_delay {*}$domain_outside -min 0 [get_ports "scan_out\[$bit\]"]
+}
 
 # Core and APB crossings
 # clk and pclk meet only at the APB handshake. The request, the command words that it holds

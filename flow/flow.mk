@@ -151,16 +151,8 @@ $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb $(TILE_VIEWS) flow/top/cts.tcl $
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
 	$(call run_stage,flow/top/cts.tcl)
 
-# Shift and capture get a repair session each, since constraints can't be unloaded
-$(TOP_BUILD)/shift.inputs: $(TOP_BUILD)/cts.odb $(TILE_VIEWS) flow/top/test_modes.tcl constraints/baroque_iq.shift.sdc \
-    $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
-	$(record_inputs)
-
-$(TOP_BUILD)/shift.odb: $(TOP_BUILD)/shift.inputs
-	TEST_MODE=shift $(PNR) flow/top/test_modes.tcl > $(@D)/shift.log 2>&1 || (tail -20 $(@D)/shift.log; exit 1)
-	@grep -E "^(shift|saved)" $(@D)/shift.log
-
-$(TOP_BUILD)/capture.inputs: $(TOP_BUILD)/shift.odb $(TILE_VIEWS) flow/top/test_modes.tcl \
+# Capture and shift get a repair session each, since constraints can't be unloaded
+$(TOP_BUILD)/capture.inputs: $(TOP_BUILD)/cts.odb $(TILE_VIEWS) flow/top/test_modes.tcl \
     constraints/baroque_iq.capture.sdc $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
 	$(record_inputs)
 
@@ -168,7 +160,15 @@ $(TOP_BUILD)/capture.odb: $(TOP_BUILD)/capture.inputs
 	TEST_MODE=capture $(PNR) flow/top/test_modes.tcl > $(@D)/capture.log 2>&1 || (tail -20 $(@D)/capture.log; exit 1)
 	@grep -E "^(capture|saved)" $(@D)/capture.log
 
-$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/capture.odb $(TILE_VIEWS) flow/top/route.tcl $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
+$(TOP_BUILD)/shift.inputs: $(TOP_BUILD)/capture.odb $(TILE_VIEWS) flow/top/test_modes.tcl constraints/baroque_iq.shift.sdc \
+    $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
+	$(record_inputs)
+
+$(TOP_BUILD)/shift.odb: $(TOP_BUILD)/shift.inputs
+	TEST_MODE=shift $(PNR) flow/top/test_modes.tcl > $(@D)/shift.log 2>&1 || (tail -20 $(@D)/shift.log; exit 1)
+	@grep -E "^(shift|saved)" $(@D)/shift.log
+
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/shift.odb $(TILE_VIEWS) flow/top/route.tcl $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
 	$(record_inputs)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.inputs

@@ -28,14 +28,17 @@ set scan_enable_fanout 64
 set setup_margin 0
 set hold_margin 10
 
-# Test modes, repaired one session each after the tree, shift first
+# Test modes, repaired one session each after the tree, capture first
+# Setup repair in capture rebuffered the scan inputs and undid the hold delays that shift had
+# added, so shift comes last.
 set test_mode_sdcs [dict create \
   shift [expr {[info exists ::env(TOP_SHIFT_SDC)] ? $::env(TOP_SHIFT_SDC) : "constraints/baroque_iq.shift.sdc"}] \
   capture [expr {[info exists ::env(TOP_CAPTURE_SDC)] ? $::env(TOP_CAPTURE_SDC) : "constraints/baroque_iq.capture.sdc"}]]
-set test_mode_inputs [dict create shift cts capture shift]
-set route_input capture
-# Hold in shift is repaired with more margin, because the route stage repairs functional mode alone.
-set test_hold_margin 20
+set test_mode_inputs [dict create capture cts shift capture]
+set route_input shift
+# Hold in shift is repaired with more margin, because the route stage repairs functional mode
+# alone and the routed wires differ from the estimate.
+set test_hold_margin 30
 
 # Port buffers
 set port_buffer BUFx2_ASAP7_75t_R

@@ -72,6 +72,14 @@ foreach bterm [unbuffered_ports] {
 }
 puts "ports: [llength [unbuffered_ports]] meet logic directly"
 
+# Keep the buffers of the APB inputs
+# Setup repair in capture mode otherwise took three of them out of the paths to the decoder.
+foreach port [get_ports apb_*] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set_dont_touch [get_cells -of_objects $pin]
+  }
+}
+
 # Take the SRAM clock pins off the spine clock while the tree is built
 # The tree builder would otherwise put them on the tiles' macro tree and clock them well before
 # the spine registers that they exchange data with.

@@ -69,9 +69,12 @@ set m7_spacing 0.192
 # M7 at half the M6 pitch puts a pair of straps over every upright SRAM, whose own grid reaches them
 set m7_pitch 5.4
 set m7_offset 2.0
-set mesh_width 1.6
-set mesh_spacing 6.4
-set mesh_pitch 25.0
+# The M8 and M9 mesh carries the tiles' current from the bumps. At 1.6 um every 25 um the drop
+# at the SRAMs was 5.9% with the tiles' power, and 1.4% at this pitch. The kit allows 2 um of
+# width and wants 1 um between long edges, and the pitch divides the bump pitch.
+set mesh_width 2.0
+set mesh_spacing 1.125
+set mesh_pitch 6.25
 set sram_strap_pitch 2.16
 set bump_pitch 50.0
 set bump_edge 15.0
