@@ -220,8 +220,13 @@ $(TOP_BUILD)/route.png: $(TOP_BUILD)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_LEFS=$(TILE_BUILD)/iq_tile.lef \
 	  $(PICTURE) flow/picture.tcl > $(TOP_BUILD)/route_picture.log 2>&1
 
-# Pictures of the placed levels
-layout-pictures: runs/iq_tile_place.png runs/baroque_iq_place.png
+# Pictures of the placed levels and the routed block, the last cut to 32 colours to stay small
+layout-pictures: runs/iq_tile_place.png runs/baroque_iq_place.png runs/baroque_iq_route.png
+
+runs/baroque_iq_route.png: $(TOP_BUILD)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$(TOP_BUILD)/route_small.png PICTURE_WIDTH=1000 \
+	  PICTURE_LEFS=$(TILE_BUILD)/iq_tile.lef $(PICTURE) flow/picture.tcl > $(TOP_BUILD)/route_picture.log 2>&1
+	convert $(TOP_BUILD)/route_small.png -colors 32 PNG8:$@
 
 runs/iq_tile_place.png: $(TILE_BUILD)/place.odb flow/picture.tcl
 	PICTURE_DEF=$(TILE_BUILD)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=400 $(PICTURE) flow/picture.tcl > $(TILE_BUILD)/picture.log 2>&1
