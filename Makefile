@@ -24,7 +24,8 @@ include flow/flow.mk
 include scripts/checks.mk
 -include model/model.mk
 
-.PHONY: help lint ci ci-layout ci-equiv signoff-function $(FUNCTION_TARGETS) signoff-early check-targets handoff signoff clean
+.PHONY: help lint ci ci-layout ci-equiv signoff-function $(FUNCTION_TARGETS) signoff-early check-targets handoff signoff \
+    signoff-tile signoff-block clean
 
 help:
 	@echo "make ci          the test command: function checks, tile flow to global placement, equivalence, early checks, targets"
@@ -82,10 +83,18 @@ ci:
 	@echo "ci: all steps passed"
 
 # Rebuild every level to GDS and run the full sign-off and the project's checks
-signoff: tile-final top-final
+# Each step runs even where an earlier one failed, and make then exits with an error
+SIGNOFF_STEPS := signoff-tile signoff-block scan-sim reset-sim flat-timing shift-ir layout-check
+
+signoff: tile-final top-final layout-pictures
+	$(MAKE) -k $(SIGNOFF_STEPS)
+
+# The tile runs first, since the block reads the tile's power from its run
+signoff-tile:
 	signoff run signoff/iq_tile.toml -j $(THREADS)
+
+signoff-block:
 	signoff run signoff/baroque_iq.toml -j $(THREADS)
-	$(MAKE) scan-sim reset-sim flat-timing layout-check
 
 # Collect the hand-off views of both levels
 HANDOFF := $(BUILD)/handoff

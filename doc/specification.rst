@@ -805,17 +805,33 @@ Floorplan
 
 Eight tiles sit in two rows of four, north row in R0 and south row mirrored in
 x (MX), so that the pin order along the spine edge is the same in both rows.
-The spine runs the full width of the block between the rows. The outline is
-fixed at RTL freeze, which has not yet taken place, so the sizes below hold
-until then.
+The spine runs the full width of the block between the rows. The RTL was
+frozen at commit 693eb31, and the outlines below are fixed with it: the tile
+is 98.496 um by 98.550 um and the block 424.224 um by 277.020 um.
 
 Tile
 ~~~~
 
-The tile is sized from its placed netlist at 62% utilization. The tile
-floorplan run at depth 8 gives a near-square core of 95.904 um by 95.850 um
-on the row and track grid, and a die of 98.496 um by 98.550 um with margins
-of 1.296 um east and west and 1.35 um north and south. This replaces the
+The tile is sized from its netlist at 62% utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - cell area of the synthesized tile at depth 8
+     - 5,324.8 um2
+   * - added by the scan flops that replace 4,955 flops
+     - 361.2 um2
+   * - core area at 62%
+     - 5,686.0 / 0.62 = 9,171 um2, a square of 95.77 um
+   * - core on the row (0.27 um) and track (0.432 um) grids
+     - 95.904 um by 95.850 um, 61.86%
+   * - die, with 1.296 um margins east and west and 1.35 um north and south
+     - 98.496 um by 98.550 um
+
+This replaces the
 first estimate of 80 um by 80 um, which assumed 26,000 cells. Tile signals
 route on M1 to M6. All signal pins are on M3 or M5 along the tile's south
 edge (the spine edge), in two groups on either side of a 22 um gap at the

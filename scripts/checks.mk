@@ -21,9 +21,13 @@ scan-sim-tile:
 scan-sim-block:
 	python3 scripts/scan_sim.py block --simulate $(SIMULATE) --out $(CHECKS_DIR)/scan/block
 
-# Reset the RTL and the synthesized netlists from an unknown state
+# Reset the RTL and the routed netlists from an unknown state
+RESET_NETLIST      ?= $(TOP_BUILD)/final.v
+RESET_TILE_NETLIST ?= $(TILE_BUILD)/final.v
+
 reset-sim:
-	python3 scripts/reset_sim.py --simulate $(SIMULATE) --out $(CHECKS_DIR)/reset
+	python3 scripts/reset_sim.py --simulate $(SIMULATE) --netlist $(RESET_NETLIST) \
+	  --tile-netlist $(RESET_TILE_NETLIST) --out $(CHECKS_DIR)/reset
 
 # Time both levels flat, or the tile alone until the block is routed
 flat-timing:
@@ -38,3 +42,12 @@ selftest: FLOW_THREADS = $(THREADS)
 selftest:
 	python3 tests/selftest.py --simulate $(SIMULATE) --timer "$(FLAT_TIMER)" --threads $(THREADS) \
 	  --tile-build $(TILE_BUILD) --top-build $(TOP_BUILD) --synth-dir $(SYNTH_DIR) --out $(BUILD)/selftest
+
+# Static drop of both levels in shift mode, from the scan shift activity
+.PHONY: shift-ir
+
+shift-ir: FLOW_THREADS = $(THREADS)
+shift-ir:
+	python3 scripts/shift_ir.py --timer "$(PNR)" --threads $(THREADS) --tile-build $(TILE_BUILD) --top-build $(TOP_BUILD) \
+	  --tile-vcd $(CHECKS_DIR)/scan/tile/shift.vcd --block-vcd $(CHECKS_DIR)/scan/block/shift.vcd \
+	  --work $(BUILD)/shift_ir --summary $(CHECKS_DIR)/shift_ir/summary.txt

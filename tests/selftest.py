@@ -366,6 +366,11 @@ def main():
         return ["python3", "scripts/scan_sim.py", "tile", "--simulate", args.simulate, "--netlist", netlist,
                 "--out", case_dir(name), "--timeout", "240"]
 
+    def shift_ir(name, *extra):
+        return ["python3", "scripts/shift_ir.py", "--timer", args.timer, "--threads", str(args.threads), "--level", "tile",
+                "--tile-build", args.tile_build, "--work", case_dir(name),
+                "--summary", os.path.join(case_dir(name), "summary.txt"), *extra]
+
     def reset(name, rtl_root=".", views="rtl,netlist", netlist=None):
         command = ["python3", "scripts/reset_sim.py", "--simulate", args.simulate, "--views", views, "--rtl-root", rtl_root,
                    "--out", case_dir(name), "--timeout", "240"]
@@ -475,6 +480,12 @@ def main():
         Case("flat_spef_cut", "flat_timing.py", "bad", "tile parasitics cut at a net boundary, the second half of the nets dropped",
              lambda: flat("flat_spef_cut"), r"FAIL .*\d+ nets without parasitics|FAIL: .*(ERROR|Error)",
              build=lambda: build_cut_spef("flat_spef_cut")),
+
+        # Shift-mode drop of the tile
+        Case("shift_ir_scope", "shift_ir.py", "bad", "tile dump read under the testbench's scope, one level above the tile",
+             lambda: shift_ir("shift_ir_scope", "--tile-scope", "scan_tb"), r"FAIL: .*declares no signal in scope scan_tb"),
+        Case("shift_ir_missing", "shift_ir.py", "bad", "a dump path that does not exist",
+             lambda: shift_ir("shift_ir_missing", "--tile-vcd", absent + ".vcd"), r"FAIL: cannot read dump .*absent"),
 
         # Bump feed points
         Case("bumps_good", "bump_sources.py", "good", "routed block DEF and its bump lists",
