@@ -39,7 +39,7 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set chains [llength [get_ports {scan_out[*]}]]
 for {set bit 0} {$bit < $chains} {incr bit} {
     set domain_outside $outside
-    set net [get_nets -quiet -of_objects [get_ports "scan_out\[$bit\]"]]
+    set net [get_nets -quiet "scan_out\[$bit\]"]
     while {[llength $net] == 1} {
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1} {
