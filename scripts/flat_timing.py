@@ -62,9 +62,9 @@ def snapshot(path, folder, copies):
 
 
 def level_spef(name, build, corner):
-    """Parasitics of one level at one corner: the flow's corner view, its routed extraction, or sign-off's"""
-    return first_existing([f"{build}/{name}_{corner.lower()}.spef", f"{build}/final.spef",
-                           f"build/signoff/{name}/parasitics/{corner}.spef"])
+    """Parasitics of one level at one corner, extracted by the flow's view stage of that corner"""
+    # Take no other extraction: one from another run or of another corner would be timed silently.
+    return first_existing([f"{build}/{name}_{corner.lower()}.spef"])
 
 
 def top_spef(args, corner):
