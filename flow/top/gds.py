@@ -2,6 +2,7 @@
 
 import fnmatch
 import os
+import re
 
 import pya
 
@@ -28,12 +29,49 @@ technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [tech_lef] + cell_lefs + block_lefs
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.instance_property_name = "def_name"
 print(f"gds: reading {def_file}", flush=True)
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
     fail(f"{def_file} has no cell {design}")
+
+# Place each hardened block and SRAM as its DEF component says
+# The reader put the tiles mirrored in FS at their placement point without moving them up by
+# their height, so their layout lay below the die.
+orientations = {"N": pya.Trans.R0, "W": pya.Trans.R90, "S": pya.Trans.R180, "E": pya.Trans.R270,
+                "FN": pya.Trans.M90, "FS": pya.Trans.M0, "FW": pya.Trans.M45, "FE": pya.Trans.M135}
+sizes = {}
+for path in block_lefs:
+    for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(path).read(), re.S):
+        sizes[name] = (float(width), float(height))
+def_text = open(def_file).read()
+def_units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
+die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", def_text)
+die_box = pya.DBox(*(int(value) / def_units for value in die.groups()))
+components = {}
+pattern = r"^\s*- (\S+) (\S+)\s*\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)"
+for name, master, x, y, orient in re.findall(pattern, def_text, re.M):
+    if master in sizes:
+        components[name.replace("\\", "")] = (master, int(x) / def_units, int(y) / def_units, orient)
+placed = 0
+for inst in top.each_inst():
+    name = inst.property("def_name")
+    if name is None or str(name).replace("\\", "") not in components:
+        continue
+    master, x, y, orient = components[str(name).replace("\\", "")]
+    width, height = sizes[master]
+    rotation = pya.DTrans(orientations[orient], 0.0, 0.0)
+    corner = (rotation * pya.DBox(0, 0, width, height)).p1
+    inst.dcplx_trans = pya.DCplxTrans(pya.DTrans(orientations[orient], x - corner.x, y - corner.y))
+    box = inst.dcplx_trans * pya.DBox(0, 0, width, height)
+    if not die_box.contains(box.p1) or not die_box.contains(box.p2):
+        fail(f"{name} ({master}) at {box} lies outside the die {die_box}")
+    placed += 1
+if placed != len(components):
+    fail(f"placed {placed} of the {len(components)} blocks and SRAMs of the DEF")
+print(f"gds: {placed} blocks and SRAMs placed from the DEF's components", flush=True)
 
 # Empty the LEF views of cells and macros, keeping the vias
 for cell in layout.each_cell():
