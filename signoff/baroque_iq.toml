@@ -2,19 +2,20 @@
 include = ["signoff/baroque_iq.limits.toml", "signoff/baroque_iq.bumps.toml"]
 design = "design.json"
 
-# Folder of the hardened tile's views
+# Folders of the hardened tile's views and of the routed block
 [vars]
 tile_views = "build/tile"
+top_build = "build/top"
 
 # The committed feed points equal those made from the final layout
 [[rebuilt]]
 committed = "signoff/baroque_iq.bumps.toml"
-built = "build/top/bumps.toml"
+built = "$top_build/bumps.toml"
 
 [files]
 synth = "build/synth/baroque_iq/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+def = "$top_build/final.def"
+gds = "$top_build/final.gds"
 
 # Modes
 [[mode]]

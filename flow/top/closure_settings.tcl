@@ -39,6 +39,8 @@ set route_input shift
 # Hold in shift is repaired with more margin, because the route stage repairs functional mode
 # alone and the routed wires differ from the estimate.
 set test_hold_margin 30
+set tile_scan_hold_margin 50
+set hold_uncertainty 10
 
 # Port buffers
 set port_buffer BUFx2_ASAP7_75t_R

@@ -27,6 +27,11 @@ puts [join [timing_summary $mode {slow fast}] \n]
 # In shift, each scan input reaches its tile well before the tile's own tree clocks the first
 # flop of the chain. In capture, the APB inputs are timed against clk.
 if {$mode eq "shift"} {
+  # Give the paths into the tiles more hold margin than the rest, through uncertainty on the tiles'
+  # clock pins that only this session sets. Sign-off read those paths 45 ps worse than this
+  # estimate, through the tile's view and the extracted wires.
+  set tile_clock_pins [filter_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"]] $tile_master]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $tile_scan_hold_margin}] $tile_clock_pins
   repair_timing -hold -skip_pin_swap -hold_margin $test_hold_margin
 } else {
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
