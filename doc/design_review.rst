@@ -74,8 +74,8 @@ with its seed where it has one.
        so all phases are low while ``scan_clk`` is low. The ring loads phase
        0 while ``scan_en`` is low, and the phases are generated clocks with
        edge lists.
-     - scan shift simulation of the netlist with shift, capture and shift
-       again (planned)
+     - scan shift simulation of the routed netlists with shift, capture and
+       shift again (``make scan-sim``, 85 chains pass)
    * - R7
      - The APB flops need ``pclk`` in functional mode and phase 4 in shift,
        but the five multiplexers choose only between the phases and ``clk``.
@@ -84,15 +84,16 @@ with its seed where it has one.
      - A sixth multiplexer gives the APB domain ``pclk``, the phase in shift
        and ``clk`` in capture, so capture runs on the core clock alone.
        ``scan_clk`` is declared in all modes.
-     - sign-off in all three modes with no unclocked endpoint (planned), scan
-       shift simulation (planned)
+     - whole sign-off runs of both levels in all three modes (``constrained``
+       passes, no unclocked endpoint), scan shift simulation
    * - R8
      - Setup was timed only at SS and hold only at FF. An SRAM read path with
        a typical-only model into a flop with more clock skew at SS passes hold
        at FF and fails it at SS.
      - medium
      - Setup and hold are closed at both SS and FF in all modes.
-     - sign-off timing at both corners in all modes (planned)
+     - sign-off timing at SS, TT and FF in all three modes at both levels,
+       and ``make flat-timing`` across the hierarchy
    * - R9
      - On an independent stream all W0 heads issue, the cascade never moves,
        and no window of full cascade movement exists for the peak power

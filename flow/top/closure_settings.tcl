@@ -20,6 +20,7 @@ set clock_max_slew 60
 set clock_mux_pattern {u_clock_mux_*}
 set phase_generator_pattern {u_phase_gen.*}
 set spine_clock_root u_clock_mux_spine.u_cell/Y
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # Scan enable tree
 set scan_enable_fanout 64

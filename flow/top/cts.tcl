@@ -132,6 +132,14 @@ foreach pin $sram_clock_pins {
   }
   connect_pin [$nearest getName] [get_full_name $pin]
   dict lappend sram_leaves $sram [$nearest getName]
+
+  # Drive the SRAM pin through a buffer beside the leaf's driver
+  # Wired straight to the pin, 20 to 30 um away, the leaf's flops saw 112 ps of clock slew at TT
+  # in sign-off, against 60.
+  lassign [[net_driver $nearest] getLocation] driver_x driver_y
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin \
+    -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock_net
   puts [format "clock tree: %s on %s, %.1f um from its driver" [get_full_name $pin] [$nearest getName] \
     [expr {double($nearest_distance) / $dbu}]]
 }
