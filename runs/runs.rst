@@ -121,3 +121,58 @@ column.
      -
      - structure and bench fail, timing, lvs, equiv, ir pass
      - ``tile_signoff_first.rst``
+   * - block route, upright SRAMs
+     - c2c810a
+     - ``baroque_iq``
+     - routed, GDS
+     - +52.7
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 0 router violations
+     - 43,786 spine cells
+     - ``block_route.rst``
+   * - MBIST race
+     - 693eb31
+     - both
+     - sign-off bench check
+     -
+     -
+     -
+     -
+     -
+     - ``test=mbist`` fails before, passes after the drain fix
+     - ``mbist_race.rst``
+   * - mutants, third
+     - 693eb31
+     - ``baroque_iq``
+     - sign-off mutant check
+     -
+     -
+     -
+     -
+     -
+     - 23/30 and 18/20
+     - ``mutants.rst``
+   * - tile sign-off, second
+     - c2c810a, RTL 693eb31
+     - ``iq_tile``
+     - whole sign-off
+     - +26.8
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - all checks pass but ``record``
+     - ``tile_signoff_second.rst``
+   * - block, top mesh 6.25 um
+     - 445fdef
+     - ``baroque_iq``
+     - routed, GDS, views
+     - +133.8
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0 router violations
+     - 45,760 spine cells
+     - ``block_signoff_first.rst``
