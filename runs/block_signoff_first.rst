@@ -58,3 +58,57 @@ drop analysis, fed under the bumps, passed on both rails.
        leaf's flops saw slow edges
      - each SRAM pin is driven by a buffer beside the leaf's driver (commit
        4dfa1fa)
+
+Second whole run
+----------------
+
+The whole command ran again, with ``--record``, on the block laid out by
+the flow of commit 4dfa1fa (build folder given as ``-D top_build``), on 8
+threads.
+
+::
+
+   PASS  lock, rebuilt, size, placement, design, structure, grid, crossings,
+         rtl, equiv, lvs, parasitics, slack, corners, bench, macros, gatesim,
+         coverage, routing, power, ir, exceptions, clocks, constrained, sdc
+   FAIL  electrical  slew/func/SS: 5 pins over; worst rebuffer21064/A
+                     0.3883 ns (at most 0.32),
+                     gen_column[0].u_column.issue_src_tag[6]$_DFF_P_/SI
+                     0.3748 ns (at most 0.32); slew/func/TT: 1 pin over
+
+.. list-table::
+   :header-rows: 1
+
+   * - WNS (ps)
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +144.6
+     - +247.6
+     - +290.1
+   * - setup, shift
+     - +748.9
+     - +1047.7
+     - +1204.8
+   * - setup, capture
+     - +113.3
+     - +246.5
+     - +288.1
+   * - hold, func
+     - +27.1
+     - +20.2
+     - +13.6
+   * - hold, shift
+     - +21.1
+     - +8.2
+     - +3.4
+   * - hold, capture
+     - +22.4
+     - +14.6
+     - +7.4
+
+No endpoint misses, so TNS is 0 in every mode and corner. The six slew
+misses lie on data nets that the route stage's slew repair on the global
+routes left over, and are listed in ``signoff/pending``. They need an ECO
+stage on the routed database, which the flow does not have yet.
