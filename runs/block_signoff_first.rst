@@ -70,11 +70,22 @@ threads.
 
    PASS  lock, rebuilt, size, placement, design, structure, grid, crossings,
          rtl, equiv, lvs, parasitics, slack, corners, bench, macros, gatesim,
-         coverage, routing, power, ir, exceptions, clocks, constrained, sdc
+         coverage, routing, power, ir, exceptions, clocks, constrained, sdc,
+         drc, goals
    FAIL  electrical  slew/func/SS: 5 pins over; worst rebuffer21064/A
                      0.3883 ns (at most 0.32),
                      gen_column[0].u_column.issue_src_tag[6]$_DFF_P_/SI
                      0.3748 ns (at most 0.32); slew/func/TT: 1 pin over
+   FAIL  levels      iq_tile: build/signoff/iq_tile/report.json says FAIL
+   OPEN  mutants     23 of 30 caught (77%, bar 85%)
+   N/A   record      24 figures were written to runs/signoff.csv
+   SIGNOFF FAIL baroque_iq (not signed off): 27 passed; failed: electrical,
+         levels; open: mutants
+
+The run took 99 minutes. ``drc`` ran the deck on 241 of the die's 1,204
+windows, as the command draws them, and found no marker outside the 15 rules
+that stock blocks break too. ``levels`` failed because the tile's last whole
+report failed on ``record`` alone.
 
 .. list-table::
    :header-rows: 1

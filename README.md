@@ -46,7 +46,7 @@ derates and 40 ps / 10 ps uncertainty.
 | Four-state reset | no control output unknown after reset | RTL 86 checks, routed netlists 36 checks pass | `make reset-sim` (RTL), `scripts/reset_sim.py` on the routed netlists of the flow of 4dfa1fa |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | tile 90% and 85%; block 77% (open) and 90% | sign-off mutant check |
-| Sign-off | `SIGNOFF PASS` at both levels | tile: all checks pass but `record` (since recorded); block: see `runs/block_signoff_first.rst` | |
+| Sign-off | `SIGNOFF PASS` at both levels | tile: all checks pass but `record` (since recorded); block: `SIGNOFF FAIL`, 27 checks pass, electrical and levels fail, mutants open | `runs/block_signoff_first.rst` |
 
 ## Status
 
@@ -60,8 +60,8 @@ Closed at this commit:
 * The Murphi models of the replay protocol (`make model`), which pass.
 * The testbench: ten runs pass on the RTL, on the synthesized and on the
   routed netlists of both levels.
-* Both levels routed to GDS with no router or antenna violation (the tile's
-  DRC is clean), and their hand-off views (LEF and Liberty for each corner, each written in a
+* Both levels routed to GDS with no router, antenna or DRC violation, and
+  their hand-off views (LEF and Liberty for each corner, each written in a
   session with that corner alone, netlist, SPEF, SDC).
 * The tile passes every check of the sign-off command but `record`.
 * The project's own checks, each seen to fail on bad inputs (`make
@@ -75,14 +75,16 @@ Open, each with its figure in `signoff/pending` or above:
   rebuilt, size, placement, design, structure, grid, crossings, rtl, equiv,
   lvs, parasitics, slack, corners, bench, macros, gatesim, coverage,
   routing, power, ir, exceptions, clocks, constrained and sdc, and left
-  `mutants` open. It failed `electrical` on 5 slew pins at SS (worst 388 ps
-  against 320), which need an ECO stage on the routed database. Its `drc`
-  and `record` had not reported at this commit.
+  drc and goals (27 checks), and left `mutants` open. It failed
+  `electrical` on 5 slew pins at SS (worst 388 ps against 320), which need
+  an ECO stage on the routed database, and `levels`, because the tile's last
+  whole report failed on `record` alone. It wrote the block's 24 figures to
+  `runs/signoff.csv`.
 * The block's mutant score is 23 of 30 over all modules, below the bar of
   26. None of the seven survivors can be caught by a bench run
   (`runs/mutants.rst`).
-* Neither level has a row in `runs/signoff.csv` from a recording run yet, so
-  the sign-off command's `record` check fails.
+* The tile needs one more whole run, now that `runs/signoff.csv` has its
+  row, for the block's `levels` check to pass.
 * The tile is 1.6 times its size estimate at the smallest legal depth, which
   `runs/window_depth.rst` explains, and the spine is 1.5 times its own.
 
