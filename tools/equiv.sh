@@ -46,13 +46,14 @@ ${GATESYN:-gatesyn} ref "${options[@]}" "${sources[@]}"
 python3 tools/unscan.py "$netlist" "$work/in/netlist.v" "$level" scan_out
 cp -r "$synth_dir/stages" "$work/in/stages"
 
-# Let an unknown of the RTL match either value
-# Where the reference holds x, such as a read past the end of an array, the netlist may hold
-# anything.
-golden_x=free
-if grep -q '^x\b' "$work/in/reference.findings"; then
-    golden_x=dont_care
-    echo "equiv: the reference holds x, see $work/in/reference.findings"
+# Hold the netlist to every value of an x in the reference
+# The reference writer turns the hold of a register with two or more branches into an enable and
+# leaves x in the data multiplexer where no branch is taken, which the enable never passes. Under
+# dont_care any such x would let the netlist hold anything, so the job stays at free, and an x
+# that does reach a register or an output fails the proof.
+places=$(grep -c "'b[01]*x" "$work/in/reference.v" || true)
+if [ "$places" -gt 0 ]; then
+    echo "equiv: the reference holds x in $places places, and the netlist must agree at every value of them"
 fi
 
 # Write the job
@@ -64,7 +65,7 @@ fi
     echo "verilog_design2_top: $level"
     echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
     echo "mode: replace"
-    echo "golden_x: $golden_x"
+    echo "golden_x: free"
     echo "coarse_cells: true"
     echo "clock: [$(printf "%s, " "${clocks[@]}" | sed 's/, $//')]"
     if [ "${#clocks[@]}" -gt 1 ]; then
@@ -73,6 +74,7 @@ fi
     echo "constants: {scan_en: 0}"
     echo "hints: ['in/stages']"
     echo "budget_wall_s: $wall"
+    echo "threads: ${EQUIV_THREADS:-${THREADS:-4}}"
     echo "report_json: report.json"
     echo "log_file: equiv.log"
 } > "$work/job.yaml"

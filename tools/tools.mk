@@ -27,9 +27,10 @@ $(SYNTH_DIR)/%/synth.v: $(SYNTH_INPUTS) constraints/%.func.sdc constraints/%.por
 # Equivalence with the RTL
 EQUIV_DIR          ?= $(SYNTH_DIR)/equiv
 EQUIV_WALL_S       ?= 1800
+EQUIV_THREADS      ?= $(THREADS)
 EQUIV_TILE_NETLIST ?= $(SYNTH_DIR)/iq_tile/synth.v
 EQUIV_TOP_NETLIST  ?= $(SYNTH_DIR)/baroque_iq/synth.v
-export GATESYN EQCHECK
+export GATESYN EQCHECK EQUIV_THREADS
 
 equiv: equiv-tile equiv-top
 
