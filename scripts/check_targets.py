@@ -236,12 +236,12 @@ def check_utilization(report, design, macros, settings):
             continue
         design_area += area
     free = core_area - macro_area
-    target = float(settings["target_utilization"])
-    tolerance = float(settings["utilization_tolerance"])
+    low = float(settings["utilization_min"])
+    high = float(settings["utilization_max"])
     utilization = design_area / free
-    report.check("utilization", abs(utilization - target) <= tolerance,
+    report.check("utilization", low <= utilization <= high,
                  f"{100 * utilization:.2f}% of {free:.1f} um2 from the netlist's cells after the scan swap, "
-                 f"target {100 * target:.0f}% +/- {100 * tolerance:.0f} points")
+                 f"range {100 * low:.0f}% to {100 * high:.0f}%")
     placed_limit = float(settings["placed_utilization_limit"])
     report.check("placed utilization", all_area / free <= placed_limit,
                  f"{100 * all_area / free:.2f}% with taps and repair buffers, limit {100 * placed_limit:.0f}%")

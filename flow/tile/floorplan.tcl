@@ -33,18 +33,16 @@ foreach inst [$block getInsts] {
 }
 puts [format "netlist: %.1f um2 of cells, %d flops, scan swap adds %.1f um2" $cell_area $flop_count $scan_growth]
 
-# Size a near-square core on the row and track grid
-set core_target [expr {($cell_area + $scan_growth) / $target_utilization}]
-set side [expr {sqrt($core_target)}]
-set rows [expr {int(round($side / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set columns [expr {int(ceil($core_target / $core_height / $width_grid))}]
-set core_width [expr {$columns * $width_grid}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+# Fit the core inside the fixed outline and check the utilization that results
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set utilization [expr {($cell_area + $scan_growth) / ($core_width * $core_height)}]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
-  $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $scan_growth) / ($core_width * $core_height)}]]
+  $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
+if {$utilization < $utilization_min || $utilization > $utilization_max} {
+  error [format "utilization %.2f%% lies outside %.0f%% to %.0f%% of the fixed core" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $utilization_min}] [expr {100.0 * $utilization_max}]]
+}
 
 # Make die, rows and tracks
 initialize_floorplan -site $site \

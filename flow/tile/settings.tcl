@@ -7,8 +7,11 @@ set sdc [expr {[info exists ::env(TILE_SDC)] ? $::env(TILE_SDC) : "constraints/i
 set build_dir [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/tile"}]
 
 # Floorplan
-set target_utilization 0.62
-set utilization_tolerance 0.01
+# The outline was fixed at RTL freeze, so the netlist's area only sets the utilization
+set die_width 98.496
+set die_height 98.550
+set utilization_min 0.61
+set utilization_max 0.63
 set placed_utilization_limit 0.72
 set aspect_limit 1.05
 set width_grid 0.432

@@ -15,16 +15,22 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the die from two rows of four tiles around the spine
+# Share the fixed outline among two rows of four tiles, three channels and the spine
 set tile [$db findMaster $tile_master]
 set tile_width [expr {double([$tile getWidth]) / $dbu}]
 set tile_height [expr {double([$tile getHeight]) / $dbu}]
-set die_width [expr {4 * $tile_width + 3 * $channel_width + 2 * $edge_margin_x}]
-set die_height [expr {2 * $tile_height + $spine_height + 2 * $edge_margin_y}]
+set channel_width [expr {($die_width - 4 * $tile_width - 2 * $edge_margin_x) / 3}]
+set spine_height [expr {$die_height - 2 * $tile_height - 2 * $edge_margin_y}]
+if {$channel_width <= 0 || $channel_width > $channel_limit} {
+  error [format "channels of %.3f um lie outside 0 to %.1f um" $channel_width $channel_limit]
+}
+if {abs($channel_width / $width_grid - round($channel_width / $width_grid)) > 1e-6} {
+  error [format "channels of %.3f um are off the %.3f um grid" $channel_width $width_grid]
+}
 set spine_bottom [expr {$edge_margin_y + $tile_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
-puts [format "tile %.3f x %.3f um, die %.3f x %.3f um, spine %.3f to %.3f um" \
-  $tile_width $tile_height $die_width $die_height $spine_bottom $spine_top]
+puts [format "tile %.3f x %.3f um, die %.3f x %.3f um, channels %.3f um, spine %.3f to %.3f um" \
+  $tile_width $tile_height $die_width $die_height $channel_width $spine_bottom $spine_top]
 
 # Make die, rows and tracks
 initialize_floorplan -site $site \

@@ -12,9 +12,10 @@ set tile_lib $tile_build/iq_tile_ss.lib
 set sram_master fakeregfile_64x64
 
 # Floorplan
-set channel_width 8.64
+# The outline was fixed at RTL freeze, so the channels and the spine take what the tiles leave
+set die_width 424.224
+set die_height 277.020
 set channel_limit 10.0
-set spine_height 75.6
 set edge_margin_x 2.16
 set edge_margin_y 2.16
 set core_margin 1.08
