@@ -152,3 +152,114 @@ proc unbuffered_ports {} {
   }
   return $found
 }
+
+# Return the centre of a pin in microns
+proc pin_location {pin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [get_full_name $pin]
+  set separator [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$separator - 1}]]]
+  set box [[$inst findITerm [string range $name [expr {$separator + 1}] end]] getBBox]
+  return [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+}
+
+# Split each net that breaks a slew limit with one buffer, returning the new buffers
+# A net whose driver or several loads are late is buffered at its driver, and one with a single
+# late load halfway from the driver to that load.
+proc buffer_slew_violators {cell} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set late [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "slew: $name is no single pin, left as it is"
+      continue
+    }
+    dict lappend late [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set buffers {}
+  dict for {net pins} $late {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "slew: $net has no single driving pin, left as it is"
+      continue
+    }
+    set start [pin_location $driver]
+    set loads {}
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output"} {
+        lappend loads $pin
+      }
+    }
+    if {[llength $loads] == 1 && [llength $pins] == 1} {
+      set end [pin_location [lindex $loads 0]]
+      set location [list [expr {([lindex $start 0] + [lindex $end 0]) / 2}] \
+        [expr {([lindex $start 1] + [lindex $end 1]) / 2}]]
+      lappend buffers [get_name [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+        -buffer_name slew_buffer -net_name slew_net]]
+    } else {
+      set location $start
+      lappend buffers [get_name [insert_buffer -buffer_cell $cell -net $net -location $location \
+        -buffer_name slew_buffer -net_name slew_net]]
+    }
+    puts [format "slew: %s split by a buffer at (%.1f, %.1f) um" $net {*}$location]
+  }
+  return $buffers
+}
+
+# Give the cut layers the kit's via resistances, which its technology LEF lacks, then extract
+# Without them a long detour through stacked vias read up to 100 ps less slew than sign-off's.
+proc extract_routed {spef} {
+  set tech [ord::get_db_tech]
+  set rc [open $::platform_dir/setRC.tcl]
+  foreach line [split [read $rc] "\n"] {
+    if {[regexp {^set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      [$tech findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $rc
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+# Buffer the nets over the ECO's slew limit on the routed database and route them again
+# Only the new buffers move in legalization. The wires of every net whose pins changed are
+# destroyed, so that the incremental global route and the detailed router redo just those.
+proc eco_slew_round {limit cell fill report_dir} {
+  set block [ord::get_db_block]
+  set_max_transition $limit [current_design]
+  remove_fillers
+  global_route -start_incremental
+  set buffers [buffer_slew_violators $cell]
+  set new_insts [lmap name $buffers {$block findInst $name}]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  filler_placement $fill
+  global_connect
+  check_placement
+  return [llength $buffers]
+}

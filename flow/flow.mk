@@ -23,8 +23,8 @@ TOP_CLOSING := flow/closing.tcl flow/top/closure_settings.tcl flow/top/closing.t
 TILE_SLOW_VIEWS := $(TILE_BUILD)/iq_tile.lef $(TILE_BUILD)/iq_tile_ss.lib
 TILE_VIEWS := $(TILE_SLOW_VIEWS) $(TILE_BUILD)/iq_tile_ff.lib
 
-.PHONY: tile-floorplan tile-global-place tile-place tile-cts tile-route tile-gds tile-views tile-abstract tile-report \
-    tile-final top-floorplan top-place top-cts top-route top-gds top-views top-report top-picture top-final layout-pictures \
+.PHONY: tile-floorplan tile-global-place tile-place tile-cts tile-route tile-eco tile-gds tile-views tile-abstract tile-report \
+    tile-final top-floorplan top-place top-cts top-route top-eco top-gds top-views top-report top-picture top-final layout-pictures \
     layout-check bump-sources FORCE
 FORCE:
 
@@ -32,7 +32,8 @@ tile-floorplan: $(TILE_BUILD)/floorplan.odb
 tile-global-place: $(TILE_BUILD)/global_place.odb
 tile-place: $(TILE_BUILD)/place.odb
 tile-cts: $(TILE_BUILD)/cts.odb
-tile-route: $(TILE_BUILD)/final.odb
+tile-route: $(TILE_BUILD)/route.odb
+tile-eco: $(TILE_BUILD)/final.odb
 tile-gds: $(TILE_BUILD)/final.gds
 tile-views: $(TILE_BUILD)/iq_tile.lef
 tile-abstract: tile-views
@@ -41,7 +42,8 @@ tile-final: tile-gds tile-views tile-report
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
-top-route: $(TOP_BUILD)/final.odb
+top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-report: $(TOP_BUILD)/reports/final_summary.txt
 top-picture: $(TOP_BUILD)/route.png
@@ -59,7 +61,7 @@ endef
 # Run one stage script and keep its log
 define run_stage
 	$(PNR) $(1) > $(@D)/$(basename $(notdir $(1))).log 2>&1 || (tail -20 $(@D)/$(basename $(notdir $(1))).log; exit 1)
-	@grep -E "^(utilization|worst slack|tns|path slack|scan chain|scan:|pins:|ports:|core |netlist:|die |tile |spine |saved|scan_en|global route|router|parasitics|func |shift |setup |hold |clock |cells:|vt mix)" \
+	@grep -E "^(utilization|worst slack|tns|path slack|scan chain|scan:|pins:|ports:|core |netlist:|die |tile |spine |saved|scan_en|global route|router|parasitics|func |shift |setup |hold |clock |cells:|vt mix|eco:|antenna:)" \
 	  $(@D)/$(basename $(notdir $(1))).log || true
 endef
 
@@ -92,8 +94,15 @@ $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.inputs
 $(TILE_BUILD)/route.inputs: $(TILE_BUILD)/cts.odb flow/tile/route.tcl $(TILE_SETTINGS) $(TILE_CLOSING) FORCE
 	$(record_inputs)
 
-$(TILE_BUILD)/final.odb: $(TILE_BUILD)/route.inputs
+$(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.inputs
 	$(call run_stage,flow/tile/route.tcl)
+
+# Repair on the extracted wires, the stage through which every later fix lands
+$(TILE_BUILD)/eco.inputs: $(TILE_BUILD)/route.odb flow/tile/eco.tcl $(TILE_SETTINGS) $(TILE_CLOSING) FORCE
+	$(record_inputs)
+
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/eco.inputs
+	$(call run_stage,flow/tile/eco.tcl)
 
 $(TILE_BUILD)/gds.inputs: $(TILE_BUILD)/final.odb flow/gds.py FORCE
 	$(record_inputs)
@@ -171,8 +180,15 @@ $(TOP_BUILD)/shift.odb: $(TOP_BUILD)/shift.inputs
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/shift.odb $(TILE_VIEWS) flow/top/route.tcl $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
 	$(record_inputs)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.inputs
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(call run_stage,flow/top/route.tcl)
+
+# Repair on the extracted wires, the stage through which every later fix lands
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb $(TILE_VIEWS) flow/top/eco.tcl $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
+	$(record_inputs)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.inputs
+	$(call run_stage,flow/top/eco.tcl)
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb ;
 

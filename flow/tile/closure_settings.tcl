@@ -27,6 +27,12 @@ set scan_enable_root_cell BUFx12f_ASAP7_75t_R
 set setup_margin 0
 set hold_margin 10
 
+# ECO on the routed wires, in ps
+# Extraction with the kit's via resistances read more slew than the global routes on long
+# nets, and the cells' limit is 320 ps.
+set slew_buffer BUFx4f_ASAP7_75t_R
+set eco_slew_limit 300
+
 # Global routing
 # With the pins gathered on either side of the SRAM gap, 0.12 left three gcell edges at the tile's
 # centre over their adjusted capacity (with free tracks), so less is held back.

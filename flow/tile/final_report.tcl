@@ -28,17 +28,16 @@ lappend summary "global route overflow: [count_overflow] gcell edges"
 
 # Extract the routed wires, or estimate them from the global routes
 # The same rules serve both corners, because the kit has one set.
-set extracted [expr {![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]}]
+set extracted [expr {![catch {extract_routed $build_dir/final.spef} message]}]
 if {!$extracted} {
   puts "extraction failed: $message"
   estimate_parasitics -global_routing
   lappend summary "parasitics: estimated from the global routes, as extraction failed"
 } else {
-  write_spef $build_dir/final.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/final.spef
   }
-  lappend summary "parasitics: extracted with rcx_patterns.rules"
+  lappend summary "parasitics: extracted with rcx_patterns.rules and the kit's via resistances"
 }
 
 # Report the functional mode at both corners

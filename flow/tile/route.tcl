@@ -61,4 +61,4 @@ set violations [regexp -all -line {^violation type:} [read $check_report]]
 close $check_report
 puts "router violations: $violations"
 
-save_stage $build_dir final
+save_stage $build_dir route

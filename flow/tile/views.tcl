@@ -30,8 +30,7 @@ if {$driven} {
 }
 
 # Extract the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$view_name.spef
+extract_routed $build_dir/$view_name.spef
 read_spef $build_dir/$view_name.spef
 puts [format "worst slack setup %s: %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
 

@@ -52,6 +52,10 @@ set port_buffer BUFx2_ASAP7_75t_R
 set slew_buffer BUFx4f_ASAP7_75t_R
 set slew_repair_limit 290
 
+# ECO on the routed wires, in ps
+# The ECO's extraction read up to 45 ps more slew than sign-off's on the worst nets, and the cells' limit is 320 ps.
+set eco_slew_limit 300
+
 # Global routing
 # The spine's buses at the middle columns need nearly every M4 and M6 track. With 0.12 held back
 # on each layer, as in the tile, 605 gcell edges overflowed before repair, and none with 0.

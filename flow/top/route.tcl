@@ -34,7 +34,7 @@ global_route -start_incremental
 repair_timing -setup -hold -skip_pin_swap -setup_margin $setup_margin -hold_margin $hold_margin
 estimate_parasitics -global_routing
 set_max_transition $slew_repair_limit [current_design]
-puts "slew: [buffer_slew_violators $slew_buffer] nets split"
+puts "slew: [llength [buffer_slew_violators $slew_buffer]] nets split"
 detailed_placement
 check_placement
 global_connect
@@ -74,4 +74,4 @@ set violations [regexp -all -line {^violation type:} [read $check_report]]
 close $check_report
 puts "router violations: $violations"
 
-save_stage $build_dir final
+save_stage $build_dir route
