@@ -23,7 +23,9 @@
       "+test=mbist",
       "+test=apb",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=mbist_fault +ram_stuck=u_ram3 +ram_stuck_value=1 +ram_alias=u_ram6",
+      "+test=slot_bound"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,7 +21,8 @@
       "+test=mbist",
       "+test=apb",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=slot_bound"
     ]
   },
   "spec": "doc/specification.rst",

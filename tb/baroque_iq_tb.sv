@@ -22,6 +22,8 @@ package iq_stimulus;
     int       serial [8];
     int       next;
     bit [31:0] salt;
+    bit [63:0] stuck_mask = '0;
+    bit [63:0] stuck_bits = '0;
 
     logic [7:0]   disp_valid;
     logic [23:0]  disp_tile;
@@ -36,10 +38,11 @@ package iq_stimulus;
       clear();
     endfunction
 
-    // Payloads carry the bench serial in the low half
+    // Payloads carry the bench serial in the low half. A payload bit that a faulty SRAM holds
+    // stuck is given its stuck value in every op, so that traffic through that SRAM stays exact.
     function bit [63:0] payload_of(int number);
       bit [31:0] upper = (number * 32'h9E37_79B1) ^ salt;
-      return {upper, number[31:0]};
+      return ({upper, number[31:0]} & ~stuck_mask) | stuck_bits;
     endfunction
 
     function bit empty();
@@ -686,11 +689,17 @@ module baroque_iq_tb;
   endtask
 
   // One random op on the next lane
+  bit [7:0] avoid_tiles = '0;
+
   task automatic random_op(input int load_percent, input int dep_percent, input int window, output int serial);
     int tile = $urandom_range(7);
     bit load = (tile == 3 || tile == 7) && ($urandom_range(99) < load_percent);
     int src [3];
     int dst;
+    while (avoid_tiles[tile]) begin
+      tile = $urandom_range(7);
+      load = (tile == 3 || tile == 7) && ($urandom_range(99) < load_percent);
+    end
     for (int j = 0; j < 3; j++) begin
       int roll = $urandom_range(99);
       if (roll < dep_percent)
@@ -1105,6 +1114,15 @@ module baroque_iq_tb;
     int short_tag;
     int short_serial [8][4];
 
+    // Time one op on an empty block
+    $display("[%0d] chains: one op on an empty block", cycle);
+    add_op(6, 1'b0, const_tag(0), -1, -1, 1, serial, dst);
+    send_group();
+    wait_issue("lone op", serial, 40);
+    $display("FIGURE dispatch_to_issue_cycles %0d", issue_of(serial) - accept_cycle);
+    expect_issue("lone op on an empty block", serial, accept_cycle + DISPATCH_CYCLES);
+    drain(100);
+
     // Dispatch-bound ops, some with a remote source in the same group
     $display("[%0d] chains: independent groups", cycle);
     for (int g = 0; g < 60; g++) begin
@@ -1138,11 +1156,13 @@ module baroque_iq_tb;
     idle(40);
     open_gate(gate_serial);
     drain(400);
-    expect_issue("first remote wakeup of the tile 0 chain", d_serial[0], issue_of(chain_serial[39]) + 4);
+    $display("FIGURE head_loop_cycles %0d", issue_of(d_serial[9]) - issue_of(d_serial[8]));
+    $display("FIGURE wakeup_cycles %0d", issue_of(e_serial[5]) - issue_of(e_serial[4]));
+    expect_issue("first remote wakeup of the tile 0 chain", d_serial[0], issue_of(chain_serial[39]) + REMOTE_CYCLES);
     for (int n = 1; n < 10; n++)
-      expect_issue("local chain in tile 0", d_serial[n], issue_of(d_serial[n - 1]) + 1);
+      expect_issue("local chain in tile 0", d_serial[n], issue_of(d_serial[n - 1]) + LOCAL_CYCLES);
     for (int n = 1; n < 6; n++)
-      expect_issue("remote chain", e_serial[n], issue_of(e_serial[n - 1]) + 4);
+      expect_issue("remote chain", e_serial[n], issue_of(e_serial[n - 1]) + REMOTE_CYCLES);
 
     // Heads whose source is woken in the cycle they are checked must stay
     $display("[%0d] chains: heads woken as they are checked", cycle);
@@ -2663,6 +2683,233 @@ module baroque_iq_tb;
     drain(2000);
   endtask
 
+  // SRAMs that the model makes faulty, from the plusargs it reads
+  bit [7:0] stuck_rams = '0;
+  bit [7:0] alias_rams = '0;
+
+  function automatic int ram_number(string name);
+    if (name.len() != 6 || name.substr(0, 4) != "u_ram" || name[5] < "0" || name[5] > "7")
+      return -1;
+    return name[5] - "0";
+  endfunction
+
+  function automatic void read_faults();
+    string name;
+    int stuck_bit = 45;
+    int stuck_value = 0;
+    if ($value$plusargs("ram_stuck=%s", name)) begin
+      if (ram_number(name) < 0)
+        fail($sformatf("+ram_stuck=%s names no payload SRAM", name));
+      else
+        stuck_rams[ram_number(name)] = 1;
+      void'($value$plusargs("ram_stuck_bit=%d", stuck_bit));
+      void'($value$plusargs("ram_stuck_value=%d", stuck_value));
+      group.stuck_mask = 64'd1 << stuck_bit;
+      group.stuck_bits = stuck_value[0] ? group.stuck_mask : 64'd0;
+    end
+    if ($value$plusargs("ram_alias=%s", name)) begin
+      if (ram_number(name) < 0)
+        fail($sformatf("+ram_alias=%s names no payload SRAM", name));
+      else
+        alias_rams[ram_number(name)] = 1;
+    end
+  endfunction
+
+  // Run MBIST on a block with faulty SRAMs and expect FAIL on exactly those. An SRAM whose
+  // words alias corrupts payloads once its tile holds slots 32 and up, so its tile gets no
+  // traffic. A stuck data bit is matched by the payloads, so that tile keeps its traffic.
+  task automatic mbist_expect(input string what, input bit [7:0] expected);
+    bit [31:0] data;
+    bit error;
+    int polls = 0;
+    int start_cycle = cycle;
+    apb_expect_write({what, ": START"}, ADDR_MBIST_CONTROL, 32'h1, 4'h1, 1'b0);
+    do begin
+      apb_read(ADDR_STATUS, data, error);
+      polls++;
+    end while (!data[2] && polls < 400);
+    $display("[%0d] %s: done %0d cycles after START, STATUS %08h", cycle, what, cycle - start_cycle, data);
+    if (data[4:1] != {1'b0, expected != 8'h00, 2'b10})
+      fail($sformatf("%s: STATUS %08h, expected DONE with MBIST_FAIL %0d", what, data, expected != 8'h00));
+    apb_read(ADDR_MBIST_RESULT, data, error);
+    $display("[%0d] %s: MBIST_RESULT %08h, faulty SRAMs %02h", cycle, what, data, expected);
+    if (error || data != {24'h0, expected})
+      fail($sformatf("%s: MBIST_RESULT %08h with PSLVERR %0d, expected %08h", what, data, error, {24'h0, expected}));
+  endtask
+
+  task automatic test_mbist_fault();
+    bit [7:0] faulty = stuck_rams | alias_rams;
+    int issued [8];
+    int dispatched_before;
+    if (faulty == 8'h00 || (faulty & 8'h0F) == 8'h00 || (faulty & 8'hF0) == 8'h00)
+      fail($sformatf("mbist_fault: faulty SRAMs %02h, expected one in each row", faulty));
+    avoid_tiles = alias_rams;
+    random_miss_percent = 20;
+
+    // Find the faults with traffic in flight
+    $display("[%0d] mbist_fault: stuck bit in %02h, aliased words in %02h", cycle, stuck_rams, alias_rams);
+    fork
+      random_traffic(400, 60, 30, 40);
+    join_none
+    repeat (150) @(cycle_done);
+    mbist_expect("MBIST with faulty SRAMs", faulty);
+    wait (!traffic_busy);
+    drain(800);
+
+    // Resume traffic on every tile but those with aliased words
+    dispatched_before = model.op_count;
+    $display("[%0d] mbist_fault: traffic after the failed run", cycle);
+    random_traffic(600, 60, 30, 40);
+    drain(800);
+    if (model.op_count == dispatched_before)
+      fail("mbist_fault: no group dispatched after the failed run");
+    for (int i = 0; i < 8; i++)
+      issued[i] = 0;
+    for (int k = dispatched_before; k < model.op_count; k++)
+      if (model.op_issues[k] != 0)
+        issued[model.op_tile[k]]++;
+    for (int i = 0; i < 8; i++)
+      if (avoid_tiles[i] ? issued[i] != 0 : issued[i] == 0)
+        fail($sformatf("mbist_fault: tile %0d issued %0d ops after the failed run", i, issued[i]));
+
+    // Repeat the run
+    mbist_expect("second MBIST with faulty SRAMs", faulty);
+    idle(20);
+    if (disp_ready !== 1'b1)
+      fail("mbist_fault: disp_ready low after the second run");
+  endtask
+
+  // A tile holds at most SLOT_BOUND slots, its four windows full and its shadow buffer full.
+  // The W0 credits then stop the crossbar with 16 slots still free, and further ops for the
+  // tile wait in the group buffer, one op a group here, until disp_ready falls.
+  localparam int SLOT_BOUND = 4 * WINDOW_DEPTH + SHADOW_DEPTH;
+  localparam int BOUND_TILE = 5;
+  localparam int BOUND_QUEUED = 4;  // one op in each group buffer entry
+  localparam int BOUND_HOLD_CYCLES = 150;
+
+  int bound_watch = -1;
+  int bound_issues = 0;
+  int bound_releases = 0;
+  int bound_ready = 0;
+
+  always @(cycle_done)
+    if (bound_watch >= 0) begin
+      if (iss_valid[bound_watch] === 1'b1)
+        bound_issues++;
+      if (rel_valid[bound_watch] === 1'b1)
+        bound_releases++;
+      if (disp_ready === 1'b1)
+        bound_ready++;
+    end
+
+  // Present the staged group for a limited time, and take it back if it was not accepted
+  task automatic offer_group(input int limit, output bit taken);
+    int waited = 0;
+    group.pack();
+    disp_tile <= group.disp_tile;
+    disp_load <= group.disp_load;
+    disp_dst_valid <= group.disp_dst_valid;
+    disp_dst_tag <= group.disp_dst_tag;
+    disp_payload <= group.disp_payload;
+    disp_src_valid <= group.disp_src_valid;
+    disp_src_tag <= group.disp_src_tag;
+    disp_valid <= group.disp_valid;
+    do begin
+      @(cycle_done);
+      waited++;
+    end while (!group_accepted && waited < limit);
+    taken = group_accepted;
+    disp_valid <= '0;
+    group.clear();
+  endtask
+
+  task automatic test_slot_bound();
+    int tile = BOUND_TILE;
+    int serial;
+    int dst;
+    int gate_serial [4];
+    int gate_tag [4];
+    int sent [$];
+    int owner [64];
+    int queued_first;
+    int open_cycle;
+    bit taken;
+
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0d] slot_bound: round %0d, tile %0d filled to %0d slots", cycle, round, tile, SLOT_BOUND);
+      sent.delete();
+
+      // Fill the shadow buffer with speculative ops that misses squash
+      for (int n = 0; n < 4; n++) begin
+        gate_load(7, gate_serial[n], gate_tag[n]);
+        send_group();
+        for (int i = 0; i < 8; i++) begin
+          add_op(tile, 1'b0, gate_tag[n], const_tag(i), -1, 1, serial, dst);
+          send_group();
+          sent.push_back(serial);
+        end
+        idle(12);
+      end
+      if (model.spec_open[tile] != SHADOW_DEPTH)
+        fail($sformatf("slot_bound lost its timing: %0d squashed ops in tile %0d, expected a full shadow buffer of %0d",
+                       model.spec_open[tile], tile, SHADOW_DEPTH));
+
+      // Fill the windows with blocked ops until dispatch stops
+      taken = 1;
+      while (taken) begin
+        add_op(tile, 1'b0, gate_tag[0], const_tag(sent.size()), -1, 1, serial, dst);
+        offer_group(100, taken);
+        if (taken)
+          sent.push_back(serial);
+        if (sent.size() > SLOT_BOUND + 8)
+          break;
+      end
+      $display("[%0d] slot_bound: tile %0d took %0d ops, %0d unissued and %0d squashed, before dispatch stopped",
+               cycle, tile, sent.size(), model.waiting(tile), model.spec_open[tile]);
+      if (sent.size() != SLOT_BOUND + BOUND_QUEUED)
+        fail($sformatf("slot_bound: dispatch took %0d ops for tile %0d, expected %0d in the tile and %0d in the group buffer",
+                       sent.size(), tile, SLOT_BOUND, BOUND_QUEUED));
+
+      // Hold the tile at the bound
+      bound_issues = 0;
+      bound_releases = 0;
+      bound_ready = 0;
+      bound_watch = tile;
+      repeat (BOUND_HOLD_CYCLES) @(cycle_done);
+      bound_watch = -1;
+      if (bound_issues != 0 || bound_releases != 0 || bound_ready != 0)
+        fail($sformatf("slot_bound: in %0d cycles at the bound, port %0d issued %0d and released %0d times, disp_ready high %0d cycles",
+                       BOUND_HOLD_CYCLES, tile, bound_issues, bound_releases, bound_ready));
+      if (model.tile_open[tile].size() != sent.size())
+        fail($sformatf("slot_bound: %0d ops open in tile %0d, %0d dispatched", model.tile_open[tile].size(), tile, sent.size()));
+
+      // Drain and check that the ops held together had slots of their own
+      open_cycle = cycle;
+      for (int n = 0; n < 4; n++)
+        open_gate(gate_serial[n]);
+      drain(1000);
+      for (int s = 0; s < 64; s++)
+        owner[s] = -1;
+      for (int n = 0; n < SLOT_BOUND; n++) begin
+        int slot = model.op_slot[index_of(sent[n])];
+        if (slot < 0 || slot > 63)
+          fail($sformatf("slot_bound: op %0d has no slot", sent[n]));
+        else if (owner[slot] >= 0)
+          fail($sformatf("slot_bound: ops %0d and %0d held slot %0d of tile %0d together", owner[slot], sent[n], slot, tile));
+        else
+          owner[slot] = sent[n];
+      end
+      queued_first = NEVER_CYCLE;
+      for (int n = SLOT_BOUND; n < sent.size(); n++)
+        if (queued_first == NEVER_CYCLE || issue_of(sent[n]) < queued_first)
+          queued_first = issue_of(sent[n]);
+      $display("[%0d] slot_bound: %0d ops held %0d slots of their own, the queued ops issued from %0d, the gates opened at %0d",
+               cycle, SLOT_BOUND, SLOT_BOUND, queued_first, open_cycle);
+      if (queued_first <= open_cycle)
+        fail($sformatf("slot_bound: a queued op issued at %0d, before the gates opened at %0d", queued_first, open_cycle));
+    end
+  endtask
+
   // Number of the test process to start
   function automatic int test_number(string name);
     case (name)
@@ -2675,6 +2922,8 @@ module baroque_iq_tb;
       "mbist":       return 6;
       "apb":         return 7;
       "random":      return 8;
+      "mbist_fault": return 9;
+      "slot_bound":  return 10;
       default:      return -1;
     endcase
   endfunction
@@ -2698,6 +2947,7 @@ module baroque_iq_tb;
     void'($urandom(seed));
     run_salt = 32'h3C6E_F372 ^ seed;
     group.salt = run_salt;
+    read_faults();
     reset_generator();
     clear_schedule();
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -2761,6 +3011,18 @@ module baroque_iq_tb;
   initial begin
     wait (run_test == 8);
     test_random();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_test == 9);
+    test_mbist_fault();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_test == 10);
+    test_slot_bound();
     finish_run();
   end
 
