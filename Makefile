@@ -22,6 +22,7 @@ MODELS     := models/fakeregfile_64x64.v
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/netlist_sim.mk
 -include model/model.mk
 
 .PHONY: help lint ci ci-layout ci-equiv signoff-function $(FUNCTION_TARGETS) signoff-early check-targets handoff signoff \
@@ -84,28 +85,46 @@ ci:
 
 # Rebuild every level to GDS and run the full sign-off and the project's checks
 # Each step runs even where an earlier one failed, and make then exits with an error
-SIGNOFF_STEPS := signoff-tile signoff-block scan-sim reset-sim flat-timing shift-ir layout-check
+SIGNOFF_STEPS := signoff-tile signoff-block scan-sim reset-sim flat-timing shift-ir layout-check mutant-proofs \
+    netlist-bench netlist-mbist
 
 signoff: tile-final top-final layout-pictures
 	$(MAKE) -k $(SIGNOFF_STEPS)
 
-# The tile runs first, since the block reads the tile's power from its run
+# The tile runs first, since the block reads the tile's power and verdict from its run
+# SIGNOFF_ARGS=--record writes a run's figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff-tile:
-	signoff run signoff/iq_tile.toml -j $(THREADS)
+	signoff run signoff/iq_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-block:
-	signoff run signoff/baroque_iq.toml -j $(THREADS)
+	signoff run signoff/baroque_iq.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Prove the block's surviving mutants that were read as equivalent
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	python3 scripts/mutant_proofs.py --out $(BUILD)/mutant_proofs
 
 # Collect the hand-off views of both levels
+# Each mode's constraints are written in a session of their own, resolved on the routed clock tree.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift capture
 
 handoff: tile-final top-final
 	@mkdir -p $(HANDOFF)/iq_tile $(HANDOFF)/baroque_iq
 	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/iq_tile.lef $(TILE_BUILD)/iq_tile_*.lib $(TILE_BUILD)/iq_tile_*.spef $(HANDOFF)/iq_tile/
-	cp constraints/iq_tile.*.sdc $(HANDOFF)/iq_tile/
 	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/baroque_iq.lef $(TOP_BUILD)/baroque_iq_*.lib \
 	  $(TOP_BUILD)/baroque_iq_*.spef $(HANDOFF)/baroque_iq/
-	cp constraints/baroque_iq.*.sdc $(HANDOFF)/baroque_iq/
+	@for mode in $(HANDOFF_MODES); do \
+	  for level in tile:iq_tile top:baroque_iq; do \
+	    out=$(HANDOFF)/$${level#*:}/$${level#*:}.$$mode.sdc; \
+	    HANDOFF_LEVEL=$${level%%:*} HANDOFF_MODE=$$mode HANDOFF_SDC=$$out $(PNR) flow/handoff_sdc.tcl \
+	      > $(HANDOFF)/$${level#*:}.$$mode.sdc.log 2>&1 || { tail -20 $(HANDOFF)/$${level#*:}.$$mode.sdc.log; exit 1; }; \
+	    echo "handoff: $$out"; \
+	  done; \
+	done
 	@echo "handoff: views in $(HANDOFF)"
 
 clean:

@@ -12,14 +12,18 @@ FLAT_JOBS  ?= 1
 
 .PHONY: scan-sim scan-sim-tile scan-sim-block reset-sim flat-timing
 
-# Shift, capture and shift again through every chain
+# Shift, capture and shift again through every chain of the routed netlists
+SCAN_NETLIST      ?= $(TOP_BUILD)/final.v
+SCAN_TILE_NETLIST ?= $(TILE_BUILD)/final.v
+
 scan-sim: scan-sim-tile scan-sim-block
 
 scan-sim-tile:
-	python3 scripts/scan_sim.py tile --simulate $(SIMULATE) --out $(CHECKS_DIR)/scan/tile
+	python3 scripts/scan_sim.py tile --simulate $(SIMULATE) --netlist $(SCAN_TILE_NETLIST) --out $(CHECKS_DIR)/scan/tile
 
 scan-sim-block:
-	python3 scripts/scan_sim.py block --simulate $(SIMULATE) --out $(CHECKS_DIR)/scan/block
+	python3 scripts/scan_sim.py block --simulate $(SIMULATE) --netlist $(SCAN_NETLIST) --tile-netlist $(SCAN_TILE_NETLIST) \
+	  --out $(CHECKS_DIR)/scan/block
 
 # Reset the RTL and the routed netlists from an unknown state
 RESET_NETLIST      ?= $(TOP_BUILD)/final.v

@@ -284,11 +284,27 @@ module scan_tb;
     endfunction
 
     // Shift every chain once, one phase at a time
+    // Each output is also checked at the other phases, so that a chain that the phase generator
+    // clocks in a later phase than its own fails too.
     task automatic shift_step(int step, int pass_number);
         for (int phase = 0; phase < PHASES; phase++) begin
             #0.5;
             for (int chain = 0; chain < CHAINS; chain++) begin
-                if (PHASE[chain] != phase) continue;
+                if (PHASE[chain] != phase) begin
+                    int shifted;
+                    bit expected;
+                    shifted = step + (phase > PHASE[chain]) - LENGTH[chain];
+                    if (shifted < 0) continue;
+                    expected = pattern(chain, shifted, pass_number) ^ INVERT[chain];
+                    checked[chain]++;
+                    if (scan_out[chain] !== expected) begin
+                        if (errors[chain] < 3)
+                            $display("scan: chain %0d pass %0d step %0d: scan_out %b at phase %0d, expected %b", chain,
+                                     pass_number + 1, step, scan_out[chain], phase, expected);
+                        errors[chain]++;
+                    end
+                    continue;
+                end
                 if (step >= LENGTH[chain]) begin
                     bit expected;
                     expected = pattern(chain, step - LENGTH[chain], pass_number) ^ INVERT[chain];

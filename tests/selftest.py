@@ -219,6 +219,22 @@ def tie_middle_se(text):
     return set_pins(text, cells, [(flops[len(flops) // 2], "SE", "1'b0")])
 
 
+def count_turns_in_hold(text):
+    """Feed bit 0 of window 0's count with its own complement, so that it turns over where it should hold"""
+    cells = instances(text)
+    flops = [name for name in cells if "g_window[0].u_window.count_q[0]" in name]
+    if len(flops) != 1:
+        raise BuildError(f"{len(flops)} flops hold bit 0 of window 0's count")
+    pins = cells[flops[0]]["pins"]
+    if "QN" not in pins:
+        raise BuildError(f"{flops[0]} has no QN pin")
+    text = set_pins(text, cells, [(flops[0], "D", "count_turn_d")])
+    text = replace_once(text, r"^ input rst;$", " input rst;\n wire count_turn_run;\n wire count_turn_d;", "input rst")
+    added = (" INVx1_ASAP7_75t_R count_turn_reset (.A(rst),\n    .Y(count_turn_run));\n"
+             f" AND2x2_ASAP7_75t_R count_turn_gate (.A(count_turn_run),\n    .B({pins['QN']}),\n    .Y(count_turn_d));\n")
+    return replace_once(text, r"^endmodule", added + "endmodule", "endmodule")
+
+
 def unknown_master(text):
     return replace_once(text, r"^ (BUFx\w*?)_ASAP7_75t_R ", r" \1_ASAP7_75t_X ", "a buffer instance")
 
@@ -228,6 +244,25 @@ def rename_clock_port(text):
     if count < 3:
         raise BuildError("no clk port")
     return result
+
+
+def copy_tag_bit(text):
+    """Drive the tile's iss_dst_tag[0] from the net of bit 1"""
+    cells = instances(text)
+    drivers = {cell["pins"].get("Y"): name for name, cell in cells.items()}
+    first, second = drivers.get("iss_dst_tag[0]"), drivers.get("iss_dst_tag[1]")
+    if first is None or second is None or "A" not in cells[first]["pins"] or "A" not in cells[second]["pins"]:
+        raise BuildError("iss_dst_tag[0] and iss_dst_tag[1] are not both driven by one-input cells")
+    return set_pins(text, cells, [(first, "A", cells[second]["pins"]["A"])])
+
+
+def clock_pair0_late(text):
+    """Feed the pair 0 clock multiplexer from scan phase 1 instead of phase 0"""
+    cells = instances(text)
+    names = [f"\\u_clock_mux_pair{index}.u_cell" for index in range(2)]
+    if any(name not in cells or "B1" not in cells[name]["pins"] for name in names):
+        raise BuildError("no clock multiplexers of pairs 0 and 1 with a B1 pin")
+    return set_pins(text, cells, [(names[0], "B1", cells[names[1]]["pins"]["B1"])])
 
 
 # SPEF edits
@@ -366,6 +401,14 @@ def main():
         return ["python3", "scripts/scan_sim.py", "tile", "--simulate", args.simulate, "--netlist", netlist,
                 "--out", case_dir(name), "--timeout", "240"]
 
+    def scan_block(name, netlist):
+        return ["python3", "scripts/scan_sim.py", "block", "--simulate", args.simulate, "--netlist", netlist,
+                "--tile-netlist", need(copies["tile_netlist"]), "--vcd-steps", "1", "--out", case_dir(name), "--timeout", "1200"]
+
+    def netlist_sim(name, tile_netlist, plusargs):
+        return ["python3", "scripts/netlist_sim.py", "bench", "--simulate", args.simulate, "--netlist", need(copies["top_netlist"]),
+                "--tile-netlist", tile_netlist, "--plusargs", plusargs, "--out", case_dir(name), "--timeout", "600"]
+
     def shift_ir(name, *extra):
         return ["python3", "scripts/shift_ir.py", "--timer", args.timer, "--threads", str(args.threads), "--level", "tile",
                 "--tile-build", args.tile_build, "--work", case_dir(name),
@@ -389,6 +432,9 @@ def main():
             raise BuildError(f"the reset of {register} was not found once in rtl/tile/iq_tile.v")
         write(path, text.replace(line, ""))
         return root
+
+    def equiv(name, netlist):
+        return ["tools/equiv.sh", "iq_tile", netlist, os.path.join(args.synth_dir, "iq_tile"), case_dir(name), "600", "clk"]
 
     absent = os.path.join(cases_dir, "absent")
 
@@ -437,6 +483,10 @@ def main():
              "SE of one scan flop (the middle one by name) tied to 1'b0, so it captures while the chain shifts",
              lambda: scan("scan_se_tied", edited("scan_se_tied", "tile_netlist", tie_middle_se, "tile.v")),
              r"FAIL: chains [\d ]+ failed"),
+        Case("scan_phase_late", "scan_sim.py", "bad",
+             "block netlist whose pair 0 clock multiplexer takes scan phase 1, so that its chains shift one phase late",
+             lambda: scan_block("scan_phase_late", edited("scan_phase_late", "top_netlist", clock_pair0_late, "top.v")),
+             r"scan_out \S+ at phase 1, expected", timeout=1500),
 
         # Four-state reset simulation
         Case("reset_good", "reset_sim.py", "good", "RTL and synthesized netlists", lambda: reset("reset_good")),
@@ -456,6 +506,19 @@ def main():
              r"tile bypass_valid_q .*FAIL"),
         Case("reset_missing", "reset_sim.py", "bad", "netlist view with a block netlist path that does not exist",
              lambda: reset("reset_missing", views="netlist", netlist=absent + ".v"), r"FAIL: cannot read .*absent"),
+
+        # Bench runs on the routed netlists
+        Case("netlist_good", "netlist_sim.py", "good", "routed block and tile netlists, APB run",
+             lambda: netlist_sim("netlist_good", need(copies["tile_netlist"]), "+test=apb")),
+        Case("netlist_tag_bit", "netlist_sim.py", "bad", "tile netlist whose iss_dst_tag[0] is driven from the net of bit 1",
+             lambda: netlist_sim("netlist_tag_bit", edited("netlist_tag_bit", "tile_netlist", copy_tag_bit, "tile.v"),
+                                 "+test=workload"),
+             r"FAIL \+test=workload: BENCH FAIL cycle \d+: op .* issued destination"),
+        Case("netlist_unknown_test", "netlist_sim.py", "bad", "a run line that names no test of the bench",
+             lambda: netlist_sim("netlist_unknown_test", need(copies["tile_netlist"]), "+test=no_such_test"),
+             r"FAIL \+test=no_such_test: BENCH FAIL .*unknown test"),
+        Case("netlist_missing", "netlist_sim.py", "bad", "a tile netlist path that does not exist",
+             lambda: netlist_sim("netlist_missing", absent + ".v", "+test=apb"), r"FAIL: cannot read .*absent"),
 
         # Flat timing
         Case("flat_good", "flat_timing.py", "good", "routed tile netlist and parasitics, SS and FF, every mode",
@@ -486,6 +549,16 @@ def main():
              lambda: shift_ir("shift_ir_scope", "--tile-scope", "scan_tb"), r"FAIL: .*declares no signal in scope scan_tb"),
         Case("shift_ir_missing", "shift_ir.py", "bad", "a dump path that does not exist",
              lambda: shift_ir("shift_ir_missing", "--tile-vcd", absent + ".vcd"), r"FAIL: cannot read dump .*absent"),
+
+        # Equivalence with the RTL
+        # Where push and pop agree, the reference leaves the count's next value x behind its enable, so the
+        # flipped bit must fail the proof rather than match that x.
+        Case("equiv_good", "equiv.sh", "good", "routed tile netlist",
+             lambda: equiv("equiv_good", need(copies["tile_netlist"])), timeout=900),
+        Case("equiv_count_hold", "equiv.sh", "bad",
+             "routed tile netlist whose bit 0 of window 0's count turns over where push and pop agree",
+             lambda: equiv("equiv_count_hold", edited("equiv_count_hold", "tile_netlist", count_turns_in_hold, "tile.v")),
+             r"FAILED \(exit 1\)", timeout=900),
 
         # Bump feed points
         Case("bumps_good", "bump_sources.py", "good", "routed block DEF and its bump lists",
