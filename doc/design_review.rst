@@ -6,9 +6,11 @@ cases through it against the statement of work. Each fault that could be
 shown with a failing case is listed below as R1 to R12. A second pass over
 the revised plan gave S1 to S4. The Murphi models of the replay protocol
 later gave M1 to M3 and the epoch relation M4. Each fix is part of the
-specification, and the last column names the testbench runs, models and flow
-runs that exercise it. A testbench run is named by its ``+test=`` argument,
-with its seed where it has one.
+specification. The last column names what exercises the fix in the design as
+it now stands. A testbench run is named by its ``+test=`` argument, with its
+seed where it has one, a check of the sign-off command by its name, and a
+check of the project's own by its make target. The results of these runs are
+kept in *Baroque-IQ sign-off summary*.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,8 @@ with its seed where it has one.
      - Wakeups go out at once. Each scoreboard entry carries a load-dependence
        mask, and a miss squashes all ops whose mask holds the missed load's
        bin, however far down the chain it is.
-     - both models, ``loads``, ``chains``
+     - ``loads`` (load chains that hit and miss, a miss sweep over every
+       tag and bin), ``chains`` (latency bounds), ``make model``
    * - R2
      - A load takes its address from another load and issues speculatively
        with a stale address. The first load misses and the second is
@@ -39,7 +42,8 @@ with its seed where it has one.
      - A load does not issue while a source is speculative, so loads are not
        squashed and all misses and fills are for real accesses. Such loads wait
        for confirmation, which is an exception to the latency bounds.
-     - both models, ``loads``
+     - ``loads`` (load-to-load chains, a load on a speculative source),
+       ``make model``
    * - R3
      - Sixty-four ops are sent to one tile, all waiting on a missed register.
        The windows fill after 48 ops while 13 slots are still free, so ops 49
@@ -47,7 +51,7 @@ with its seed where it has one.
      - high
      - The crossbar also needs a W0 credit for the tile. Each tile has
        ``WINDOW_DEPTH`` credits, returned as W0 entries leave.
-     - ``one_tile``
+     - ``one_tile``, ``slot_bound``
    * - R4
      - Three ready loads in one group go to three tiles and issue in one
        cycle. Two pipes can report only two misses at the fixed time, so the
@@ -55,7 +59,7 @@ with its seed where it has one.
      - high
      - Loads go only to tiles 3 and 7, whose ports feed pipes 0 and 1. A load
        for another tile is a recorded protocol error.
-     - ``apb``
+     - ``apb`` (load protocol errors)
    * - R5
      - A W0 head reads the destination of an op selected in the same cycle.
        The scoreboard still shows it unready, so it moves behind an unready op
@@ -63,7 +67,8 @@ with its seed where it has one.
      - medium
      - A head whose source is being woken in this cycle, by the local select,
        an arriving wakeup or a fill, stays where it is.
-     - ``chains``, ``loads``, pipeline model
+     - ``chains`` (heads woken by the local select and on every wakeup
+       lane), ``loads`` (a head woken by a fill), ``make model``
    * - R6
      - A shift ends with the phase ring on phase 2, so that phase stays high.
        When ``scan_en`` rises again the multiplexer of tile pair 2 switches
@@ -74,8 +79,8 @@ with its seed where it has one.
        so all phases are low while ``scan_clk`` is low. The ring loads phase
        0 while ``scan_en`` is low, and the phases are generated clocks with
        edge lists.
-     - scan shift simulation of the routed netlists with shift, capture and
-       shift again (``make scan-sim``, 85 chains pass)
+     - ``make scan-sim`` (shift, capture and shift again on both routed
+       levels), sign-off ``clocks`` and ``slack`` in shift mode
    * - R7
      - The APB flops need ``pclk`` in functional mode and phase 4 in shift,
        but the five multiplexers choose only between the phases and ``clk``.
@@ -84,16 +89,16 @@ with its seed where it has one.
      - A sixth multiplexer gives the APB domain ``pclk``, the phase in shift
        and ``clk`` in capture, so capture runs on the core clock alone.
        ``scan_clk`` is declared in all modes.
-     - whole sign-off runs of both levels in all three modes (``constrained``
-       passes, no unclocked endpoint), scan shift simulation
+     - sign-off ``constrained`` at both levels in all three modes,
+       ``make scan-sim``
    * - R8
      - Setup was timed only at SS and hold only at FF. An SRAM read path with
        a typical-only model into a flop with more clock skew at SS passes hold
        at FF and fails it at SS.
      - medium
      - Setup and hold are closed at both SS and FF in all modes.
-     - sign-off timing at SS, TT and FF in all three modes at both levels,
-       and ``make flat-timing`` across the hierarchy
+     - sign-off ``corners`` and ``slack`` at both levels in all three
+       modes, ``make flat-timing``
    * - R9
      - On an independent stream all W0 heads issue, the cascade never moves,
        and no window of full cascade movement exists for the peak power
@@ -102,7 +107,7 @@ with its seed where it has one.
      - The sustained run gains a cascade phase in which each op reads the
        result of an op some groups earlier in another tile. The power window
        is taken from that phase. S4 corrects the phase.
-     - ``workload``
+     - ``workload``, sign-off ``power`` on its window
    * - R10
      - A 75 um by 75 um tile at 62% holds 3,490 um2 of cells. The 4,500 scan
        flops take 1,640 um2, so the other cells would have to average
@@ -111,9 +116,9 @@ with its seed where it has one.
      - medium
      - The tile is sized from its placed netlist at 62%, a die of 98.496 um
        by 98.550 um at depth 8, and the block becomes about 424 um by
-       266 um.
-     - tile floorplan run, tile global placement run,
-       ``scripts/check_targets.py``
+       266 um (277 um once R11 raised the spine).
+     - ``make tile-floorplan`` (stops outside 61% to 63%),
+       ``make check-targets``, ``make layout-check``
    * - R11
      - At a column cut the spine carries about 1,230 east-west wires, but a
        50 um spine with SRAMs at both edges gives only about 1,000 routable
@@ -121,7 +126,8 @@ with its seed where it has one.
      - high
      - The spine is 75.6 um high, with both SRAMs of a column upright at
        its north edge, so that 45 um of height stays free at every column.
-     - block global route (no overflow, tightest spot 122%)
+     - ``make top-route`` (stops on any global route overflow), sign-off
+       ``routing`` of the block
    * - R12
      - 4,500 flops on 8 chains is 563 a chain, over the planned 560. At depth
        16 a tile has about 5,200 flops, 649 a chain, over the limit of 600.
@@ -129,7 +135,8 @@ with its seed where it has one.
      - ``TILE_CHAINS`` is set from the flop count at the chosen depth. At
        depth 8 the tile has 4,955 flops on 9 chains, 551 on the longest, and
        ``SCAN_CHAINS`` is 85.
-     - tile global placement run, ``scripts/check_targets.py``
+     - ``make check-targets``, ``make layout-check`` (chain count and
+       length), ``make scan-sim``
    * - S1
      - A miss dropped all wakeups of its bin still in flight, including that
        of another load of the same bin that hit. That load's register never
@@ -137,7 +144,7 @@ with its seed where it has one.
      - high
      - A wakeup that carries a load's own bin is never dropped. Only wakeups
        whose inherited mask holds the missed bin are dropped.
-     - both models, ``loads``
+     - ``loads`` (a hit and a miss in one bin), ``make model``
    * - S2
      - Rename reused a register 16 cycles after its last wakeup. A squashed op
        that read that register was then replayed and read the newer value.
@@ -145,7 +152,9 @@ with its seed where it has one.
      - ``iss_spec``, ``iss_slot``, ``rel_valid`` and ``rel_slot`` tell the
        core when each op is final. Rename reuses a register only after all
        ops that read or write it are final.
-     - message model, ``loads``, ``random +seed=1``, ``random +seed=2``
+     - ``chains`` (register reuse sequence), ``random +seed=1``,
+       ``random +seed=2``, ``make model``. The reference model checks the
+       reuse rule at every dispatch of every run.
    * - S3
      - The mask was read in the cycle after select, but the load rule and the
        shadow-full rule need to know before select whether a source is
@@ -153,7 +162,8 @@ with its seed where it has one.
      - medium
      - The head check reads a speculative bit (mask not empty), stored beside
        each ready bit.
-     - ``loads``
+     - ``loads`` (a load on a speculative source, a sweep of select around
+       a bin's death)
    * - S4
      - In the cascade phase each op read a result four groups back. Issue
        kept pace with dispatch, no head moved between windows, and the power
@@ -173,8 +183,7 @@ with its seed where it has one.
      - high
      - The held write of a squashed op leaves its register not ready. D's
        replay wakes it again.
-     - pipeline model, with ``loads``, ``random +seed=1`` and
-       ``random +seed=2`` as miss traffic not aimed at this case
+     - ``loads`` (an op selected in its load's miss cycle), ``make model``
    * - M2
      - A squashed shadow entry whose fill comes after the clear of its bin
        has its mask emptied by the clear and leaves as confirmed, with a
@@ -182,7 +191,7 @@ with its seed where it has one.
      - high
      - A squashed entry leaves only through its replay, never through a bin
        clear.
-     - both models, with the bench runs as for M1
+     - ``loads`` (a fill two epochs after the miss), ``make model``
    * - M3
      - An op selected in the last cycle of an epoch issues with ``iss_spec``
        high, but the bin clear empties its mask in the mask stage. Under the
@@ -192,7 +201,7 @@ with its seed where it has one.
      - Every op issued with ``iss_spec`` high enters the shadow buffer and
        leaves at the next exit if its mask is empty. A replay's ``iss_spec``
        is also the one seen at select.
-     - pipeline model, with the bench runs as for M1
+     - ``loads`` (a sweep of select around a bin's death), ``make model``
    * - M4
      - With an epoch shorter than the miss latency plus the drop window, the
        bin clear removes the bin from a wakeup that should have been dropped,
@@ -201,13 +210,17 @@ with its seed where it has one.
      - medium
      - E >= M + 3, with M = 10 cycles from select to the miss at the tiles.
        E = 16 leaves three cycles spare.
-     - pipeline model at E = 8 and M = 5
+     - ``make model`` (pipeline model at E = 8 and M = 5), ``loads`` (a
+       missing load selected in every epoch cycle). The reference model
+       checks the relation in every run.
 
 Smaller points were settled at the first review and are part of the
 specification. An MBIST start drops ``disp_ready`` and waits for the block to
 drain. A bench sequence that starts MBIST at every offset behind a dispatch
 later showed that the drain missed an op in a tile's input register for one
-cycle, and the drain monitor now counts it (``mbist``). The replay head competes by age with the winning window head. A fill
-clears the register's own bin. The Murphi model has both load pipes. The SRAM
-read is budgeted at 310 ps at SS, and the flow's drop analysis is given
-resistances for M8 and M9.
+cycle, and the drain monitor now counts it (``mbist``). The replay head
+competes by age with the winning window head (``loads``). A fill clears the
+register's own bin (``loads``). The Murphi models have both load pipes
+(``make model``). The SRAM read is budgeted at 310 ps at SS (sign-off
+``slack``), and the flow's drop analysis is given resistances for M8 and M9
+(sign-off ``ir``, ``make shift-ir``).

@@ -10,7 +10,9 @@ to integrate it.
   verification.
 * `Interface <interface.rst>`_ gives the block and tile ports, the protocols,
   the APB register map and the outcome wherever requests meet.
-* `Integration <integration.rst>`_ gives the hand-off views and what the chip
-  must provide.
+* `Integration <integration.rst>`_ tells you how to place and connect the
+  block, its pins, budgets, clocks, resets, supply, scan and MBIST.
+* `Sign-off summary <signoff_summary.rst>`_ sets the sign-off results of the
+  tile and the block side by side and names the run behind each figure.
 * `Design review <design_review.rst>`_ lists the faults found in review of the
   plan and their fixes.

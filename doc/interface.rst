@@ -7,8 +7,8 @@ tile. The load pipes report misses and fills on the east edge. An APB4 port,
 the clocks, the resets and the test ports are on the north edge. All ports are
 scalars or packed vectors, and all outputs come from registers.
 
-Names in capitals are the parameters of the specification
-(``specification.rst``), where their values are given.
+Names in capitals are parameters, whose values are given in *Baroque-IQ
+specification* (section Parameters).
 
 Block ports
 -----------

@@ -12,8 +12,8 @@ tiles. Loads wake their dependents speculatively, and a miss reported by one of
 the two load pipes squashes those dependents and replays them from a per-tile
 shadow buffer. The block issues on eight ports, one for each tile.
 
-You will find the ports, their protocols and the register map in the
-interface document (``interface.rst``).
+You will find the ports, their protocols and the register map in
+*Baroque-IQ interface*.
 
 Parameters
 ----------
@@ -58,8 +58,9 @@ Parameters
      - 9
      - Scan chains in a tile (see Scan).
    * - ``SCAN_CHAINS``
-     - 84
-     - Scan chains of the block, 8 x ``TILE_CHAINS`` + 12 spine chains.
+     - 85
+     - Scan chains of the block, 8 x ``TILE_CHAINS`` tile chains, 12 spine
+       chains and 1 APB-domain chain (see Scan).
 
 Hierarchy
 ---------
@@ -538,6 +539,53 @@ from ``free_valid`` and ``free_slot``, and a count of ``WINDOW_DEPTH`` W0
 credits. A pick takes one credit and one slot. A ``credit_valid`` pulse
 returns one credit.
 
+Slot occupancy
+~~~~~~~~~~~~~~
+
+A slot is held from the end of the cycle after its pick, when the free list
+takes it, until the free list takes it back. A tile holds at most
+4 x ``WINDOW_DEPTH`` + ``SHADOW_DEPTH`` slots, which is 48 at a depth of 8.
+The free list's count therefore never falls below 16, and it is the W0
+credits that stop the crossbar for a full tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Holder
+     - Slots at most
+     - At depth 8
+   * - column register, tile input register and W0
+     - ``WINDOW_DEPTH``
+     - 8
+   * - W1, W2 and W3
+     - 3 x ``WINDOW_DEPTH``
+     - 24
+   * - shadow buffer, with a speculative op in the issue register
+     - ``SHADOW_DEPTH``
+     - 16
+   * - total
+     -
+     - 48
+
+The first row is bounded by the W0 credits. A credit covers its op from the
+pick until the spine counts the credit back, two cycles after the op leaves
+W0, and a new op picked on it reaches the column register three cycles after
+that. The shadow buffer admits a speculative select only when it has a free
+entry after counting the op already in the issue register.
+
+Three registers hold a slot for an op that has left both the windows and
+the shadow buffer: the issue register and the column's free register (lane 0)
+after a select without speculation, and the tile's release register and the
+column's free register (lane 1) after a release. None of them adds to the
+total. An op selected in cycle s leaves a place in the windows, or a W0 credit,
+empty from s+1 to s+4, which covers the issue register and the free register.
+A freed shadow entry can only be refilled by a speculative select, which
+leaves such a place in the same way. The total is reached in a steady state,
+with every window full of unready ops and the shadow buffer full of squashed
+ops. From a depth of 12 the bound reaches all 64 slots, and the free list
+then limits the tile as well.
+
 Broadcasts and miss bins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -806,13 +854,16 @@ Floorplan
 Eight tiles sit in two rows of four, north row in R0 and south row mirrored in
 x (MX), so that the pin order along the spine edge is the same in both rows.
 The spine runs the full width of the block between the rows. The RTL was
-frozen at commit 693eb31, and the outlines below are fixed with it: the tile
-is 98.496 um by 98.550 um and the block 424.224 um by 277.020 um.
+frozen at commit 693eb31, and the outlines derived below were then fixed as
+constants of the layout settings. The tile die is 98.496 um by 98.550 um and
+the block 424.224 um by 277.020 um.
 
 Tile
 ~~~~
 
-The tile is sized from its netlist at 62% utilization.
+The tile was sized from its netlist at 62% utilization. The tile floorplan
+takes this outline as given, reports the utilization that the netlist and its
+scan flops give in the core, and stops if it lies outside 61% to 63%.
 
 .. list-table::
    :header-rows: 1
@@ -831,11 +882,10 @@ The tile is sized from its netlist at 62% utilization.
    * - die, with 1.296 um margins east and west and 1.35 um north and south
      - 98.496 um by 98.550 um
 
-This replaces the
-first estimate of 80 um by 80 um, which assumed 26,000 cells. Tile signals
-route on M1 to M6. All signal pins are on M3 or M5 along the tile's south
-edge (the spine edge), in two groups on either side of a 22 um gap at the
-middle for the column's SRAMs, and supply pins are on M6.
+This replaces the first estimate of 80 um by 80 um, which assumed 26,000
+cells. Tile signals route on M1 to M6. All signal pins are on M3 or M5 along
+the tile's south edge (the spine edge), in two groups on either side of a
+22 um gap at the middle for the column's SRAMs, and supply pins are on M6.
 
 The tile has 368 signal pins: 281 inputs (of which 9 are scan inputs) and 87
 outputs (of which 9 are scan outputs). The 76.5 um of edge outside the gap has
@@ -939,7 +989,8 @@ This leaves about 10% over the 1,368 wires of cut 3, and the SRAMs take only
 turned a quarter turn. That orientation put their 24 nm M4 pins 96 nm apart
 across M4's direction, where the router could not fit its minimum-area
 patches, and upright SRAMs in a 64.8 um spine overflowed the global route at
-columns 0 and 1 (``runs/block_route.rst``).
+columns 0 and 1 (run record *Block clock tree and routing*, section Upright
+SRAMs and a taller spine).
 
 The two spine ends carry the dispatch and issue pins on the horizontal layers
 M4 and M6. On 75.6 um, pins on every second track give about 1,380 sites.
@@ -958,7 +1009,7 @@ M4 and M6. On 75.6 um, pins on every second track give about 1,380 sites.
      - 972
      - issue, release and load pipes
    * - north edge of the block
-     - 263
+     - 265
      - APB, clocks, resets and test
 
 The north pins reach the spine on M7 over the north row, on tracks clear of
@@ -1091,27 +1142,39 @@ mask stage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 30 22
+   :widths: 16 20 24 24 16
 
    * - Level
      - Plan
-     - Synthesis
+     - Synthesized
+     - Placed
      - Ceiling
    * - tile
      - 26,000 cells
-     - 42,417 cells at depth 8
+     - 41,505 cells at depth 8 (synthesis of 693eb31)
+     - 47,382 cells (sign-off from a clean checkout)
      - 52,000 cells
    * - top, own cells
      - 18,000 cells
-     - about 20,600 cells
+     - 27,288 cells (synthesis of 693eb31)
+     - 45,849 cells (sign-off from a clean checkout)
      - 36,000 cells
    * - block
      - 226,000 placed cells and 8 SRAMs
-     - about 360,000 cells and 8 SRAMs
+     - 359,328 cells (8 x 41,505 + 27,288) and 8 SRAMs
+     - 424,905 cells (8 x 47,382 + 45,849) and 8 SRAMs
      -
 
-The top's figure was taken before the crossbar took its present form, which
-may raise it.
+The synthesized counts come from the synthesis of the RTL frozen at commit
+693eb31 and count standard cells alone, so the top's netlist holds 27,304
+instances with its 8 tiles and 8 SRAMs. The placed counts are the standard
+cells of the routed databases, with taps, end caps, fill and decaps left out,
+as the sign-off command counts them in the run record *Sign-off from a clean
+checkout* (layout of the flow of commit e45d405). Placement, the clock tree,
+hold repair and the ECO stage add about 5,900 cells to each tile and 18,600
+to the top. The ceilings are judged on the synthesized counts. The top's
+first figure, 20,574 cells in the crossbar bench run (commit 8c1822d), was
+taken before the crossbar took its present form.
 
 Verification
 ------------
@@ -1175,6 +1238,15 @@ Exact latencies are checked on an op's first issue only.
      - the register map, the transfer errors and the load protocol error
    * - ``random +seed=1`` and ``random +seed=2``
      - 2,500 cycles of random traffic in which 30% of the loads miss
+   * - ``slot_bound``
+     - one tile held at its slot bound for 150 cycles, twice, with the group
+       buffer full behind it, each held op on a slot of its own, and a drain
+   * - ``mbist_fault``
+     - MBIST with data bit 45 of ``u_ram3`` stuck at 1 and the words of
+       ``u_ram6`` aliased by address bit 5, started with traffic in flight:
+       FAIL with exactly those two SRAMs named, traffic after it and a second
+       run with the same result. A bit stuck at 1 is seen only by the compare
+       against the all-zero word.
 
 In the cascade phase of ``workload`` each tile takes a chained op in every
 fourth group and ready ops in the others. A chained op reads the chained op
@@ -1227,9 +1299,5 @@ design moves it.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The depth, cell and flop counts, chain counts, tile floorplan and block
-outline above come from the trial synthesis runs of the tile RTL, the
-synthesis of the block, and the tile floorplan and global placement runs at
-depth 8. The issue rate and the peak workload's power will come from the
-``workload`` run, and timing, drop, Vt mix and routing figures from the
-sign-off runs of each level. None of these has been entered yet.
+The issue rate, power, timing, drop, Vt mix and routing figures of both
+levels are given in *Baroque-IQ sign-off summary*, with the run behind each.
