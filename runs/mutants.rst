@@ -129,3 +129,65 @@ The prover gives each survivor 20 s of CPU and decided none of them, so the
 ones read as equivalent still count as survivors. A longer ``patience`` did
 not change that limit. No bench run can catch any of the seven, so this draw
 allows at most 23 of 30 over all modules, below the bar of 26.
+
+Fourth mutant run
+-----------------
+
+The bench gained the ``mbist_fault`` run, with faults planted in the
+payload SRAM model, and ``slot_bound``, which holds a tile at its bound of 48
+slots. These runs were made on versions of the bench that did not land as
+commits; the bench that landed is that of commit b838593. In a whole
+sign-off whose fault run had a data bit of ``u_ram1`` stuck at 0 and aliased
+words in ``u_ram6``, mutant 14 still survived at 23 of 30. The mutant is the
+compare of ``u_ram3`` against the all-zero word (the mutated ``|word`` feeds
+bit 3 of ``mismatch`` in the mutant netlist), which only a bit stuck at 1 in
+that SRAM reaches. The landed run plants a bit stuck at 1 in ``u_ram3``
+instead, still one SRAM in each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Over all modules
+     - Control logic
+   * - whole sign-off, stuck at 0 in ``u_ram1`` (bench not landed)
+     - 23 of 30 (77%, open)
+     - 18 of 20 (90%, met)
+   * - ``--only lock,design,bench,mutants`` with the stuck bit at 1 in ``u_ram3``
+     - 24 of 30 (80%, open)
+     - 18 of 20 (90%, met)
+
+The second run took 17 minutes on 5 threads, and all 12 bench runs passed
+in it. The survivors over all modules are 0, 9 and 21, which
+``make mutant-proofs`` proves unable to change an output (run record
+*Proofs of the surviving mutants*), 7 and 29, which need more slots than a
+tile can hold, and 16, which needs the scan clock in shift. In the control
+draw, 98 is proved and 107 stays open. With 0, 9 and 21 replaced by fresh
+draws, as the command replaces a mutant that its own prover settles, the
+score would be 24 plus what the three new draws give, against the bar of 26.
+
+Fifth mutant run
+----------------
+
+The sign-off command at version 1.6d was run again on the mutants at commit
+e45d405, to try the row that starts with 'tool:' once more::
+
+   signoff run signoff/baroque_iq.toml --only lock,design,bench,mutants -j 5 --out OUT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Over all modules
+     - Control logic
+   * - ``--only lock,design,bench,mutants``, version 1.6d, commit e45d405
+     - 24 of 30 (80%, open)
+     - 18 of 20 (90%, met)
+
+The bench's 12 runs passed in 124 s and the mutant check took 741 s. The
+draw and the survivors are those of the fourth run: 0, 7, 9, 16, 21 and 29
+over all modules, 98 and 107 in the control draw, and the prover again
+proved none of them equivalent (``0 others proved equivalent``). The command
+now also says that it did not try the survivors for differences that no
+output uses, because the design is too large. The 'tool:' row therefore
+stands, with ``make mutant-proofs`` as the project's own check in its place.

@@ -176,3 +176,36 @@ column.
      - 0 router violations
      - 45,760 spine cells
      - ``block_signoff_first.rst``
+   * - block ECO stage
+     - 4893292
+     - ``baroque_iq``
+     - routed, ECO, GDS, views; sign-off slack and electrical
+     - +115.8 (capture)
+     - 0
+     - +3.2 (FF, shift)
+     - 0
+     - 0 router violations
+     - 5 ECO buffers
+     - ``block_eco.rst``
+   * - mutants again, sign-off command 1.6d
+     - e45d405
+     - ``baroque_iq``
+     - lock, design, bench, mutants
+     -
+     -
+     -
+     -
+     -
+     - 24/30 and 18/20; prover decided none
+     - ``mutants.rst``
+   * - make signoff, clean checkout
+     - e45d405
+     - both
+     - both layouts, whole sign-off of each, own checks
+     - +26.8 tile, +115.8 block (capture)
+     - 0
+     - +8.4 tile, +3.2 block (FF, shift)
+     - 0
+     - 0
+     - tile ``SIGNOFF PASS``, block ``SIGNOFF OPEN`` (mutants 24/30)
+     - ``final_signoff.rst``

@@ -1,6 +1,8 @@
 name,figure,value
 baroque_iq,bench_cascade_latency_cycles,15
 baroque_iq,bench_cycles,2377
+baroque_iq,bench_dispatch_to_issue_cycles,8
+baroque_iq,bench_head_loop_cycles,1
 baroque_iq,bench_issue_per_cycle,7.899
 baroque_iq,bench_power_from_ns,1223.12
 baroque_iq,bench_power_issue_per_cycle,8
@@ -10,25 +12,43 @@ baroque_iq,bench_power_passed_by_double_depth_ops,2652
 baroque_iq,bench_power_tile_least_passed_by_double_depth,331
 baroque_iq,bench_power_to_ns,2888.12
 baroque_iq,bench_power_window_cycles,1332
-baroque_iq,cell_area_um2,6782.59
+baroque_iq,bench_wakeup_cycles,4
+baroque_iq,cell_area_um2,6780.6
 baroque_iq,core_area_um2,31908
 baroque_iq,die_area_um2,117519
 baroque_iq,excepted_endpoints,80
 baroque_iq,exceptions,21
-baroque_iq,hold_slack_ns,0.003385
+baroque_iq,hold_slack_ns,0.003197
 baroque_iq,max_delays_ns,1.25
 baroque_iq,period_ns,1.25
-baroque_iq,power_mw,143.498
-baroque_iq,setup_slack_ns,0.113308
+baroque_iq,power_mw,143.502
+baroque_iq,setup_slack_ns,0.115761
 baroque_iq,synth_cells,27288
 baroque_iq,timed_endpoints,58099
-baroque_iq,wire_length_um,989324
+baroque_iq,wire_length_um,988197
+iq_tile,bench_cascade_latency_cycles,15
+iq_tile,bench_cycles,2377
+iq_tile,bench_dispatch_to_issue_cycles,8
+iq_tile,bench_head_loop_cycles,1
+iq_tile,bench_issue_per_cycle,7.899
+iq_tile,bench_power_from_ns,1223.12
+iq_tile,bench_power_issue_per_cycle,8
+iq_tile,bench_power_overtaking_ops,8088
+iq_tile,bench_power_passed_by_depth_ops,2674
+iq_tile,bench_power_passed_by_double_depth_ops,2652
+iq_tile,bench_power_tile_least_passed_by_double_depth,331
+iq_tile,bench_power_to_ns,2888.12
+iq_tile,bench_power_window_cycles,1332
+iq_tile,bench_wakeup_cycles,4
 iq_tile,cell_area_um2,6196.41
 iq_tile,core_area_um2,9192.4
 iq_tile,die_area_um2,9706.78
+iq_tile,excepted_endpoints,0
+iq_tile,exceptions,2
 iq_tile,hold_slack_ns,0.008357
 iq_tile,period_ns,1.25
 iq_tile,power_mw,9.80267
 iq_tile,setup_slack_ns,0.026815
 iq_tile,synth_cells,41505
+iq_tile,timed_endpoints,34946
 iq_tile,wire_length_um,395089
