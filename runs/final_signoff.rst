@@ -265,6 +265,18 @@ macros, antenna, rebuilt, levels, faults`` in 42 minutes. Its ``record``
 check compared the run's figures with those that ``--record`` had written
 (28 items pass).
 
+The block's ended ``SIGNOFF FAIL baroque_iq (not signed off): 30 passed;
+failed: mutants; not applicable: frozen, antenna, faults`` in 70 minutes.
+The release bars refuse exactly one item, the mutant score over all
+modules, which the ordinary run leaves open on its pending rows::
+
+   FAIL  mutants  1 of 2 items passed
+     fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+Every other check passed under the release bars, ``levels`` (the tile's
+passing report) and ``record`` (29 items) among them. Release 1.0 of the
+block is therefore not made.
+
 ``make selftest THREADS=4`` ran on the same build after the own checks had
 written their scan dumps: 28 of 28 bad inputs caught and 9 good inputs
 passed, in 662 s. A first try, run while the block's sign-off was still

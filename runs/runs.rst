@@ -209,3 +209,14 @@ column.
      - 0
      - tile ``SIGNOFF PASS``, block ``SIGNOFF OPEN`` (mutants 24/30)
      - ``final_signoff.rst``
+   * - release runs, both levels
+     - e45d405
+     - both
+     - ``signoff run --release`` on the build of the clean run
+     -
+     -
+     -
+     -
+     -
+     - tile ``SIGNOFF PASS`` (28), block ``SIGNOFF FAIL`` on mutants alone (30 passed)
+     - ``final_signoff.rst``

@@ -16,9 +16,9 @@ The tile is **signed off**: its whole sign-off run ends with `SIGNOFF PASS`.
 The block is **not signed off**: its whole run ends with `SIGNOFF OPEN`, with
 29 checks passing and only the mutant score open (24 of 30 caught over all
 modules against a bar of 26, with the causes in `signoff/pending`). The
-tile's release run (`signoff run --release`) passes, but release 1.0 of the
-block has not been made, because the release bars refuse an open row. RTL is
-frozen at commit 693eb31.
+tile's release run (`signoff run --release`) passes. The block's release run
+ends `SIGNOFF FAIL` on the mutant score alone, so release 1.0 of the block
+has not been made. RTL is frozen at commit 693eb31.
 
 ## Targets and results
 
@@ -89,8 +89,10 @@ Open:
   the control draw, 107 stays open. By the proofs and by reading, no bench
   run that passes on both the RTL and the final netlist can catch any of the
   six, so the bar cannot be met on this draw.
-* Release 1.0, which waits on the block's open row. The tile's release run
-  passes (`runs/final_signoff.rst`).
+* Release 1.0, which waits on the block's open row. On the build of the
+  final run, the tile's release run passes (28 checks) and the block's
+  fails on the mutant score alone, with 30 checks passing
+  (`runs/final_signoff.rst`).
 * The tile is 1.6 times its size estimate at the smallest legal depth
   (`runs/window_depth.rst`), and the spine 1.5 times its own. Neither is
   padded or cut.
