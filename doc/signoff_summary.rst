@@ -32,6 +32,9 @@ Verdicts
    * - open items
      - none
      - mutant score over all modules, 24 of 30 against 26
+   * - release run (``signoff run --release``) on the same build
+     - ``SIGNOFF PASS``, 28 checks pass
+     - ``SIGNOFF FAIL``, 30 checks pass, ``mutants`` refused
 
 Timing
 ------
