@@ -134,8 +134,9 @@ mutant checks at both levels, beside synthesis, the tile's floorplan and
 global placement with its chains stitched, the floorplan and scan target
 check, the Vt check, the equivalence proof of the placed tile's netlist and
 the early constraint checks of both levels. On a clean clone of e45d405 with
-an empty `HOME` it took 16 minutes with a whole sign-off running beside it
-(the last landed CI run took 14). The mutant checks
+an empty `HOME` it took 16 minutes with a whole sign-off running beside it,
+and 12 minutes alone on a clone of df55c25, which changes only documents and
+run records (the last landed CI run took 14). The mutant checks
 of both levels are most of it, and they stay in CI, because a bench change
 that loses a mutant should fail before a layout is made.
 
