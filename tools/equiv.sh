@@ -18,6 +18,16 @@ read -ra blackboxes <<< "$(field blackboxes)"
 read -ra parameters <<< "$(field parameters)"
 read -ra libraries <<< "$(field libraries)"
 read -ra sources <<< "$(field sources)"
+
+# Find sources that synthesis read inside another folder, such as an ECO's patched copy
+if [ -n "${SOURCE_ROOT:-}" ]; then
+    for index in "${!sources[@]}"; do
+        case "${sources[$index]}" in
+            /*) ;;
+            *) sources[$index]="$SOURCE_ROOT/${sources[$index]}" ;;
+        esac
+    done
+fi
 [ "$(field top)" = "$level" ] || { echo "equiv: $synth_dir was not synthesized for $level"; exit 1; }
 
 # Work in the real folder
