@@ -24,7 +24,7 @@ TILE_SLOW_VIEWS := $(TILE_BUILD)/iq_tile.lef $(TILE_BUILD)/iq_tile_ss.lib
 TILE_VIEWS := $(TILE_SLOW_VIEWS) $(TILE_BUILD)/iq_tile_ff.lib
 
 .PHONY: tile-floorplan tile-global-place tile-place tile-cts tile-route tile-eco tile-gds tile-views tile-abstract tile-report \
-    tile-final top-floorplan top-place top-cts top-route top-eco top-gds top-views top-report top-picture top-final layout-pictures \
+    tile-final top-floorplan top-place top-cts top-route top-eco top-gds top-views top-report top-picture top-final layout-pictures runs-pictures \
     layout-check bump-sources FORCE
 FORCE:
 
@@ -236,19 +236,35 @@ $(TOP_BUILD)/route.png: $(TOP_BUILD)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1600 PICTURE_LEFS=$(TILE_BUILD)/iq_tile.lef \
 	  $(PICTURE) flow/picture.tcl > $(TOP_BUILD)/route_picture.log 2>&1
 
-# Pictures of the placed levels and the routed block, the last cut to 32 colours to stay small
-layout-pictures: runs/iq_tile_place.png runs/baroque_iq_place.png runs/baroque_iq_route.png
+# Pictures of the placed levels, the routed block and the block's floorplan, written into the build
+# runs-pictures copies them into runs/, so that a build never changes the checkout.
+PICTURES := $(BUILD)/pictures
+PICTURE_LEF_FILES := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
+PICTURE_NAMES := iq_tile_place baroque_iq_place baroque_iq_route baroque_iq_floorplan
 
-runs/baroque_iq_route.png: $(TOP_BUILD)/final.odb flow/picture.tcl
+layout-pictures: $(addprefix $(PICTURES)/,$(addsuffix .png,$(PICTURE_NAMES)))
+
+runs-pictures: layout-pictures
+	cp $(addprefix $(PICTURES)/,$(addsuffix .png,$(PICTURE_NAMES))) runs/
+
+$(PICTURES)/baroque_iq_route.png: $(TOP_BUILD)/final.odb flow/picture.tcl
+	@mkdir -p $(@D)
 	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$(TOP_BUILD)/route_small.png PICTURE_WIDTH=1000 \
 	  PICTURE_LEFS=$(TILE_BUILD)/iq_tile.lef $(PICTURE) flow/picture.tcl > $(TOP_BUILD)/route_picture.log 2>&1
 	convert $(TOP_BUILD)/route_small.png -colors 32 PNG8:$@
 
-runs/iq_tile_place.png: $(TILE_BUILD)/place.odb flow/picture.tcl
+$(PICTURES)/iq_tile_place.png: $(TILE_BUILD)/place.odb flow/picture.tcl
+	@mkdir -p $(@D)
 	PICTURE_DEF=$(TILE_BUILD)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=400 $(PICTURE) flow/picture.tcl > $(TILE_BUILD)/picture.log 2>&1
 
-runs/baroque_iq_place.png: $(TOP_BUILD)/place.odb flow/picture.tcl
+$(PICTURES)/baroque_iq_place.png: $(TOP_BUILD)/place.odb flow/picture.tcl
+	@mkdir -p $(@D)
 	PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$@ PICTURE_WIDTH=1200 PICTURE_LEFS=$(TILE_BUILD)/iq_tile.lef $(PICTURE) flow/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+$(PICTURES)/baroque_iq_floorplan.png: $(TOP_BUILD)/final.def $(TILE_BUILD)/iq_tile.lef flow/floorplan_picture.py
+	@mkdir -p $(@D)
+	python3 flow/floorplan_picture.py $(TOP_BUILD)/final.def $@ $(addprefix --lef ,$(PICTURE_LEF_FILES) $(TILE_BUILD)/iq_tile.lef)
 
 # Floorplan, scan and layer targets of both placed levels
 layout-check: $(TILE_BUILD)/place.odb $(TOP_BUILD)/place.odb

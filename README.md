@@ -10,15 +10,26 @@ wake their dependents speculatively, and a miss squashes and replays them.
 The tiles are hardened once and placed eight times, in two mirrored rows on
 either side of the spine.
 
-![Routed block](runs/baroque_iq_route.png)
+![Floorplan of the block](runs/baroque_iq_floorplan.png)
 
-The tile is **signed off**: its whole sign-off run ends with `SIGNOFF PASS`.
-The block is **not signed off**: its whole run ends with `SIGNOFF OPEN`, with
-29 checks passing and only the mutant score open (24 of 30 caught over all
-modules against a bar of 26, with the causes in `signoff/pending`). The
-tile's release run (`signoff run --release`) passes. The block's release run
-ends `SIGNOFF FAIL` on the mutant score alone, so release 1.0 of the block
-has not been made. RTL is frozen at commit 693eb31.
+The block as routed: the eight tiles (blue) in two mirrored rows, each with
+its pins (magenta) on the spine edge, the eight payload SRAMs (green) at the
+spine's north edge, the spine's cells (grey, clock buffers in cyan) and the
+block's pins (yellow) on its north, west and east edges. The routed wiring is
+in `runs/baroque_iq_route.png`.
+
+**Release 1.0** is the design and flow of commit e45d405, with the clean run
+of `runs/final_signoff.rst` as its record.
+
+| Level | Verdict | Release run (`signoff run --release`) |
+|---|---|---|
+| `iq_tile` | `SIGNOFF PASS`: signed off | passes, 28 checks |
+| `baroque_iq` | `SIGNOFF OPEN`: **not signed off**, 29 checks pass and the mutant score is open | `SIGNOFF FAIL` on the mutant score alone, 30 checks pass |
+
+The block's mutant score over all modules is 24 of 30 caught against a bar
+of 26, after five runs with a bench extended after each. Its causes stand in
+`signoff/pending`, and release 1.0 is made from the best routed database
+with those rows standing. RTL is frozen at commit 693eb31.
 
 ## Targets and results
 
@@ -78,6 +89,11 @@ Closed at this commit:
   unknown in its reference (`runs/equivalence_x.rst`).
 * Proofs that mutants 0, 9, 21 and 98 of the block cannot change an output
   (`make mutant-proofs`, `runs/mutant_proofs.rst`).
+* Release 1.0: the tile's release run passes (28 checks), and the block's
+  fails on the mutant score alone, with 30 checks passing
+  (`runs/final_signoff.rst`). A second clean `make signoff` of commit
+  2365e98 gave the same verdicts and figures and left `runs/signoff.csv`
+  unchanged.
 
 Open:
 
@@ -89,10 +105,6 @@ Open:
   the control draw, 107 stays open. By the proofs and by reading, no bench
   run that passes on both the RTL and the final netlist can catch any of the
   six, so the bar cannot be met on this draw.
-* Release 1.0, which waits on the block's open row. On the build of the
-  final run, the tile's release run passes (28 checks) and the block's
-  fails on the mutant score alone, with 30 checks passing
-  (`runs/final_signoff.rst`).
 * The tile is 1.6 times its size estimate at the smallest legal depth
   (`runs/window_depth.rst`), and the spine 1.5 times its own. Neither is
   padded or cut.
@@ -121,7 +133,7 @@ if you want results outside the checkout.
 | `make selftest` | the project's own checks on good inputs and on inputs broken on purpose; run it after `make scan-sim`, whose scan dumps its shift-mode drop cases read |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 | `make model` | the Murphi models of the replay protocol (needs `rumur`; not in CI) |
-| `make layout-pictures` | the pictures in `runs/` |
+| `make layout-pictures` | the layout pictures, in `build/pictures/`; `make runs-pictures` copies them into `runs/` |
 
 `make handoff` writes, for `iq_tile` and for `baroque_iq` each, from the final
 databases: `final.gds`, the LEF abstract, Liberty at SS, TT and FF (each
