@@ -5,7 +5,10 @@ The block plan was checked before design work began by working concrete
 cases through it against the statement of work. Each fault that could be
 shown with a failing case is listed below as R1 to R12. A second pass over
 the revised plan gave S1 to S4. The Murphi models of the replay protocol
-later gave M1 to M3 and the epoch relation M4. Each fix is part of the
+later gave M1 to M3 and the epoch relation M4. The dispatch throttle of
+release 1.1 was reviewed the same way before its RTL was written, against
+the statement of work and the interface document, and gave T1 to T6. Its
+testbench then found T7 in the RTL. Each fix is part of the
 specification. The last column names what exercises the fix in the design as
 it now stands. A testbench run is named by its ``+test=`` argument, with its
 seed where it has one, a check of the sign-off command by its name, and a
@@ -213,6 +216,73 @@ kept in *Baroque-IQ sign-off summary*.
      - ``make model`` (pipeline model at E = 8 and M = 5), ``loads`` (a
        missing load selected in every epoch cycle). The reference model
        checks the relation in every run.
+   * - T1
+     - ``GAP`` = 1 and a group taken in cycle t. The load rule of
+       ``disp_ready`` said "no throttle gap is running", which at the edge
+       ending cycle t is still true, so ``disp_ready`` was loaded high for
+       t+1, against the throttle paragraph's low in t+1 and high in t+2.
+     - high
+     - The load rule is given per edge: a take in cycle c with g not 0, or a
+       gap from t < c with t+g > c, holds ``disp_ready`` low for c+1.
+     - ``apb`` (spacing at ``GAP`` 0, 1, 2, 3, 5, 8, 10 and 15, checked
+       every cycle against the reference model)
+   * - T2
+     - A write of ``GAP`` = 12 is in flight when ``presetn`` falls. If the
+       APB reset cleared the widened command fields while the core still
+       served the request, ``GAP`` could end at 0, 4 or 8, values never
+       written.
+     - high
+     - Address, direction, strobe and data are held from the request until
+       the acknowledge returns, and the APB reset does not clear them, so
+       ``GAP`` ends with its old or the written value.
+     - ``reset_apb`` (an APB reset during a ``GAP`` write)
+   * - T3
+     - ``GAP`` goes from 0 to 2 with groups every cycle. The port-level rule
+       let a group taken during the transfer use either value, so a bench
+       would pass spacings of 2, 0, 2, and the start of the transfer and the
+       clock of "the cycle after ``apb_pready``" were undefined.
+     - medium
+     - Exactly one ``clk`` edge switches the value. It lies after the
+       ``pclk`` edge that first samples the access phase and at least two
+       ``pclk`` cycles before the edge that samples ``apb_pready`` high.
+     - ``apb`` (seven writes in mid-traffic, one switch from old to new
+       asserted)
+   * - T4
+     - A write of 7 is in flight when ``presetn`` falls and takes effect. The
+       row for the first transfer after an APB reset required it to read the
+       value from before the reset, 3.
+     - medium
+     - The first read after an APB reset returns the value ``GAP`` holds at
+       the end of the reset, the old or the written one.
+     - ``reset_apb``
+   * - T5
+     - A write to 0x014 with ``apb_pstrb`` = 1110 while ``CORE_RESET`` is 1.
+       One rule gave an error, another said that a write whose strobes miss
+       bit 0 completes without error.
+     - medium
+     - The core-reset error takes precedence, and every write crosses to the
+       core whatever its strobes.
+     - ``reset_core`` (transfers to 0x014 during a core reset), ``apb``
+       (all 16 strobe patterns)
+   * - T6
+     - Software on a part of release 1.0 finds no way to tell the releases
+       apart, since ``ID`` reads the same.
+     - low
+     - No change of ``ID``, since release 1.1 must behave as release 1.0 at
+       ``GAP`` 0. A read of 0x014 ends with an error on release 1.0 only,
+       which the interface document now says.
+     - ``apb`` (0x014 mapped, its neighbours unmapped)
+   * - T7
+     - An MBIST start arrives in the last cycle of a gap with the block
+       empty. ``disp_ready`` was low because of the gap, so the drain saw the
+       block empty, but ``disp_ready`` rose in the next cycle and the group
+       taken then was lost in the test.
+     - high
+     - The drain counts the block empty only when no gap is running as well,
+       so a start during a gap begins the test as on a block that became
+       empty after the gap. Found by the testbench on the first RTL of the
+       change.
+     - ``mbist`` (starts 11 and 15 cycles after a take at ``GAP`` 15)
 
 Smaller points were settled at the first review and are part of the
 specification. An MBIST start drops ``disp_ready`` and waits for the block to

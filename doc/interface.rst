@@ -277,7 +277,19 @@ what it presents.
 
 ``disp_ready`` comes from a register. It is loaded high when at most two of
 the ``GROUPS`` group buffer entries are occupied, MBIST is neither busy nor
-draining and the core is out of reset.
+draining, the throttle does not hold it and the core is out of reset.
+
+The throttle spaces taken groups. After each cycle in which the block takes a
+group, ``disp_ready`` stays low for ``GAP`` cycles (the field of
+``DISPATCH_THROTTLE``), on top of everything else that holds it low. A group
+taken in cycle t is therefore followed by ``disp_ready`` low in cycles t+1 to
+t+``GAP``, and the next group can be taken in cycle t+``GAP``+1 at the
+earliest. The gap's length g is the value of ``GAP`` in cycle t. Put as the
+register's load rule, the throttle holds ``disp_ready`` low for cycle c+1
+when a group is taken in cycle c with g not 0, or when a gap that started in
+cycle t < c has t+g > c. With ``GAP`` at 0 the block takes groups exactly as
+without the throttle. The power manager uses the field to cap the issue rate
+during a supply droop or a thermal event.
 
 For each valid lane, rename must keep these rules.
 
@@ -384,7 +396,7 @@ APB registers
 
 The register port is APB4 with 32-bit little-endian data. Registers are
 decoded from all twelve bits of ``apb_paddr``, so an address that is not one
-of the five offsets below, an unaligned one included, is unmapped.
+of the six offsets below, an unaligned one included, is unmapped.
 ``apb_pprot`` is ignored. On writes ``apb_pstrb`` is honoured per byte, so a
 field changes only when the strobe of its byte is set. On reads it is ignored.
 
@@ -420,6 +432,11 @@ field changes only when the strobe of its byte is set. On reads it is ignored.
    * - 0x010
      - ``ERROR_STATUS``
      - RW1C
+     - core
+     - 0x0000_0000
+   * - 0x014
+     - ``DISPATCH_THROTTLE``
+     - RW
      - core
      - 0x0000_0000
 
@@ -517,6 +534,46 @@ Writing 1 to bit 0 clears all three fields. ``TILE`` and ``LANE`` are recorded
 only when ``LOAD_TILE`` goes from 0 to 1. When several lanes of one group
 offend, the lowest lane is recorded.
 
+DISPATCH_THROTTLE
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 3:0
+     - ``GAP``
+     - cycles for which ``disp_ready`` stays low after each cycle in which a
+       group is taken, 0 to 15
+
+The core domain writes ``GAP`` at the ``clk`` edge at which it raises its
+acknowledge of the write's request, so exactly one ``clk`` edge switches the
+value. A group taken in the cycle that ends with that edge starts a gap of the
+old length, and a group taken in any later cycle one of the new length. A gap
+that is running when ``GAP`` changes runs to its end with the length that it
+started with. The switching edge comes after the ``pclk`` edge at which the
+transfer's access phase (``apb_psel`` and ``apb_penable`` high) is first
+sampled, and at least two ``pclk`` cycles before the ``pclk`` edge at which
+``apb_pready`` is sampled high. Between those two ``pclk`` edges the
+synchronisers decide where it falls. Every group taken before the first edge
+therefore uses the old value, every group taken after the second edge the new
+one, and the groups in between switch from old to new once.
+
+A read returns ``GAP`` in bits 3:0 and crosses to the core like the other
+core-domain registers. A write crosses to the core like any write, whatever
+its strobes. The address, direction, strobe and data of a transfer are held
+in the APB domain from the request until the acknowledge returns, and the APB
+reset does not clear them, so ``GAP`` only ever takes its old value or a
+written one.
+
+Offset 0x014 was unmapped before release 1.1, which added the register as an
+ECO. Software tells the releases apart by a read of 0x014, which ends with
+``apb_pslverr`` on release 1.0 only. ``ID`` is the same on both, because
+with ``GAP`` at 0 release 1.1 behaves as release 1.0.
+
 Transfers and errors
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -532,11 +589,14 @@ A transfer ends with ``apb_pslverr`` high, and has no effect, in these cases:
 
 * an unmapped offset,
 * a write to ``ID``, ``STATUS`` or ``MBIST_RESULT``,
-* any transfer to 0x008, 0x00C or 0x010 while ``CORE_RESET`` is 1.
+* any transfer to 0x008, 0x00C, 0x010 or 0x014 while ``CORE_RESET`` is 1.
 
-``apb_prdata`` is 0 on an error and on a write. A write to ``MBIST_CONTROL``
-or ``ERROR_STATUS`` whose strobes do not cover bit 0 completes without error
-and has no effect.
+``apb_prdata`` is 0 on an error and on a write. A write to ``MBIST_CONTROL``,
+``ERROR_STATUS`` or ``DISPATCH_THROTTLE`` whose strobes do not cover bit 0
+completes without error and has no effect, unless ``CORE_RESET`` is 1, in
+which case it ends with an error like any transfer to a core register.
+``GAP`` lies in byte 0, so ``apb_pstrb[0]`` alone decides whether a write
+changes it.
 
 Tile ports
 ----------
@@ -832,8 +892,8 @@ slot or resource, or says that the order is free.
      - Both are shown, for different ops.
    * - APB transfer during a core reset
      - ``ID`` reads normally. ``STATUS`` reads without error, with bit 0 set
-       and bits 1 to 4 clear. Any transfer to 0x008, 0x00C or 0x010 ends with
-       ``apb_pslverr`` and has no effect.
+       and bits 1 to 4 clear. Any transfer to 0x008, 0x00C, 0x010 or 0x014
+       ends with ``apb_pslverr`` and has no effect.
    * - APB transfer to a core register when the core reset begins
      - If the core answered it first, it ends normally and any effect is
        undone by the reset. Otherwise it ends with ``apb_pslverr`` and no
@@ -882,6 +942,48 @@ slot or resource, or says that the order is free.
    * - new offending load in the cycle of an ``ERROR_STATUS`` clear
      - The new offence wins. ``LOAD_TILE`` ends set, with the new op's tile
        and lane.
+   * - ``DISPATCH_THROTTLE`` write and a group taken in one cycle
+     - A group taken in the cycle that ends with the core's acknowledge of the
+       write starts a gap of the old ``GAP``. A group taken in the next cycle
+       cannot occur if that gap is not 0, and starts a gap of the new
+       ``GAP`` if it is.
+   * - ``DISPATCH_THROTTLE`` write while a gap runs
+     - The gap runs to its end with its old length. The new ``GAP`` applies
+       from the next group taken. A write of 0 therefore does not end a
+       running gap early.
+   * - MBIST start while a gap runs
+     - The gap runs on beside the MBIST hold. If the gap ends before the hold
+       reaches ``disp_ready``, ``disp_ready`` can rise for one cycle and a
+       group can be taken, as at any start. Such a group is issued, replayed
+       and released as usual before the test. ``disp_ready`` rises after the
+       test when the hold ends. ``GAP`` keeps its value through the test,
+       and a ``DISPATCH_THROTTLE`` transfer during the test is served
+       normally.
+   * - MBIST drain and the throttle
+     - The block counts as empty only when ``disp_ready`` is low and no gap
+       is running, because ``disp_ready`` can rise in the cycle after a gap's
+       last cycle. A gap that started in cycle t runs in cycles t+1 to
+       t+g, so a start during it begins the test as on a block that became
+       empty in cycle t+g+1. At ``GAP`` 0 no gap runs, and the drain takes
+       exactly as long as in release 1.0.
+   * - core reset with ``GAP`` set or a gap running
+     - ``GAP`` reads 0 after the reset, and the running gap ends. The first
+       group after the reset is taken when ``disp_ready`` rises as usual.
+       A ``DISPATCH_THROTTLE`` write in flight when the reset begins is
+       handled as for any core register (above): if it ended normally its
+       effect is undone by the reset.
+   * - APB reset with ``GAP`` set or a gap running
+     - ``GAP`` keeps its value and a running gap runs on, since both are in
+       the core domain. A ``DISPATCH_THROTTLE`` write in flight when the APB
+       reset begins either takes effect or has none, so ``GAP`` ends with its
+       old value or the written one, and never with another.
+   * - ``DISPATCH_THROTTLE`` transfer in the first cycle after a reset
+     - As for every core register: after a core reset it ends with
+       ``apb_pslverr`` while ``CORE_RESET`` reads 1, and normally after that.
+       After an APB reset alone it is taken when the domain leaves reset and
+       completes normally. A read returns the value that ``GAP`` holds at the
+       end of the reset, which is the value from before it, or the written
+       one where the reset abandoned a write.
    * - replayed op and register reuse
      - Cannot happen while rename keeps the reuse rule, because an op that
        can still replay is not final. The block does not check the rule.
