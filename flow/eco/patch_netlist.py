@@ -181,6 +181,13 @@ def read_liberty_functions(paths):
     return functions, raw
 
 
+def odb_name(name, ports=()):
+    """Write a name as the layout database holds it: brackets of an escaped identifier are escaped"""
+    if name in ports or "[" not in name:
+        return name
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def unescape(name):
     name = name.strip()
     return name[1:] if name.startswith("\\") else name
@@ -707,11 +714,29 @@ def main():
             touched_nets.add(input_net)
             pending.append(input_net)
 
+    # Escape the brackets of instance and net names, but not those of port bits
+    ports = set(routed.ports) | set(new.ports)
+
+    def database_names(line):
+        words = re.findall(r"\{[^{}]*\}|\S+", line)
+        command = words[0]
+        names = [word[1:-1] if word.startswith("{") else word for word in words[1:]]
+        if command in ("eco_create_inst", "eco_disconnect", "eco_remove_inst"):
+            names[0] = odb_name(names[0])
+        elif command == "eco_connect":
+            names[0] = odb_name(names[0])
+            names[2] = odb_name(names[2], ports)
+        elif command in ("eco_create_net", "eco_remove_net"):
+            names[0] = odb_name(names[0], ports)
+        return " ".join([command] + [f"{{{name}}}" if index in (0, 2) or command not in ("eco_connect",) and index == 0
+                                     else name for index, name in enumerate(names)])
+
     with open(args.tcl, "w") as handle:
         handle.write("# Functional ECO edits, written by flow/eco/patch_netlist.py\n")
-        handle.write("\n".join(edits) + "\n")
-        handle.write("set eco_new_instances {" + " ".join("{" + name + "}" for name in new_instances) + "}\n")
-        handle.write("set eco_touched_nets {" + " ".join("{" + name + "}" for name in sorted(touched_nets)) + "}\n")
+        handle.write("\n".join(database_names(line) for line in edits) + "\n")
+        handle.write("set eco_new_instances {" + " ".join("{" + odb_name(name) + "}" for name in new_instances) + "}\n")
+        handle.write("set eco_touched_nets {" + " ".join("{" + odb_name(name, ports) + "}" for name in sorted(touched_nets))
+                     + "}\n")
     summary = {
         "changed_inputs": [f"{name}/{pin}" for (name, pin), _ in changed],
         "new_registers": new_registers,
