@@ -13,12 +13,43 @@ document (*Baroque-IQ interface*), and the derivation of the outline and the
 budgets in the specification (*Baroque-IQ specification*, sections
 Floorplan, Power grid and IR drop, and Timing budgets).
 
+Releases
+--------
+
+Two releases of the block exist. Both use the same tile, whose views and
+sign-off are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Release
+     - Hand-off folder
+     - Content
+   * - 1.0
+     - ``baroque_iq``
+     - The frozen design, laid out by ``make`` from the committed RTL and
+       scripts.
+   * - 1.1
+     - ``baroque_iq_eco``
+     - Release 1.0 with the dispatch throttle (``DISPATCH_THROTTLE`` at APB
+       offset 0x014), made as a functional ECO on release 1.0's routed
+       database. Ports, pins, outline, grid and the place of every released
+       cell are those of release 1.0.
+
+Use release 1.1 unless you need the layout of release 1.0 itself. Software
+tells them apart by a read of 0x014, which ends with an error on release 1.0
+only.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds all views from the routed databases of both levels
-and writes them under ``build/handoff/``, one folder for each level. You
-need the tile's views only if you analyse the block flat.
+and of the ECO, and writes them under ``build/handoff/``, one folder for
+each (``iq_tile``, ``baroque_iq`` and ``baroque_iq_eco``). The files of
+``baroque_iq_eco`` keep the block's own names, since the block is still
+``baroque_iq``. You need the tile's views only if you analyse the block
+flat.
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +773,8 @@ document (APB registers). A run goes as follows.
    and the SRAMs hold no live data.
 
 A start while ``MBIST_BUSY`` is 1 is ignored, and a core reset aborts the
-run and clears its status. Each bit of ``FAIL`` names one SRAM instance.
+run and clears its status. From release 1.1, a start during a throttle gap
+begins the test only once the gap has ended. Each bit of ``FAIL`` names one SRAM instance.
 
 .. list-table::
    :header-rows: 1
@@ -785,6 +817,45 @@ run and clears its status. Each bit of ``FAIL`` names one SRAM instance.
      - (374.112, 147.168)
      - MY
 
+Dispatch throttle
+-----------------
+
+From release 1.1 the power manager can cap the issue rate through
+``DISPATCH_THROTTLE`` (offset 0x014). After each cycle in which the block
+takes a group, ``disp_ready`` stays low for ``GAP`` cycles, so the block takes
+at most one group in ``GAP`` + 1 cycles. The testbench's throttle
+sequences (run ``apb``), which present a full group every cycle, measured
+these rates over 40 groups at each value, on the RTL and on the routed
+netlist of release 1.1 alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``GAP``
+     - Issued ops a cycle
+     - Groups a cycle
+   * - 0
+     - 8.000
+     - 1
+   * - 1
+     - 4.051
+     - 1/2
+   * - 3
+     - 2.038
+     - 1/4
+   * - 15
+     - 0.512
+     - 1/16
+
+A write takes effect within the transfer, and every group taken after
+``apb_pready`` has been sampled high uses the new value. A gap that is
+running keeps its length. ``GAP`` resets to 0 with the core reset only, so an
+APB reset leaves the throttle in force. Rename needs no change, since it
+already waits for ``disp_ready``. The exact timing and the collision cases
+are in the interface document (APB registers, DISPATCH_THROTTLE, and Where
+requests meet).
+
 Obligations of the core
 -----------------------
 
@@ -824,8 +895,12 @@ Status of sign-off
 
 The tile is signed off, and its views are those of a passing run. The block
 is not: its sign-off run passes every check but the mutant score, which is a
-measure of the testbench, not of the layout or the views. The sign-off
+measure of the testbench, not of the layout or the views. The same holds for
+release 1.1, whose sign-off run fails or leaves open only the mutant score,
+with the same survivors. The sign-off
 summary (*Baroque-IQ sign-off summary*) gives the results of both levels and
 the run behind each figure. Hold at FF in shift has 3.2 ps of margin at the
-block's scan inputs into the tiles, so keep your own scan-in paths from
-adding skew there.
+block's scan inputs into the tiles in release 1.0 and 5.9 ps in release 1.1,
+so keep your own scan-in paths from adding skew there. Release 1.1 keeps
+37.6 ps of setup at SS in capture, on its APB inputs, so hold the APB inputs
+to their capture budget.

@@ -520,6 +520,15 @@ group entries are occupied, MBIST is neither busy nor draining and the spine
 is out of reset. The second free entry covers the one cycle of latency of
 ``disp_ready``.
 
+From release 1.1 a throttle also holds ``disp_ready`` low for ``GAP`` cycles
+after each taken group (``DISPATCH_THROTTLE`` in the interface document). The
+dispatch register loads a gap count with ``GAP`` when it takes a group and
+counts it down, and the load term of ``disp_ready`` reads the take of the
+cycle and the count, so the input port ``disp_valid`` now reaches the
+``disp_ready`` register within the cycle. ``GAP`` is a core-domain register
+behind the APB request and acknowledge crossing, whose held command grows by
+a third select bit, data bits 3 to 1 and the strobe of byte 0.
+
 A load lane aimed at a tile other than 3 or 7 is a protocol error. The spine
 clears its load flag, so it issues as an ordinary op, and records it in
 ``ERROR_STATUS``.
@@ -633,8 +642,8 @@ is never read and written in the same cycle. A run has 640 operations and
 takes about 643 cycles after the drain.
 
 A start over APB first drops ``disp_ready`` and waits for the block to
-drain. The drained flag is registered, and it needs ``disp_ready`` low, an
-empty group buffer, every tile's ``idle`` output high and no valid bit in any
+drain. The drained flag is registered, and it needs ``disp_ready`` low, no
+throttle gap running (from release 1.1), an empty group buffer, every tile's ``idle`` output high and no valid bit in any
 spine register or tile output. An op sent to a tile is still counted in the
 cycle after it leaves the spine, because the tile's registered ``idle`` shows
 its input register only one cycle later. Misses and fills are applied as usual while it

@@ -220,3 +220,58 @@ column.
      -
      - tile ``SIGNOFF PASS`` (28), block ``SIGNOFF FAIL`` on mutants alone (30 passed)
      - ``final_signoff.rst``
+   * - ECO layout, first complete
+     - before 3fb57f9, without the capture and shift sessions
+     - ``baroque_iq`` ECO
+     - edits to views
+     - +100.1 func (flow's extraction)
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0
+     - 305 cells added, 134 removed
+     - ``eco_throttle.rst``
+   * - ECO flat timing, first layout
+     - the same layout
+     - ``baroque_iq`` ECO
+     - ``make eco-flat-timing``
+     - -52.0 capture SS
+     -
+     - +0.8 (FF, shift)
+     -
+     -
+     -
+     - ``eco_throttle.rst``
+   * - ECO sign-off, first
+     - before d52b058
+     - ``baroque_iq`` ECO
+     - whole sign-off, stopped
+     -
+     -
+     -
+     -
+     -
+     - ``parasitics`` failed on 33 nets at the new flops
+     - ``eco_throttle.rst``
+   * - ECO sign-off with ``--record``
+     - d52b058
+     - ``baroque_iq`` ECO
+     - whole sign-off
+     - +37.6 (capture SS), +124.5 (func SS)
+     - 0
+     - +5.9 (FF, shift)
+     - 0
+     - 0
+     - ``SIGNOFF FAIL`` on mutants alone (24/30), 30 passed; 317 added, 134 removed, 0 moved
+     - ``eco_throttle.rst``
+   * - CI rehearsal
+     - 3fb57f9
+     - both and the ECO
+     - ``bash .ci/run``, empty ``HOME``
+     -
+     -
+     -
+     -
+     -
+     - passed in 13m26s, beside the ECO's sign-off
+     - ``eco_throttle.rst``
