@@ -6,7 +6,11 @@ hardened once and signed off alone, and the block ``baroque_iq`` is signed
 off with eight instances of the tile's views, eight payload SRAMs and its own
 spine logic. A level is signed off only when its whole run of the sign-off
 command ends with ``SIGNOFF PASS``. The tile is signed off. The block is not:
-its run ends with ``SIGNOFF OPEN``, on the mutant score alone.
+its run ends with ``SIGNOFF OPEN``, on the mutant score alone. Release 1.0 is
+the design and flow of commit e45d405, made with the block's mutant rows
+standing: the tile's release run passes, and the block's is refused on the
+mutant score alone. Release 1.1 adds the dispatch throttle to the block as a
+functional ECO, whose sign-off is given at the end.
 
 Every figure below comes from one ``make signoff`` on a clean checkout of
 commit e45d405 with an empty build folder, whose record is the run record
@@ -357,3 +361,68 @@ Power
 The block's run counts each tile at the 9.80 mW of the tile's own run and
 each SRAM at its Liberty power plus 1.5 mW. The activity comes from a run
 without cell delays, so glitch power is left out at both levels.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's block with the dispatch throttle, made as a
+functional ECO on its routed database and signed off by its own
+configuration, ``signoff/baroque_iq_eco.toml``, with the block's limits, a
+frozen table against release 1.0 and targets of its own. The run record
+*Dispatch throttle ECO* gives the steps, the cells and the runs. The tile is
+unchanged, and its sign-off above stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 block
+     - Release 1.1 block
+   * - verdict
+     - ``SIGNOFF OPEN``, mutants open
+     - ``SIGNOFF OPEN``, 31 checks pass, ``mutants`` open (24 of 30)
+   * - frozen: ports, pins, pin order, outline
+     -
+     - unchanged
+   * - frozen: released cells moved, resized
+     -
+     - 0, 0
+   * - cells added, removed, nets rerouted
+     -
+     - 317, 134, 1,938 (targets 360, 150, 2,000)
+   * - setup WNS at SS: func, shift, capture
+     - +144.5, +746.8, +115.8 ps
+     - +124.5, +726.1, +37.6 ps
+   * - hold WNS at FF: func, shift, capture
+     - +14.0, +3.2, +4.7 ps
+     - +14.1, +5.9, +15.3 ps
+   * - flat timing, worst setup SS and hold FF
+     - +30.8 ps, +3.0 ps
+     - +30.8 ps, +11.7 ps
+   * - data slew, worst at SS
+     - 280.6 ps
+     - 282.6 ps
+   * - static drop VDD / VSS (*estimate*)
+     - 1.252% / 1.228%
+     - 1.253% / 1.229%
+   * - shift-mode drop VDD / VSS (*estimate*)
+     - 0.302% / 0.293%
+     - 0.302% / 0.293%
+   * - power of the workload at TT (*estimate*)
+     - 143.50 mW
+     - 143.54 mW
+   * - coverage, lines / branches
+     - 97.8% / 95.9%
+     - 97.9% / 96.0%
+   * - mutants, all / control
+     - 24 of 30 / 18 of 20
+     - 24 of 30 / 19 of 20
+   * - equivalence with the patched RTL
+     -
+     - proved; a copy with one gate of the patch altered fails
+
+TNS is 0 in every mode and corner. The ECO's own checks (scan shift,
+four-state reset, flat timing, shift-mode drop, floorplan and scan targets,
+the bench and MBIST on the routed netlist) pass on its layout.
+

@@ -294,4 +294,7 @@ Not run
 * The ECO's sign-off ran twice on the final layout: first with ``--record``,
   which ended ``SIGNOFF FAIL`` on the mutant score alone, since the ECO's
   rows in ``signoff/pending`` were written only after its mutants had run,
-  and then again without it.
+  and then again without it, which ended ``SIGNOFF OPEN baroque_iq_eco (not
+  signed off): 31 passed; open: mutants; not applicable: antenna, faults``,
+  in 105 minutes, its ``record`` check comparing 29 figures with those of
+  the first run.

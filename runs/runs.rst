@@ -275,3 +275,14 @@ column.
      -
      - passed in 13m26s, beside the ECO's sign-off
      - ``eco_throttle.rst``
+   * - ECO sign-off
+     - d52b058
+     - ``baroque_iq`` ECO
+     - whole sign-off, with the ECO's pending rows
+     - +37.6 (capture SS), +124.5 (func SS)
+     - 0
+     - +5.9 (FF, shift)
+     - 0
+     - 0
+     - ``SIGNOFF OPEN`` on mutants alone (24/30), 31 passed, record compared (29 items)
+     - ``eco_throttle.rst``

@@ -31,13 +31,32 @@ of 26, after five runs with a bench extended after each. Its causes stand in
 `signoff/pending`, and release 1.0 is made from the best routed database
 with those rows standing. RTL is frozen at commit 693eb31.
 
+**Release 1.1** is release 1.0 with the dispatch throttle, the register
+`DISPATCH_THROTTLE` at APB offset 0x014, made as a functional ECO on release
+1.0's routed block (`runs/eco_throttle.rst`). Its patch, scripts and
+sign-off configuration are those of commit d52b058, and the frozen RTL and
+scripts of release 1.0 are unchanged, so `make` still builds release 1.0.
+The tile is not touched.
+
+| Configuration | Verdict | Frozen against release 1.0 |
+|---|---|---|
+| `baroque_iq_eco` | `SIGNOFF OPEN`: **not signed off**, 31 checks pass and only the mutant score is open (24 of 30, the same survivors as release 1.0) | ports, pins, pin order and outline kept; no released cell moved or resized; 317 cells added, 134 removed (the swept cones), 1,938 nets rerouted, each within the ECO's own targets |
+
+The ECO's own checks pass on its layout: scan shift through all 85 chains,
+four-state reset, flat timing, the shift-mode drop, the floorplan and scan
+targets, the bench on the routed netlist with the throttle's runs, and
+MBIST on it. Its final netlist is proved equal to the patched RTL, and a copy
+with one gate of the patch altered fails that proof.
+
 ## Targets and results
 
-Every figure comes from one `make signoff THREADS=6 SIGNOFF_ARGS=--record`
-on a clean checkout of commit e45d405 with `build/` empty
-(`runs/final_signoff.rst`), which laid out both levels, ran the whole
+Every figure of release 1.0 comes from one `make signoff THREADS=6
+SIGNOFF_ARGS=--record` on a clean checkout of commit e45d405 with `build/`
+empty (`runs/final_signoff.rst`), which laid out both levels, ran the whole
 sign-off at each and then the project's own checks, the mutant proofs and
-the netlist simulations.
+the netlist simulations. The rows marked release 1.1 come from the ECO's
+stages, its whole sign-off and `make eco-checks` at commit d52b058, run on
+the build of that clean run (`runs/eco_throttle.rst`).
 Timing is at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C) with 5% derates and
 40 ps of setup and 10 ps of hold uncertainty. Figures that rest on the
 payload SRAM's typical-only view are marked as estimates.
@@ -67,6 +86,9 @@ payload SRAM's typical-only view are marked as estimates.
 | MBIST | every SRAM tested, a faulty one named | 8 SRAMs pass; stuck bit and aliased words found in exactly the faulty SRAMs, on the RTL and on the routed netlist | bench `test=mbist_fault`, `make netlist-mbist` |
 | Power of the workload at TT | | tile 9.80 mW, block 143.5 mW (estimate) | sign-off power |
 | Sign-off | `SIGNOFF PASS` at both levels | tile `SIGNOFF PASS`; block `SIGNOFF OPEN` on mutants | `make signoff` |
+| Dispatch throttle, release 1.1 | `disp_ready` low for `GAP` cycles after each take; at `GAP` 0 as release 1.0 | spacing asserted cycle by cycle at `GAP` 0 to 15; 8.000, 4.051, 2.038 and 0.512 ops a cycle at `GAP` 0, 1, 3 and 15; workload 7.899 at `GAP` 0; every released run passes; the same on the ECO's routed netlist | bench `test=apb`, `make eco-netlist-bench` |
+| Core clock, release 1.1 block | as for the block | setup +124.5 ps (func), +37.6 ps (capture), +726.1 ps (shift) at SS; hold +14.1 ps (func), +15.3 ps (capture), +5.9 ps (shift) at FF; TNS 0 everywhere; flat timing as release 1.0 or better but shift setup at SS (+177.0 against +178.5) | ECO sign-off, `make eco-flat-timing` |
+| Release 1.1, other figures | as for the block | slew 282.6 ps; drop 1.253% / 1.229% (estimate), shift drop 0.302% / 0.293% (estimate); 46,032 placed cells; coverage 97.9% / 96.0%; mutants 24 of 30 (open) and 19 of 20; routing, DRC and LVS clean | ECO sign-off, `make eco-shift-ir` |
 
 ## Status
 
@@ -94,9 +116,27 @@ Closed at this commit:
   (`runs/final_signoff.rst`). A second clean `make signoff` of commit
   2365e98 gave the same verdicts and figures and left `runs/signoff.csv`
   unchanged.
+* Release 1.1: the dispatch throttle, specified and reviewed (review rows
+  T1 to T7 in `doc/design_review.rst`), made as a functional ECO on release
+  1.0's routed block by `make eco-final`, with its patch in `eco/`, its own
+  sign-off configuration and frozen table, and its own checks passing
+  (`runs/eco_throttle.rst`). `make handoff` writes its views into
+  `build/handoff/baroque_iq_eco/`.
 
 Open:
 
+* The ECO's sign-off ends `SIGNOFF OPEN`, with 31 checks passing and the
+  mutant score open at 24 of 30 against 26. Its mutant draw
+  has the same six survivors as the released block's (rows
+  `baroque_iq_eco:mutants:all` in `signoff/pending`).
+* Release 1.1 keeps 37.6 ps of setup at SS in capture, against 115.8 ps in
+  release 1.0, on the new path from `apb_pwrite` into the widened command.
+  The worst func setup at SS went from +144.5 to +124.5 ps, on the new path
+  from `disp_valid` into the gap count. Both meet their checks.
+* One clean `make signoff` that builds release 1.0 and the ECO from an empty
+  `build/` has not been run; the ECO's figures come from its stages on the
+  build of release 1.0's clean run. `make mutant-proofs` was not run on the
+  patched RTL.
 * The block's mutant score over all modules: 24 of 30 against 26
   (`runs/mutants.rst`). The sign-off command's prover left 0, 9 and 21
   undecided, again at its version 1.6d, and the project's proofs settle
@@ -115,7 +155,7 @@ Open:
 You need the sign-off command `signoff` (its verdict `SIGNOFF PASS` is the only
 sign-off), the ASAP7 platform of the installed OpenROAD flow
 (`FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, KLayout, Verilator, SymbiYosys
-with Yices and Python 3. The synthesis, layout, simulation and equivalence
+with Yices, the SMT solver Z3 (`z3`, for the ECO's edits), `patch` and Python 3. The synthesis, layout, simulation and equivalence
 tools, their versions and the step each one runs are listed in
 [tools/README.rst](tools/README.rst). Make `build/` a link to a scratch folder
 if you want results outside the checkout.
@@ -131,11 +171,15 @@ if you want results outside the checkout.
 | `make netlist-bench`, `make netlist-mbist` | every bench run, and the MBIST runs with and without SRAM faults, on the routed block netlist with the routed tile netlist inside |
 | `make mutant-proofs` | proofs that four surviving mutants of the block cannot change an output |
 | `make selftest` | the project's own checks on good inputs and on inputs broken on purpose; run it after `make scan-sim`, whose scan dumps its shift-mode drop cases read |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` |
+| `make eco-final` | release 1.1: the ECO's patched copy, its synthesis, edits, placement and routing on release 1.0's block, then the released stages to GDS and views, in `build/eco/` |
+| `make signoff-eco`, `make eco-checks` | the ECO's whole sign-off, and the project's own checks on its layout |
+| `make equiv-eco`, `make equiv-eco-fault` | the ECO's final netlist proved equal to the patched RTL, and a copy with one gate of the patch altered, which must fail |
+| `make handoff` | the hand-off views of both levels and of the ECO's block in `build/handoff/` |
 | `make model` | the Murphi models of the replay protocol (needs `rumur`; not in CI) |
 | `make layout-pictures` | the layout pictures, in `build/pictures/`; `make runs-pictures` copies them into `runs/` |
 
-`make handoff` writes, for `iq_tile` and for `baroque_iq` each, from the final
+`make handoff` writes, for `iq_tile`, `baroque_iq` (release 1.0) and
+`baroque_iq_eco` (release 1.1, the block after the ECO) each, from the final
 databases: `final.gds`, the LEF abstract, Liberty at SS, TT and FF (each
 written in a session with that corner alone), the Verilog netlist
 `final.v`, SPEF for each corner, and SDC for func, shift and capture,
@@ -152,6 +196,15 @@ run records (the last landed CI run took 14). The mutant checks
 of both levels are most of it, and they stay in CI, because a bench change
 that loses a mutant should fail before a layout is made.
 
+For the ECO, `make ci` applies the patch to its copy and runs the lock,
+design and bench checks of `signoff/baroque_iq_eco.toml`, so that every
+bench run, the throttle's sequences among them, passes on the patched RTL at
+each landing (about three minutes beside the rest). The ECO's coverage and
+mutants, which take about as long again as the block's own, and everything
+that needs its layout (the edits, the routing, the whole sign-off and the
+own checks) run in `make signoff` only, because the layout starts from
+release 1.0's routed block, which CI does not build.
+
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL: `tile/` (iq_tile), `spine/` (baroque_iq and the spine units), `common/` (wrappers, APB, MBIST) |
@@ -159,10 +212,11 @@ that loses a mutant should fail before a layout is made.
 | `tb/` | the top-level testbench and its reference model |
 | `model/` | the Murphi models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts; `flow/eco/` holds the functional ECO's edits, placement, repair and make rules |
 | `scripts/` | the project's own checks (targets, Vt mix, scan shift, reset, flat timing, shift-mode drop, bump feed points, netlist simulations, mutant proofs) |
 | `tests/` | the reset testbench and the self-tests of the own checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `doc/` | the specification, interface, design review, integration notes and sign-off summary |
+| `eco/` | the RTL and bench changes of the dispatch throttle ECO, as a patch against the frozen sources |
 | `runs/` | the table of runs, the run records and the layout pictures |
 | `tools/` | everything specific to the team's synthesis, layout, simulation and equivalence tools |
