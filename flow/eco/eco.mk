@@ -30,6 +30,9 @@ $(ECO_BUILD)/sources.inputs: $(ECO_PATCH) flow/eco/copy_sources.py design.json $
 $(ECO_SRC)/design.json: $(ECO_BUILD)/sources.inputs
 	python3 flow/eco/copy_sources.py $(ECO_PATCH) $(ECO_SRC)
 
+# The released netlist comes with the released database
+$(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb ;
+
 # Find the changed cones and write the edits of the released database
 $(ECO_BUILD)/edits.inputs: $(ECO_SYNTH)/synth.v $(SYNTH_DIR)/baroque_iq/synth.v $(TOP_BUILD)/final.v \
     flow/eco/patch_netlist.py FORCE
@@ -96,7 +99,9 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.inputs
 	  > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 	@grep "^gds:" $(@D)/gds.log
 
-# The ECO keeps the released grid and bumps
+# The ECO keeps the released grid and bumps, whose feed points the block's floorplan writes
+$(TOP_BUILD)/bumps_VDD.csv $(TOP_BUILD)/bumps_VSS.csv: $(TOP_BUILD)/floorplan.odb ;
+
 $(ECO_TOP)/bumps_%.csv: $(TOP_BUILD)/bumps_%.csv $(ECO_TOP)/final.def
 	cp -p $< $@
 
