@@ -135,8 +135,11 @@ Open:
   from `disp_valid` into the gap count. Both meet their checks.
 * One clean `make signoff` that builds release 1.0 and the ECO from an empty
   `build/` has not been run; the ECO's figures come from its stages on the
-  build of release 1.0's clean run. `make mutant-proofs` was not run on the
-  patched RTL.
+  build of release 1.0's clean run. A dry run (`make -n signoff`) of a fresh
+  clone first stopped at two released files without a make rule, which
+  commit 4213b38 gives rules; the commands it then lists reach every ECO
+  stage, but they have not been run from empty. `make mutant-proofs` was
+  not run on the patched RTL.
 * The block's mutant score over all modules: 24 of 30 against 26
   (`runs/mutants.rst`). The sign-off command's prover left 0, 9 and 21
   undecided, again at its version 1.6d, and the project's proofs settle
