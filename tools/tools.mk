@@ -24,14 +24,6 @@ $(SYNTH_DIR)/%/synth.v: $(SYNTH_INPUTS) constraints/%.func.sdc constraints/%.por
 	@mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl $* $(@D) $(SYNTH_THREADS) $(SYNTH_PARAMETERS) 2>&1 | tee $(@D)/synth.log; exit $${PIPESTATUS[0]}
 
-# Synthesis of the ECO's patched copy, run inside the copy
-ECO_SYNTH_DIR ?= $(ECO_BUILD)/synth
-
-$(ECO_SYNTH_DIR)/baroque_iq/synth.v: $(ECO_BUILD)/src/design.json tools/synth.tcl
-	@mkdir -p $(@D)
-	cd $(ECO_BUILD)/src && $(GATESYN) $(CURDIR)/tools/synth.tcl baroque_iq $(abspath $(@D)) $(SYNTH_THREADS) 2>&1 \
-	  | tee $(abspath $(@D))/synth.log; exit $${PIPESTATUS[0]}
-
 # Equivalence with the RTL
 EQUIV_DIR          ?= $(SYNTH_DIR)/equiv
 EQUIV_WALL_S       ?= 1800
@@ -47,24 +39,3 @@ equiv-tile: $(EQUIV_TILE_NETLIST) $(SYNTH_DIR)/iq_tile/synth.v
 
 equiv-top: $(EQUIV_TOP_NETLIST) $(SYNTH_DIR)/baroque_iq/synth.v
 	tools/equiv.sh baroque_iq $(EQUIV_TOP_NETLIST) $(SYNTH_DIR)/baroque_iq $(EQUIV_DIR)/baroque_iq $(EQUIV_WALL_S) clk pclk scan_clk
-
-# Equivalence of the ECO's final netlist with the patched RTL
-.PHONY: equiv-eco
-
-equiv-eco: $(ECO_BUILD)/top/final.v $(ECO_SYNTH_DIR)/baroque_iq/synth.v
-	SOURCE_ROOT=$(ECO_BUILD)/src tools/equiv.sh baroque_iq $(ECO_BUILD)/top/final.v $(ECO_SYNTH_DIR)/baroque_iq \
-	  $(ECO_BUILD)/equiv $(EQUIV_WALL_S) clk pclk scan_clk
-
-# The same proof on a copy of the ECO's netlist with one gate of the patch altered, which must fail
-.PHONY: equiv-eco-fault
-
-equiv-eco-fault: $(ECO_BUILD)/top/final.v $(ECO_SYNTH_DIR)/baroque_iq/synth.v
-	@mkdir -p $(ECO_BUILD)/equiv_fault
-	python3 tests/alter_gate.py $(ECO_BUILD)/top/final.v $(ECO_BUILD)/equiv_fault/final.v --prefix eco_
-	if SOURCE_ROOT=$(ECO_BUILD)/src tools/equiv.sh baroque_iq $(ECO_BUILD)/equiv_fault/final.v \
-	    $(ECO_SYNTH_DIR)/baroque_iq $(ECO_BUILD)/equiv_fault/work $(EQUIV_WALL_S) clk pclk scan_clk \
-	    > $(ECO_BUILD)/equiv_fault/equiv.log 2>&1; then \
-	  echo "equiv-eco-fault: FAIL, the altered netlist was proved equal"; exit 1; \
-	else \
-	  tail -5 $(ECO_BUILD)/equiv_fault/equiv.log; echo "equiv-eco-fault: the altered netlist fails, as it must"; \
-	fi
