@@ -241,7 +241,7 @@ $(TOP_BUILD)/route.png: $(TOP_BUILD)/final.odb flow/picture.tcl
 PICTURES := $(BUILD)/pictures
 PICTURE_LEF_FILES := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
-PICTURE_NAMES := iq_tile_place baroque_iq_place baroque_iq_route baroque_iq_floorplan baroque_iq_eco_floorplan
+PICTURE_NAMES := iq_tile_place baroque_iq_place baroque_iq_route baroque_iq_floorplan
 
 layout-pictures: $(addprefix $(PICTURES)/,$(addsuffix .png,$(PICTURE_NAMES)))
 
@@ -265,12 +265,6 @@ $(PICTURES)/baroque_iq_place.png: $(TOP_BUILD)/place.odb flow/picture.tcl
 $(PICTURES)/baroque_iq_floorplan.png: $(TOP_BUILD)/final.def $(TILE_BUILD)/iq_tile.lef flow/floorplan_picture.py
 	@mkdir -p $(@D)
 	python3 flow/floorplan_picture.py $(TOP_BUILD)/final.def $@ $(addprefix --lef ,$(PICTURE_LEF_FILES) $(TILE_BUILD)/iq_tile.lef)
-
-# The ECO's block, with the cells of the patch in red
-$(PICTURES)/baroque_iq_eco_floorplan.png: $(ECO_BUILD)/top/final.def $(TILE_BUILD)/iq_tile.lef flow/floorplan_picture.py
-	@mkdir -p $(@D)
-	python3 flow/floorplan_picture.py $(ECO_BUILD)/top/final.def $@ --highlight eco_ \
-	  $(addprefix --lef ,$(PICTURE_LEF_FILES) $(TILE_BUILD)/iq_tile.lef)
 
 # Floorplan, scan and layer targets of both placed levels
 layout-check: $(TILE_BUILD)/place.odb $(TOP_BUILD)/place.odb

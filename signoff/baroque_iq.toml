@@ -51,14 +51,14 @@ reason = "the interface ignores APB4 protection, because the block has no secure
 [[allow]]
 what = "unread_input"
 names = ["apb_pstrb[1]", "apb_pstrb[2]", "apb_pstrb[3]",
-  "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]",
+  "apb_pwdata[4]", "apb_pwdata[5]",
   "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]",
   "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
   "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
   "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
   "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
   "apb_pwdata[31]"]
-reason = "every writable field is bit 0 of its register (MBIST START and the clear of LOAD_TILE), so only apb_pwdata[0] and its byte strobe apb_pstrb[0] are read"
+reason = "the writable fields are bit 0 of MBIST_CONTROL and ERROR_STATUS and bits 3:0 of DISPATCH_THROTTLE, so only apb_pwdata[3:0] and their byte strobe apb_pstrb[0] are read"
 
 # Scan
 [[inserted]]
@@ -96,7 +96,8 @@ reason = "the core reset state reaches the APB domain through u_core_reset_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.command_select_q*", "u_apb_regs.command_write_q*", "u_apb_regs.command_bit_q*"]
+from = ["u_apb_regs.command_select_q*", "u_apb_regs.command_write_q*", "u_apb_regs.command_bit_q*",
+  "u_apb_regs.command_data_q*", "u_apb_regs.command_strobe_q*"]
 reason = "the command is held from the request until the acknowledge returns, and the core reads it only behind u_request_sync"
 
 [[crossing]]

@@ -169,6 +169,7 @@ module baroque_iq_tb;
   localparam bit [11:0] ADDR_MBIST_CONTROL = 12'h008;
   localparam bit [11:0] ADDR_MBIST_RESULT = 12'h00C;
   localparam bit [11:0] ADDR_ERROR_STATUS = 12'h010;
+  localparam bit [11:0] ADDR_DISPATCH_THROTTLE = 12'h014;
   localparam bit [31:0] ID_VALUE = 32'h1B0A_0001;
 
   // Clocks and resets
@@ -510,6 +511,7 @@ module baroque_iq_tb;
         model.ready_rose(cycle);
       end
       ready_high = (disp_ready === 1'b1);
+      model.throttle_cycle(disp_ready === 1'b1, group_accepted);
       if (group_accepted)
         for (int i = 0; i < 8; i++)
           if (disp_valid[i])
@@ -822,11 +824,14 @@ module baroque_iq_tb;
 
   // APB master
   int apb_timeouts = 0;
+  int apb_waits = 0;
 
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input bit [3:0] strb,
                             output bit [31:0] rdata, output bit error);
     int waited = 0;
     @(posedge pclk);
+    if (write && addr == ADDR_DISPATCH_THROTTLE)
+      model.throttle_write_begin(wdata, strb);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -848,6 +853,9 @@ module baroque_iq_tb;
       fail($sformatf("APB %s at %03h: unknown PSLVERR or PRDATA", write ? "write" : "read", addr));
     rdata = apb_prdata;
     error = (apb_pslverr === 1'b1);
+    apb_waits = waited;
+    if (write && addr == ADDR_DISPATCH_THROTTLE)
+      model.throttle_write_end(error || waited >= 200);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
   endtask
@@ -2421,6 +2429,8 @@ module baroque_iq_tb;
     apb_expect_read("ERROR_STATUS in core reset", ADDR_ERROR_STATUS, 32'h0, 32'h0, 1'b1);
     apb_expect_read("MBIST_RESULT in core reset", ADDR_MBIST_RESULT, 32'h0, 32'h0, 1'b1);
     apb_expect_write("MBIST_CONTROL in core reset", ADDR_MBIST_CONTROL, 32'h1, 4'hF, 1'b1);
+    apb_expect_read("DISPATCH_THROTTLE in core reset", ADDR_DISPATCH_THROTTLE, 32'h0, 32'h0, 1'b1);
+    apb_expect_write("DISPATCH_THROTTLE in core reset", ADDR_DISPATCH_THROTTLE, 32'h5, 4'hF, 1'b1);
     @(negedge clk);
     rst_n = 1'b1;
     $display("[%0d] reset_core: rst_n high, dispatch held and APB access at once", cycle);
@@ -2430,9 +2440,14 @@ module baroque_iq_tb;
     repeat (2) @(posedge pclk);
     apb_expect_read("STATUS after core reset", ADDR_STATUS, 32'h0, 32'h1F, 1'b0);
     apb_expect_read("MBIST_RESULT after core reset", ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
+    apb_expect_read("DISPATCH_THROTTLE after core reset", ADDR_DISPATCH_THROTTLE, 32'h0, 32'hFFFF_FFFF, 1'b0);
     wait (!traffic_busy);
     drain(800);
     seq_reset_stale_request();
+    throttle_core_reset(7, 1'b0, 1'b1);
+    throttle_core_reset(12, 1'b1, 1'b1);
+    throttle_core_reset(10, 1'b0, 1'b0);
+    throttle_core_reset(9, 1'b1, 1'b0);
   endtask
 
   // A core-side read whose request rises just after the core enters reset stays unanswered by the
@@ -2516,10 +2531,14 @@ module baroque_iq_tb;
     apb_expect_read("ID just after APB reset", ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0);
     apb_expect_read("MBIST_RESULT after APB reset", ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
     apb_expect_read("STATUS after APB reset", ADDR_STATUS, 32'h0, 32'h1F, 1'b0);
+    apb_expect_read("DISPATCH_THROTTLE after APB reset", ADDR_DISPATCH_THROTTLE, 32'h0, 32'hFFFF_FFFF, 1'b0);
     apb_expect_write("ERROR_STATUS clear after APB reset", ADDR_ERROR_STATUS, 32'h1, 4'h1, 1'b0);
     apb_expect_read("ERROR_STATUS after APB reset", ADDR_ERROR_STATUS, 32'h0, 32'h7F1, 1'b0);
     wait (!traffic_busy);
     drain(800);
+    throttle_apb_reset(5, 2);
+    for (int hold = -1; hold <= 6; hold++)
+      throttle_apb_abandon(hold);
   endtask
 
   // MBIST started during traffic
@@ -2543,6 +2562,7 @@ module baroque_iq_tb;
     int polls = 0;
     int dispatched_before;
     int ready_after;
+    int mbist_offsets [5] = '{2, 11, 14, 15, 16};
     random_miss_percent = 20;
     fork
       random_traffic(1400, 60, 30, 40);
@@ -2602,11 +2622,14 @@ module baroque_iq_tb;
     seq_mbist_held_load();
     seq_mbist_dispatch_race();
     seq_mbist_shift_hold();
+    throttle_mbist_idle();
+    foreach (mbist_offsets[n])
+      throttle_mbist(mbist_offsets[n]);
   endtask
 
   // Registers, errors and the load protocol error
   task automatic test_apb();
-    bit [11:0] unmapped [6] = '{12'h014, 12'h018, 12'h01C, 12'h100, 12'h7FC, 12'hFFC};
+    bit [11:0] unmapped [6] = '{12'h024, 12'h018, 12'h01C, 12'h100, 12'h7FC, 12'hFFC};
     int serial;
     int dst;
 
@@ -2626,6 +2649,13 @@ module baroque_iq_tb;
     apb_expect_read("MBIST_RESULT", ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
     apb_expect_write("MBIST_RESULT is read-only", ADDR_MBIST_RESULT, 32'hFF, 4'hF, 1'b1);
     apb_expect_read("ERROR_STATUS", ADDR_ERROR_STATUS, 32'h0, 32'h7F1, 1'b0);
+    apb_expect_read("DISPATCH_THROTTLE", ADDR_DISPATCH_THROTTLE, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_write("DISPATCH_THROTTLE all ones", ADDR_DISPATCH_THROTTLE, 32'hFFFF_FFF9, 4'hF, 1'b0);
+    apb_expect_read("DISPATCH_THROTTLE reads GAP alone", ADDR_DISPATCH_THROTTLE, 32'h9, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_write("GAP with byte 0 masked", ADDR_DISPATCH_THROTTLE, 32'h3, 4'hE, 1'b0);
+    apb_expect_read("GAP after a masked write", ADDR_DISPATCH_THROTTLE, 32'h9, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_write("GAP zero", ADDR_DISPATCH_THROTTLE, 32'h0, 4'h1, 1'b0);
+    apb_expect_read("GAP zero", ADDR_DISPATCH_THROTTLE, 32'h0, 32'hFFFF_FFFF, 1'b0);
     foreach (unmapped[n]) begin
       apb_expect_read("unmapped read", unmapped[n], 32'h0, 32'h0, 1'b1);
       apb_expect_write("unmapped write", unmapped[n], 32'hFFFF_FFFF, 4'hF, 1'b1);
@@ -2651,6 +2681,9 @@ module baroque_iq_tb;
     send_group();
     idle(20);
     apb_expect_read("ERROR_STATUS keeps the first offender", ADDR_ERROR_STATUS, 32'h0000_0201, 32'h7F1, 1'b0);
+    apb_expect_write("DISPATCH_THROTTLE beside ERROR_STATUS", ADDR_DISPATCH_THROTTLE, 32'h1, 4'hF, 1'b0);
+    apb_expect_read("ERROR_STATUS after a GAP write", ADDR_ERROR_STATUS, 32'h0000_0201, 32'h7F1, 1'b0);
+    apb_expect_write("GAP zero", ADDR_DISPATCH_THROTTLE, 32'h0, 4'hF, 1'b0);
     apb_expect_write("ERROR_STATUS clear with byte 0 masked", ADDR_ERROR_STATUS, 32'h1, 4'hE, 1'b0);
     apb_expect_write("ERROR_STATUS write zero", ADDR_ERROR_STATUS, 32'h0, 4'hF, 1'b0);
     apb_expect_read("ERROR_STATUS not cleared", ADDR_ERROR_STATUS, 32'h0000_0201, 32'h7F1, 1'b0);
@@ -2673,6 +2706,7 @@ module baroque_iq_tb;
     apb_expect_read("ERROR_STATUS after legal loads", ADDR_ERROR_STATUS, 32'h0, 32'h7F1, 1'b0);
     drain(200);
     model.allow_bad_load = 0;
+    seq_throttle();
   endtask
 
   task automatic test_random();
@@ -2910,6 +2944,551 @@ module baroque_iq_tb;
     end
   endtask
 
+  // Dispatch throttle. The streams send one independent op to each tile a group, so that nothing
+  // but a gap holds disp_ready and the model can time every gap exactly.
+  localparam int THROTTLE_GROUPS = 40;
+
+  int stream_takes [$];
+  int stream_first = 0;
+  int stream_last = 0;
+  bit stream_busy = 0;
+
+  // Present a group every cycle. With holes some groups leave lanes empty, lane 0 among them,
+  // and rename pauses for a few cycles after every third group.
+  task automatic throttle_stream(input int groups, input bit holes);
+    int serial;
+    int dst;
+    stream_first = next_serial;
+    for (int g = 0; g < groups; g++) begin
+      for (int i = 0; i < 8; i++)
+        if (holes && ((g % 4 == 1 && i < 5) || (g % 4 == 3 && i != 3)))
+          skip_lane();
+        else
+          add_op(i, 1'b0, const_tag(g + i), (g % 2) ? const_tag(g + i + 1) : -1, -1, 1'b0, serial, dst);
+      send_group();
+      stream_takes.push_back(accept_cycle);
+      if (holes && g % 3 == 2)
+        idle(1 + (g / 3) % 7);
+    end
+    stream_last = next_serial - 1;
+    idle(1);
+    stream_busy = 0;
+  endtask
+
+  task automatic start_stream(input int groups, input bit holes);
+    stream_busy = 1;
+    stream_takes.delete();
+    fork
+      throttle_stream(groups, holes);
+    join_none
+  endtask
+
+  // Every op of the last stream that the model still knows issued once, each tile's in age
+  // order. Ops dropped by a core reset are left out.
+  task automatic check_stream(input string what, input bit show_rate, output int ops);
+    int tile_last [8];
+    int first = NEVER_CYCLE;
+    int last = NEVER_CYCLE;
+    ops = 0;
+    for (int i = 0; i < 8; i++)
+      tile_last[i] = NEVER_CYCLE;
+    for (int serial = stream_first; serial <= stream_last; serial++) begin
+      int k = index_of(serial);
+      int at;
+      if (k == NONE)
+        continue;
+      at = issue_of(serial);
+      ops++;
+      if (issues_of(serial) != 1)
+        fail($sformatf("%s: %s issued %0d times", what, model.describe(k), issues_of(serial)));
+      else if (at <= tile_last[model.op_tile[k]])
+        fail($sformatf("%s: %s issued at %0d, not after the older op of its tile at %0d", what, model.describe(k), at,
+                       tile_last[model.op_tile[k]]));
+      tile_last[model.op_tile[k]] = at;
+      if (first == NEVER_CYCLE || at < first)
+        first = at;
+      if (at > last)
+        last = at;
+    end
+    if (show_rate && ops != 0)
+      $display("[%0d] %s: %0d ops in %0d cycles, %0.3f per cycle", cycle, what, ops, last - first + 1,
+               real'(ops) / real'(last - first + 1));
+  endtask
+
+  function automatic string take_list(int from, int count);
+    string text = "";
+    for (int n = from; n < from + count && n < stream_takes.size(); n++)
+      if (n >= 0)
+        text = {text, $sformatf(" %0d", stream_takes[n])};
+    return text;
+  endfunction
+
+  // Write GAP while no group is in flight, with noise in the bits and strobes that must not matter
+  task automatic throttle_set(input int gap);
+    apb_expect_write($sformatf("GAP %0d", gap), ADDR_DISPATCH_THROTTLE, {28'($urandom), 4'(gap)},
+                     {3'($urandom_range(7)), 1'b1}, 1'b0);
+    apb_expect_read($sformatf("GAP %0d read back", gap), ADDR_DISPATCH_THROTTLE, 32'(gap), 32'hFFFF_FFFF, 1'b0);
+  endtask
+
+  // Reset value, unused bits, byte strobes and the neighbouring offsets
+  task automatic throttle_registers();
+    bit [11:0] aliases [10] = '{12'h114, 12'h214, 12'h414, 12'h814, 12'h034, 12'h054, 12'h094, 12'h015, 12'h016, 12'h017};
+    int expected;
+    int next;
+
+    $display("[%0d] sequence DISPATCH_THROTTLE access: unused bits, strobes and aliases", cycle);
+    apb_expect_read("DISPATCH_THROTTLE reset value", ADDR_DISPATCH_THROTTLE, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_write("DISPATCH_THROTTLE all ones", ADDR_DISPATCH_THROTTLE, 32'hFFFF_FFFF, 4'hF, 1'b0);
+    apb_expect_read("DISPATCH_THROTTLE reads GAP alone", ADDR_DISPATCH_THROTTLE, 32'hF, 32'hFFFF_FFFF, 1'b0);
+    expected = 15;
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      next = (7 * strobe + 3) % 16;
+      if (next == expected)
+        next = (next + 1) % 16;
+      apb_expect_write($sformatf("GAP %0d with strobes %04b", next, strobe), ADDR_DISPATCH_THROTTLE,
+                       {28'($urandom), 4'(next)}, 4'(strobe), 1'b0);
+      if (strobe % 2 == 1)
+        expected = next;
+      apb_expect_read($sformatf("GAP after a write with strobes %04b", strobe), ADDR_DISPATCH_THROTTLE, 32'(expected),
+                      32'hFFFF_FFFF, 1'b0);
+    end
+
+    // Other offsets leave GAP alone
+    throttle_set(10);
+    foreach (aliases[n]) begin
+      apb_expect_write("write near DISPATCH_THROTTLE", aliases[n], 32'h5, 4'hF, 1'b1);
+      apb_expect_read("read near DISPATCH_THROTTLE", aliases[n], 32'h0, 32'h0, 1'b1);
+    end
+    apb_expect_write("ERROR_STATUS write without its clear bit", ADDR_ERROR_STATUS, 32'hFFFF_FFFE, 4'hF, 1'b0);
+    apb_expect_write("MBIST_CONTROL write without START", ADDR_MBIST_CONTROL, 32'hFFFF_FFFE, 4'hF, 1'b0);
+    apb_expect_read("GAP after writes to other offsets", ADDR_DISPATCH_THROTTLE, 32'hA, 32'hFFFF_FFFF, 1'b0);
+
+    // Other registers do not show GAP, and a GAP write starts no MBIST
+    throttle_set(15);
+    apb_expect_read("ID with GAP set", ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_read("STATUS with GAP set", ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_read("MBIST_CONTROL with GAP set", ADDR_MBIST_CONTROL, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_read("MBIST_RESULT with GAP set", ADDR_MBIST_RESULT, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_read("ERROR_STATUS with GAP set", ADDR_ERROR_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    apb_expect_write("GAP 1 with every strobe", ADDR_DISPATCH_THROTTLE, 32'h1, 4'hF, 1'b0);
+    repeat (20) @(cycle_done);
+    apb_expect_read("STATUS after a GAP write", ADDR_STATUS, 32'h0, 32'h1F, 1'b0);
+    if (disp_ready !== 1'b1)
+      fail("disp_ready low on an idle block after a GAP write");
+  endtask
+
+  // Groups presented every cycle at one GAP: the model times each gap, and the test the whole run
+  task automatic throttle_spacing(input int gap, input int groups);
+    int ops;
+    int span;
+
+    $display("[%0d] sequence throttle spacing: GAP %0d, %0d groups presented every cycle", cycle, gap, groups);
+    throttle_set(gap);
+    model.gap_exact = 1;
+    start_stream(groups, 1'b0);
+    wait (!stream_busy);
+    drain(200);
+    model.gap_exact = 0;
+    span = stream_takes[$] - stream_takes[0];
+    if (stream_takes.size() != groups || span != (groups - 1) * (gap + 1))
+      fail($sformatf("throttle gap %0d: %0d groups taken from %0d to %0d, expected %0d over %0d cycles", gap,
+                     stream_takes.size(), stream_takes[0], stream_takes[$], groups, (groups - 1) * (gap + 1)));
+    check_stream($sformatf("throttle gap %0d", gap), 1'b1, ops);
+    if (ops != 8 * groups)
+      fail($sformatf("throttle gap %0d: %0d ops issued, %0d dispatched", gap, ops, 8 * groups));
+  endtask
+
+  // GAP written in mid-traffic. Groups taken while the write is in progress may start gaps of
+  // either value, in order, and a running gap keeps its length.
+  task automatic throttle_midway(input int from, input int to, input int lead, input bit holes, input int groups);
+    int first;
+    int last;
+    int ops;
+    int earlier = 0;
+
+    $display("[%0d] sequence throttle write in traffic: GAP %0d to %0d, %0d cycles into the stream%s", cycle, from, to,
+             lead, holes ? string'(" with holes") : string'(""));
+    throttle_set(from);
+    model.gap_exact = 1;
+    start_stream(groups, holes);
+    repeat (lead) @(cycle_done);
+    first = cycle;
+    apb_expect_write($sformatf("GAP %0d to %0d in traffic", from, to), ADDR_DISPATCH_THROTTLE, 32'(to), 4'h1, 1'b0);
+    last = cycle;
+    wait (!stream_busy);
+    drain(200);
+    model.gap_exact = 0;
+    apb_expect_read($sformatf("GAP %0d after a write in traffic", to), ADDR_DISPATCH_THROTTLE, 32'(to), 32'hFFFF_FFFF, 1'b0);
+    foreach (stream_takes[n])
+      if (stream_takes[n] < first)
+        earlier = n + 1;
+    if (earlier == 0 || stream_takes[$] <= last)
+      fail($sformatf("throttle write in traffic lost its timing: write from %0d to %0d, groups taken from %0d to %0d",
+                     first, last, stream_takes[0], stream_takes[$]));
+    $display("[%0d] throttle write GAP %0d to %0d from %0d to %0d: groups taken at%s ...%s", cycle, from, to, first,
+             last, take_list(earlier - 2, 2), take_list(earlier, 6));
+    check_stream($sformatf("throttle write GAP %0d to %0d", from, to), 1'b0, ops);
+    if (ops != stream_last - stream_first + 1)
+      fail($sformatf("throttle write GAP %0d to %0d: %0d ops issued, %0d dispatched", from, to, ops,
+                     stream_last - stream_first + 1));
+  endtask
+
+  // MBIST START that reaches the core some cycles after a group is taken at GAP 15. The drain
+  // counts the block as empty only once disp_ready is low and no gap runs, so the test starts as
+  // on a block that became empty in the cycle after the last gap, or when disp_ready falls on an
+  // idle block if that is later. A gap that ends before the hold reaches disp_ready lets one more
+  // group in, and that group's own gap then sets the start.
+  localparam int MBIST_GAP = 15;
+
+  int mbist_plain;
+  int mbist_lead;
+
+  // Time a run on an idle block from the START write to the fall and the rise of disp_ready
+  task automatic throttle_mbist_idle();
+    int write_cycle;
+    int fall;
+    int rise;
+    $display("[%0d] sequence MBIST on an idle block at GAP %0d", cycle, MBIST_GAP);
+    throttle_set(MBIST_GAP);
+    fork_start(write_cycle);
+    finish_mbist($sformatf("MBIST on an idle block at GAP %0d", MBIST_GAP), write_cycle, fall, rise);
+    mbist_plain = rise - write_cycle;
+    mbist_lead = fall - write_cycle;
+    drain(100);
+  endtask
+
+  task automatic throttle_mbist(input int after_take);
+    int write_cycle;
+    int fall;
+    int rise;
+    int aligned;
+    int planned;
+    int ops;
+    int at = -1;
+    int last;
+    int empty;
+    int expected;
+
+    $display("[%0d] sequence MBIST START %0d cycles after a group taken at GAP %0d", cycle, after_take, MBIST_GAP);
+    throttle_set(MBIST_GAP);
+
+    // Plan five groups a gap apart, the last one after_take cycles before START arrives, which
+    // is two cycles before disp_ready falls on an idle block
+    @(posedge pclk);
+    @(cycle_done);
+    aligned = cycle;
+    write_cycle = aligned + 8 * 16;
+    fall = write_cycle + mbist_lead;
+    planned = fall - 2 - after_take;
+    model.gap_exact = 1;
+    wait_cycle(planned - 4 * (MBIST_GAP + 1));
+    start_stream(17, 1'b0);
+    wait_cycle(write_cycle - 4);
+    @(posedge pclk);
+    @(cycle_done);
+    model.gap_exact = 0;
+    if (cycle != write_cycle)
+      fail($sformatf("MBIST while a gap runs lost its timing: START planned at %0d, made at %0d", write_cycle, cycle));
+    start_written = 0;
+    fork
+      begin
+        apb_expect_write("MBIST START while a gap runs", ADDR_MBIST_CONTROL, 32'h1, 4'h1, 1'b0);
+        start_written = 1;
+      end
+    join_none
+
+    // Check that GAP is served and kept during the test
+    wait (start_written);
+    apb_expect_read("STATUS while MBIST runs beside a gap", ADDR_STATUS, 32'h2, 32'h2, 1'b0);
+    apb_expect_read("GAP during MBIST", ADDR_DISPATCH_THROTTLE, 32'(MBIST_GAP), 32'hFFFF_FFFF, 1'b0);
+    apb_expect_write("GAP 6 during MBIST", ADDR_DISPATCH_THROTTLE, 32'h6, 4'h1, 1'b0);
+    apb_expect_read("GAP 6 during MBIST", ADDR_DISPATCH_THROTTLE, 32'h6, 32'hFFFF_FFFF, 1'b0);
+
+    // Wait for the end of the test, which is the first rise after the idle block's fall
+    while (ready_rise_cycle <= fall && cycle < write_cycle + 2000)
+      @(cycle_done);
+    rise = ready_rise_cycle;
+    model.gap_exact = 1;
+    apb_expect_read("STATUS after MBIST beside a gap", ADDR_STATUS, 32'h4, 32'h1F, 1'b0);
+    apb_expect_read("MBIST_RESULT after MBIST beside a gap", ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
+    wait (!stream_busy);
+    drain(200);
+    model.gap_exact = 0;
+
+    // Follow the groups taken after the planned one until the hold, then the one at the rise
+    foreach (stream_takes[n])
+      if (stream_takes[n] == planned)
+        at = n;
+    if (at < 0) begin
+      fail($sformatf("MBIST while a gap runs lost its timing: no group taken at %0d; groups at%s", planned,
+                     take_list(0, 8)));
+      return;
+    end
+    last = at;
+    while (stream_takes[last] + MBIST_GAP + 1 < fall && last + 1 < stream_takes.size()) begin
+      if (stream_takes[last + 1] != stream_takes[last] + MBIST_GAP + 1)
+        fail($sformatf("MBIST %0d cycles into a gap: group after the one at %0d taken at %0d, expected %0d before disp_ready falls at %0d",
+                       after_take, stream_takes[last], stream_takes[last + 1], stream_takes[last] + MBIST_GAP + 1, fall));
+      last++;
+    end
+    if (last + 1 >= stream_takes.size() || stream_takes[last + 1] != rise)
+      fail($sformatf("MBIST %0d cycles into a gap: the group after the one at %0d was not taken when disp_ready rose at %0d; groups at%s",
+                     after_take, stream_takes[last], rise, take_list(last, 3)));
+
+    // Time the start from the cycle in which the block counts as empty
+    empty = stream_takes[last] + MBIST_GAP + 1;
+    if (empty < fall)
+      empty = fall;
+    expected = mbist_plain + empty - fall;
+    if (rise - write_cycle != expected)
+      fail($sformatf("MBIST %0d cycles into a gap: disp_ready rose %0d cycles after the START write, expected %0d (%0d on an idle block, empty at %0d, not %0d)",
+                     after_take, rise - write_cycle, expected, mbist_plain, empty, fall));
+
+    // Check that the ops of every group taken after the planned one left before the march
+    for (int serial = stream_first + 8 * (at + 1); serial < stream_first + 8 * (last + 1); serial++)
+      if (issues_of(serial) != 1 || last_issue_of(serial) >= rise - MARCH_CYCLES)
+        fail($sformatf("MBIST %0d cycles into a gap: op %0d, taken before the hold, issued %0d times, last at %0d, the march ended at %0d",
+                       after_take, serial, issues_of(serial), last_issue_of(serial), rise));
+    $display("[%0d] MBIST %0d cycles into a gap: groups taken at%s, disp_ready fell at %0d, empty at %0d, rose at %0d, %0d cycles after the write, %0d on an idle block",
+             cycle, after_take, take_list(at, last - at + 1), fall, empty, rise, rise - write_cycle, mbist_plain);
+    check_stream("throttle across MBIST", 1'b0, ops);
+    if (ops != 8 * 17)
+      fail($sformatf("throttle across MBIST: %0d ops issued, %0d dispatched", ops, 8 * 17));
+  endtask
+
+  // Register access, spacing at several GAP values and writes in traffic
+  task automatic seq_throttle();
+    int wide [4] = '{0, 1, 3, 15};
+    int narrow [4] = '{2, 5, 8, 10};
+
+    throttle_registers();
+    foreach (wide[n])
+      throttle_spacing(wide[n], THROTTLE_GROUPS);
+    foreach (narrow[n])
+      throttle_spacing(narrow[n], 8);
+    throttle_midway(1, 6, 20, 1'b0, 30);
+    throttle_midway(0, 15, 12, 1'b0, 50);
+    for (int rep = 0; rep < 4; rep++)
+      throttle_midway(15, 0, 30 + 5 * rep, rep % 2, 40);
+    throttle_midway(12, 3, 25, 1'b1, 30);
+  endtask
+
+  // Core reset three cycles into a gap, then one DISPATCH_THROTTLE access that starts in the
+  // first pclk cycle after rst_n rises. The APB side answers a core register with one wait state
+  // only while it sees the core in reset, and such a transfer must end with PSLVERR and no
+  // effect. One that crosses to the core must be served. With early set rst_n rises one clk
+  // cycle before a pclk edge, so the access must land while CORE_RESET still reads 1.
+  int reset_rise;
+
+  task automatic throttle_core_reset(input int gap, input bit write_first, input bit early);
+    bit [31:0] data;
+    bit error;
+    bit [31:0] status;
+    bit status_error;
+    int at_once;
+    int waits;
+    int released;
+    int polls = 0;
+    string what = write_first ? "GAP 9 write" : "DISPATCH_THROTTLE read";
+
+    $display("[%0d] sequence core reset in a gap of %0d cycles, %s in the first pclk cycle after it, rst_n %s", cycle,
+             gap, what, early ? string'("just before a pclk edge") : string'("just after a pclk edge"));
+    throttle_set(gap);
+    model.gap_exact = 1;
+    start_stream(40, 1'b0);
+    while (stream_takes.size() < 3)
+      @(cycle_done);
+    wait_cycle(stream_takes[2] + 3);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    repeat (4) @(posedge pclk);
+    apb_expect_read("DISPATCH_THROTTLE in core reset", ADDR_DISPATCH_THROTTLE, 32'h0, 32'h0, 1'b1);
+    at_once = apb_waits;
+    apb_expect_write("DISPATCH_THROTTLE in core reset", ADDR_DISPATCH_THROTTLE, 32'h3, 4'hF, 1'b1);
+    if (apb_waits != at_once)
+      fail($sformatf("DISPATCH_THROTTLE in core reset: the write waited %0d pclk cycles, the read %0d", apb_waits, at_once));
+
+    // Release the core one clk cycle before a pclk edge, or just after one
+    if (early) begin
+      @(negedge pclk);
+      #(5.0 - period_ns);
+    end else
+      @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    released = cycle;
+    reset_rise = NEVER_CYCLE;
+    fork
+      begin
+        while (ready_rise_cycle < released && cycle < released + 40)
+          @(cycle_done);
+        reset_rise = ready_rise_cycle;
+        model.gap_exact = 1;
+      end
+    join_none
+
+    // Make the access, then read STATUS straight after it
+    if (write_first)
+      apb_write(ADDR_DISPATCH_THROTTLE, 32'h9, 4'h1, error);
+    else
+      apb_read(ADDR_DISPATCH_THROTTLE, data, error);
+    waits = apb_waits;
+    apb_read(ADDR_STATUS, status, status_error);
+    $display("[%0d] core reset: %s waited %0d pclk cycles (%0d in reset), %s, STATUS then read %08h", cycle, what,
+             waits, at_once, error ? string'("PSLVERR") : write_first ? string'("served") : $sformatf("read %08h", data),
+             status);
+
+    // Check the outcome against the path that the transfer took
+    if (waits == at_once && !error)
+      fail($sformatf("core reset: %s answered by the APB side, as while CORE_RESET reads 1, without PSLVERR", what));
+    else if (waits != at_once && error)
+      fail($sformatf("core reset: %s crossed to the core after CORE_RESET cleared and ended with PSLVERR", what));
+    if (status[0] && !error)
+      fail($sformatf("core reset: %s served, though STATUS read after it still showed CORE_RESET", what));
+    if (early && waits != at_once)
+      fail($sformatf("core reset: %s lost its timing, it crossed to the core although rst_n rose just before it began", what));
+    if (!write_first && data != 32'h0)
+      fail($sformatf("core reset: DISPATCH_THROTTLE read in the first cycle after it gave %08h with PSLVERR %0d", data, error));
+
+    // GAP holds 0, or 9 if the write was served
+    polls = 1;
+    while (status[0] && polls < 20) begin
+      apb_read(ADDR_STATUS, status, status_error);
+      polls++;
+    end
+    apb_expect_read("GAP after a core reset", ADDR_DISPATCH_THROTTLE, 32'(model.throttle_value()), 32'hFFFF_FFFF, 1'b0);
+    if (model.throttle_value() != ((write_first && !error) ? 9 : 0))
+      fail($sformatf("core reset: the model holds GAP %0d after %s with PSLVERR %0d", model.throttle_value(), what, error));
+    if (reset_rise < released || reset_rise > released + 8)
+      fail($sformatf("core reset in a gap: disp_ready rose at %0d, rst_n at %0d", reset_rise, released));
+    apb_expect_write("GAP 4 after a core reset", ADDR_DISPATCH_THROTTLE, 32'h4, 4'h1, 1'b0);
+    wait (!stream_busy);
+    drain(400);
+    model.gap_exact = 0;
+    apb_expect_read("GAP 4 after a core reset", ADDR_DISPATCH_THROTTLE, 32'h4, 32'hFFFF_FFFF, 1'b0);
+    check_stream("throttle across a core reset", 1'b0, polls);
+  endtask
+
+  // APB reset while a GAP write is in flight, hold pclk edges into its access phase. GAP must
+  // end with the old or the written value, whose bits all differ, and keep it. The groups taken
+  // meanwhile may use either value, in order, and must agree with the one that GAP ends with.
+  // A negative hold asserts presetn half a cycle before the setup phase, so the write is made
+  // during the reset and must not be taken.
+  task automatic throttle_apb_abandon(input int hold);
+    bit [31:0] first;
+    bit error;
+    bit done = 0;
+    bit took;
+    int ops;
+
+    $display("[%0d] sequence APB reset %0d pclk cycles into a GAP write of 10 over 5", cycle, hold);
+    throttle_set(5);
+    model.gap_exact = 1;
+    start_stream(24, 1'b0);
+    repeat (30) @(cycle_done);
+
+    // Drive the write by hand, and drop it at the reset
+    if (hold < 0) begin
+      @(negedge pclk);
+      presetn = 1'b0;
+    end
+    @(posedge pclk);
+    model.throttle_write_begin(32'hA, 4'h1);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b1;
+    apb_paddr <= ADDR_DISPATCH_THROTTLE;
+    apb_pwdata <= {28'($urandom), 4'hA};
+    apb_pstrb <= 4'h1;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    for (int n = 0; n < hold && !done; n++) begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) begin
+        done = 1;
+        if (apb_pslverr !== 1'b0)
+          fail("GAP write before an APB reset ended with PSLVERR");
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+      end
+    end
+    @(negedge pclk);
+    presetn = 1'b0;
+    for (int n = 0; n < 5; n++) begin
+      @(posedge pclk);
+      if (hold < 0 && apb_pready !== 1'b0)
+        fail($sformatf("PREADY %b for a GAP write made during an APB reset", apb_pready));
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    @(negedge pclk);
+    presetn = 1'b1;
+
+    // Read GAP at once and again later
+    apb_read(ADDR_DISPATCH_THROTTLE, first, error);
+    took = (first == 32'hA);
+    $display("[%0d] APB reset %0d pclk cycles into a GAP write%s: GAP reads %08h", cycle, hold,
+             done ? string'(" that had completed") : string'(""), first);
+    if (error || (first != 32'h5 && !took))
+      fail($sformatf("APB reset %0d pclk cycles into a GAP write of 10 over 5: GAP reads %08h, PSLVERR %0d", hold, first,
+                     error));
+    if (done && !took)
+      fail($sformatf("APB reset after a GAP write of 10 had completed: GAP reads %08h", first));
+    if (hold < 0 && took)
+      fail("GAP write of 10 made during an APB reset and dropped before it ended took effect");
+    model.throttle_write_end(!took, "an APB reset abandoned without effect");
+    repeat (40) @(cycle_done);
+    apb_expect_read("GAP kept after an abandoned write", ADDR_DISPATCH_THROTTLE, first, 32'hFFFF_FFFF, 1'b0);
+    wait (!stream_busy);
+    drain(200);
+    model.gap_exact = 0;
+    check_stream("throttle across an abandoned GAP write", 1'b0, ops);
+    if (ops != stream_last - stream_first + 1)
+      fail($sformatf("throttle across an abandoned GAP write: %0d ops issued, %0d dispatched", ops,
+                     stream_last - stream_first + 1));
+  endtask
+
+  // APB reset alone in a stream: GAP and the spacing carry on, and the domain serves a read at once
+  task automatic throttle_apb_reset(input int gap, input int next);
+    int asserted;
+    int released;
+    int during = 0;
+    int ops;
+
+    $display("[%0d] sequence APB reset in a stream at GAP %0d", cycle, gap);
+    throttle_set(gap);
+    model.gap_exact = 1;
+    start_stream(60, 1'b1);
+    repeat (50) @(cycle_done);
+    @(negedge pclk);
+    presetn = 1'b0;
+    asserted = cycle;
+    for (int n = 0; n < 6; n++) begin
+      @(posedge pclk);
+      if (n >= 3 && apb_pready !== 1'b0)
+        fail($sformatf("PREADY %b while the APB domain is in reset", apb_pready));
+    end
+    @(negedge pclk);
+    presetn = 1'b1;
+    released = cycle;
+    apb_expect_read("DISPATCH_THROTTLE at once after an APB reset", ADDR_DISPATCH_THROTTLE, 32'(gap), 32'hFFFF_FFFF, 1'b0);
+    apb_expect_write($sformatf("GAP %0d after an APB reset", next), ADDR_DISPATCH_THROTTLE, 32'(next), 4'h1, 1'b0);
+    apb_expect_read($sformatf("GAP %0d after an APB reset", next), ADDR_DISPATCH_THROTTLE, 32'(next), 32'hFFFF_FFFF, 1'b0);
+    wait (!stream_busy);
+    drain(200);
+    model.gap_exact = 0;
+    foreach (stream_takes[n])
+      if (stream_takes[n] >= asserted && stream_takes[n] <= released)
+        during++;
+    if (during < 2)
+      fail($sformatf("APB reset in a stream lost its timing: %0d groups taken from %0d to %0d", during, asserted, released));
+    else
+      $display("[%0d] APB reset from %0d to %0d: %0d groups taken meanwhile", cycle, asserted, released, during);
+    check_stream("throttle across an APB reset", 1'b0, ops);
+    if (ops != stream_last - stream_first + 1)
+      fail($sformatf("throttle across an APB reset: %0d ops issued, %0d dispatched", ops, stream_last - stream_first + 1));
+  endtask
+
   // Number of the test process to start
   function automatic int test_number(string name);
     case (name)
@@ -2934,6 +3513,9 @@ module baroque_iq_tb;
              model.count_issue, model.count_replay, model.count_release, model.count_spec,
              model.count_exact_local, model.count_exact_remote, model.count_bound_dispatch, model.count_exempt);
     $display("loads: %0d issued, %0d missed; disp_ready low %0d cycles", load_issues, load_misses, ready_low_cycles);
+    if (model.count_gap_low != 0)
+      $display("throttle: %0d cycles held low by a gap, %0d gaps ended exactly, %0d groups placed a GAP write",
+               model.count_gap_low, model.count_gap_exact, model.count_gap_placed);
     if (model.errors != 0)
       $display("BENCH FAIL %0d errors in %s", model.errors, test_name);
     else

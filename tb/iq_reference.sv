@@ -21,6 +21,7 @@ package iq_reference;
   localparam int HISTORY = 256;
   localparam int NONE = -1;
   localparam int NEVER = -1000000;
+  localparam int OPEN = 1000000000;
 
   class scoreboard;
 
@@ -103,6 +104,27 @@ package iq_reference;
     int batch_op [TILES];
     int batch_count;
 
+    // Dispatch throttle. A write moves GAP from gap_old to gap_new at one clk edge that the bench
+    // cannot see, so groups taken up to switch_low use gap_old, those after switch_high use
+    // gap_new, and each one in between may use either, in order.
+    int gap_old;
+    int gap_new;
+    int switch_low;
+    int switch_high;
+    int gap_write;
+    bit gap_write_open;
+    bit gap_exact;
+    int gap_take;
+    int gap_take_write;
+    bit gap_maybe_old;
+    bit gap_maybe_new;
+    bit gap_placing;
+    int gap_length_old;
+    int gap_length_new;
+    int count_gap_low;
+    int count_gap_exact;
+    int count_gap_placed;
+
     function new();
       errors = 0;
       quiet_errors = 0;
@@ -116,6 +138,10 @@ package iq_reference;
       count_exact_remote = 0;
       count_bound_dispatch = 0;
       count_exempt = 0;
+      count_gap_low = 0;
+      count_gap_exact = 0;
+      count_gap_placed = 0;
+      gap_write = 0;
       op_count = 0;
       link_count = 0;
       cycle = 0;
@@ -210,6 +236,142 @@ package iq_reference;
           load_at_cycle[p][h] = NEVER;
         end
       miss_count = 0;
+      throttle_reset();
+    endfunction
+
+    // Throttle
+
+    // A core reset clears GAP and ends a running gap. Whatever held disp_ready before it is
+    // unknown until the test says so again.
+    function void throttle_reset();
+      gap_old = 0;
+      gap_new = 0;
+      switch_low = NEVER;
+      switch_high = NEVER;
+      gap_write_open = 0;
+      gap_write++;
+      gap_exact = 0;
+      gap_take = NEVER;
+    endfunction
+
+    // GAP as a read returns it once the last write has completed
+    function int throttle_value();
+      return gap_new;
+    endfunction
+
+    function string gap_lengths();
+      if (gap_maybe_old && gap_maybe_new && gap_length_old != gap_length_new)
+        return $sformatf("%0d or %0d", gap_length_old, gap_length_new);
+      if (gap_maybe_old)
+        return $sformatf("%0d", gap_length_old);
+      return $sformatf("%0d", gap_length_new);
+    endfunction
+
+    // A write to DISPATCH_THROTTLE starts. Groups taken up to this cycle keep the old GAP.
+    function void throttle_write_begin(bit [31:0] data, bit [3:0] strobe);
+      gap_write++;
+      gap_old = gap_new;
+      if (strobe[0])
+        gap_new = data[3:0];
+      switch_low = cycle;
+      switch_high = OPEN;
+      gap_write_open = 1;
+    endfunction
+
+    // The write completes in the APB cycle that samples apb_pready, so a group taken after the
+    // clk cycle that holds that edge uses the new GAP. A write that ends in an error, or that an
+    // APB reset abandoned without effect, leaves the old GAP.
+    function void throttle_write_end(bit error, string outcome = "ended with PSLVERR");
+      if (!gap_write_open)
+        return;
+      gap_write_open = 0;
+      if (error) begin
+        if (switch_high != OPEN && gap_old != gap_new)
+          fail($sformatf("a group taken by %0d started a gap of %0d cycles, written by a DISPATCH_THROTTLE write that %s",
+                         switch_high + 1, gap_new, outcome));
+        if (gap_take != NEVER && gap_take_write == gap_write) begin
+          gap_maybe_new = 0;
+          if (!gap_maybe_old)
+            gap_take = NEVER;
+        end
+        gap_new = gap_old;
+        switch_low = NEVER;
+        switch_high = NEVER;
+        return;
+      end
+      if (switch_high > cycle + 1)
+        switch_high = cycle + 1;
+    endfunction
+
+    // Narrow the cycle of the write's effect once a gap shows which GAP its group used
+    function void throttle_place();
+      if (!gap_placing || gap_take_write != gap_write || switch_low == NEVER || gap_maybe_old == gap_maybe_new)
+        return;
+      gap_placing = 0;
+      count_gap_placed++;
+      if (gap_maybe_old && gap_take > switch_low)
+        switch_low = gap_take;
+      if (gap_maybe_new && gap_take - 1 < switch_high)
+        switch_high = gap_take - 1;
+      if (switch_low > switch_high)
+        fail($sformatf("the group taken at %0d started a gap of %0d cycles, out of order with the other groups taken during the DISPATCH_THROTTLE write (GAP %0d to %0d)",
+                       gap_take, gap_maybe_old ? gap_length_old : gap_length_new, gap_old, gap_new));
+    endfunction
+
+    // Each cycle out of reset: disp_ready against the gap of the last group taken. With gap_exact
+    // set nothing else holds disp_ready, so it must rise in the first cycle after the gap.
+    function void throttle_cycle(bit ready, bit taken);
+      if (gap_take != NEVER) begin
+        int k = cycle - gap_take;
+        bit old_fits;
+        bit new_fits;
+        if (ready) begin
+          old_fits = gap_maybe_old && gap_length_old < k;
+          new_fits = gap_maybe_new && gap_length_new < k;
+          if (!old_fits && !new_fits)
+            fail($sformatf("disp_ready high at %0d, %0d cycles after the group taken at %0d, whose gap is %s cycles",
+                           cycle, k, gap_take, gap_lengths()));
+          else begin
+            gap_maybe_old = old_fits;
+            gap_maybe_new = new_fits;
+            if (gap_exact)
+              count_gap_exact++;
+            throttle_place();
+          end
+          gap_take = NEVER;
+        end else begin
+          old_fits = gap_maybe_old && gap_length_old >= k;
+          new_fits = gap_maybe_new && gap_length_new >= k;
+          if ((old_fits || !gap_maybe_old) && (new_fits || !gap_maybe_new))
+            count_gap_low++;
+          if (gap_exact) begin
+            if (!old_fits && !new_fits) begin
+              fail($sformatf("disp_ready low at %0d, %0d cycles after the group taken at %0d, whose gap is %s cycles, with nothing else holding it",
+                             cycle, k, gap_take, gap_lengths()));
+              gap_take = NEVER;
+              gap_exact = 0;
+            end else begin
+              gap_maybe_old = old_fits;
+              gap_maybe_new = new_fits;
+              throttle_place();
+            end
+          end else if (!old_fits && !new_fits)
+            gap_take = NEVER;
+        end
+      end else if (gap_exact && !ready) begin
+        fail($sformatf("disp_ready low at %0d with no gap running and nothing else holding it", cycle));
+        gap_exact = 0;
+      end
+
+      if (taken) begin
+        gap_take = cycle;
+        gap_take_write = gap_write;
+        gap_length_old = gap_old;
+        gap_length_new = gap_new;
+        gap_maybe_old = (cycle <= switch_high);
+        gap_maybe_new = (cycle > switch_low);
+        gap_placing = gap_maybe_old && gap_maybe_new && gap_old != gap_new;
+      end
     endfunction
 
     function int max2(int a, int b);

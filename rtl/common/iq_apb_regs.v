@@ -25,7 +25,8 @@ module iq_apb_regs (
     input         mbist_draining,
     input         load_error,
     input  [2:0]  load_error_tile,
-    input  [2:0]  load_error_lane
+    input  [2:0]  load_error_lane,
+    output [3:0]  dispatch_gap
 );
 
     localparam [11:0] ADDRESS_ID            = 12'h000;
@@ -33,23 +34,27 @@ module iq_apb_regs (
     localparam [11:0] ADDRESS_MBIST_CONTROL = 12'h008;
     localparam [11:0] ADDRESS_MBIST_RESULT  = 12'h00C;
     localparam [11:0] ADDRESS_ERROR_STATUS  = 12'h010;
+    localparam [11:0] ADDRESS_DISPATCH_THROTTLE = 12'h014;
 
     localparam [31:0] ID_VALUE = 32'h1B0A_0001;
 
     localparam [4:0] RELEASE_HOLD = 5'd31;
 
-    localparam [1:0] SELECT_STATUS        = 2'd0;
-    localparam [1:0] SELECT_MBIST_CONTROL = 2'd1;
-    localparam [1:0] SELECT_MBIST_RESULT  = 2'd2;
-    localparam [1:0] SELECT_ERROR_STATUS  = 2'd3;
+    localparam [2:0] SELECT_STATUS            = 3'd0;
+    localparam [2:0] SELECT_MBIST_CONTROL     = 3'd1;
+    localparam [2:0] SELECT_MBIST_RESULT      = 3'd2;
+    localparam [2:0] SELECT_ERROR_STATUS      = 3'd3;
+    localparam [2:0] SELECT_DISPATCH_THROTTLE = 3'd4;
 
     // APB domain state
     reg        request_q;
     reg        waiting_q;
     reg [1:0]  reset_wait_q;
-    reg [1:0]  command_select_q;
+    reg [2:0]  command_select_q;
     reg        command_write_q;
     reg        command_bit_q;
+    reg [2:0]  command_data_q;
+    reg        command_strobe_q;
     reg        pready_q;
     reg        pslverr_q;
     reg [31:0] prdata_q;
@@ -64,6 +69,7 @@ module iq_apb_regs (
     reg        error_valid_q;
     reg [2:0]  error_tile_q;
     reg [2:0]  error_lane_q;
+    reg [3:0]  gap_q;
 
     wire core_reset_seen;
     wire ack_seen;
@@ -104,13 +110,14 @@ module iq_apb_regs (
     wire hit_mbist_control = apb_paddr == ADDRESS_MBIST_CONTROL;
     wire hit_mbist_result  = apb_paddr == ADDRESS_MBIST_RESULT;
     wire hit_error_status  = apb_paddr == ADDRESS_ERROR_STATUS;
+    wire hit_dispatch_throttle = apb_paddr == ADDRESS_DISPATCH_THROTTLE;
 
     wire status_read  = hit_status && !apb_pwrite;
     wire control_read = hit_mbist_control && !apb_pwrite;
     wire core_access  = status_read || (hit_mbist_result && !apb_pwrite)
-                     || (hit_mbist_control && apb_pwrite) || hit_error_status;
+                     || (hit_mbist_control && apb_pwrite) || hit_error_status || hit_dispatch_throttle;
 
-    reg [1:0] access_select;
+    reg [2:0] access_select;
 
     always @(*) begin
         if (hit_status) begin
@@ -119,6 +126,8 @@ module iq_apb_regs (
             access_select = SELECT_MBIST_CONTROL;
         end else if (hit_mbist_result) begin
             access_select = SELECT_MBIST_RESULT;
+        end else if (hit_dispatch_throttle) begin
+            access_select = SELECT_DISPATCH_THROTTLE;
         end else begin
             access_select = SELECT_ERROR_STATUS;
         end
@@ -193,6 +202,8 @@ module iq_apb_regs (
                         command_select_q <= access_select;
                         command_write_q  <= apb_pwrite;
                         command_bit_q    <= write_bit;
+                        command_data_q   <= apb_pwdata[3:1];
+                        command_strobe_q <= apb_pstrb[0];
                     end
                 end else begin
                     pready_q  <= 1'b1;
@@ -216,6 +227,7 @@ module iq_apb_regs (
     wire perform       = serve && !fresh_q;
     wire start_command = perform && command_write_q && (command_select_q == SELECT_MBIST_CONTROL) && command_bit_q;
     wire clear_command = perform && command_write_q && (command_select_q == SELECT_ERROR_STATUS) && command_bit_q;
+    wire gap_command   = perform && command_write_q && (command_select_q == SELECT_DISPATCH_THROTTLE) && command_strobe_q;
 
     reg [10:0] read_value;
 
@@ -224,6 +236,7 @@ module iq_apb_regs (
             SELECT_STATUS:       read_value = {6'd0, mbist_draining, mbist_fail, mbist_done, mbist_busy, 1'b0};
             SELECT_MBIST_RESULT: read_value = {3'd0, mbist_result};
             SELECT_ERROR_STATUS: read_value = {error_lane_q, 1'b0, error_tile_q, 3'd0, error_valid_q};
+            SELECT_DISPATCH_THROTTLE: read_value = {7'd0, gap_q};
             default:             read_value = 11'd0;
         endcase
     end
@@ -278,5 +291,17 @@ module iq_apb_regs (
             error_lane_q  <= 3'd0;
         end
     end
+
+    // Hold the dispatch throttle gap
+    // command_bit_q is bit 0 of the written data whenever the strobe of byte 0 is set.
+    always @(posedge clk) begin
+        if (core_reset) begin
+            gap_q <= 4'd0;
+        end else if (gap_command) begin
+            gap_q <= {command_data_q, command_bit_q};
+        end
+    end
+
+    assign dispatch_gap = gap_q;
 
 endmodule

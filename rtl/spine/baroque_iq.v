@@ -67,6 +67,8 @@ module baroque_iq #(
 
     // Group buffer and crossbar
     wire         dispatch_hold;
+    wire [3:0]   dispatch_gap;
+    wire         gap_running;
     wire [31:0]  group_pending;
     wire [15:0]  group_older;
     wire [255:0] group_tile;
@@ -262,6 +264,8 @@ module baroque_iq #(
         .reset          (spine_reset),
         .test_enable    (shift_select),
         .hold           (dispatch_hold),
+        .gap            (dispatch_gap),
+        .gap_running    (gap_running),
         .disp_valid     (disp_valid),
         .disp_ready     (disp_ready),
         .disp_tile      (disp_tile),
@@ -968,6 +972,7 @@ module baroque_iq #(
         .clk              (spine_clock),
         .reset            (spine_reset),
         .disp_ready       (disp_ready),
+        .gap_running      (gap_running),
         .group_empty      (group_empty),
         .tile_idle        (tile_idle),
         .tile_iss_valid   (tile_iss_valid),
@@ -1025,7 +1030,8 @@ module baroque_iq #(
         .mbist_draining (mbist_draining),
         .load_error     (load_error),
         .load_error_tile(load_error_tile),
-        .load_error_lane(load_error_lane)
+        .load_error_lane(load_error_lane),
+        .dispatch_gap   (dispatch_gap)
     );
 
     // Spine chains are stitched after placement

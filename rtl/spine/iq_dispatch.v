@@ -5,6 +5,8 @@ module iq_dispatch (
     input               reset,
     input               test_enable,
     input               hold,
+    input      [3:0]    gap,
+    output              gap_running,
     input      [7:0]    disp_valid,
     output reg          disp_ready,
     input      [23:0]   disp_tile,
@@ -44,6 +46,8 @@ module iq_dispatch (
     reg  [2:0]  first_lane;
     reg  [2:0]  first_tile;
     reg  [2:0]  occupied_count;
+    reg  [3:0]  gap_count_q;
+    wire        throttle;
     integer     lane;
     integer     entry;
     integer     other;
@@ -178,11 +182,26 @@ module iq_dispatch (
         end
     end
 
+    // Count the throttle gap after each taken group
+    // gap_count_q holds the cycles of the gap that remain, this one included.
+    always @(posedge clk) begin
+        if (reset) begin
+            gap_count_q <= 4'd0;
+        end else if (accept) begin
+            gap_count_q <= gap;
+        end else if (gap_count_q != 4'd0) begin
+            gap_count_q <= gap_count_q - 4'd1;
+        end
+    end
+
+    assign throttle = (accept && (gap != 4'd0)) || (gap_count_q > 4'd1);
+    assign gap_running = gap_count_q != 4'd0;
+
     always @(posedge clk) begin
         if (reset) begin
             disp_ready <= 1'b0;
         end else begin
-            disp_ready <= !hold && (occupied_count <= 3'd2);
+            disp_ready <= !hold && !throttle && (occupied_count <= 3'd2);
         end
     end
 

@@ -4,6 +4,7 @@ module iq_drain_monitor (
     input         clk,
     input         reset,
     input         disp_ready,
+    input         gap_running,
     input         group_empty,
     input  [7:0]  tile_idle,
     input  [7:0]  tile_iss_valid,
@@ -39,12 +40,13 @@ module iq_drain_monitor (
     assign inbound_busy = ~group_empty | (|crossbar_valid) | (|in_valid) | tile_input_q;
     assign outbound_busy = (|issue_valid) | (|free_valid) | (|credit_valid) | (|iss_valid) | (|rel_valid);
 
-    // Wait for disp_ready to fall as well, because a group accepted in this cycle is not yet in the buffer
+    // Wait for disp_ready to fall as well, because a group accepted in this cycle is not yet in the buffer.
+    // Wait also for a throttle gap to end, because disp_ready can rise in the cycle after its last one.
     always @(posedge clk) begin
         if (reset) begin
             drained <= 1'b0;
         end else begin
-            drained <= !disp_ready && !tile_busy && !inbound_busy && !outbound_busy;
+            drained <= !disp_ready && !gap_running && !tile_busy && !inbound_busy && !outbound_busy;
         end
     end
 
