@@ -1979,6 +1979,23 @@ module baroque_iq_tb;
     join_none
   endtask
 
+  // Start the race write at one phase of the epoch pair. A speculative op leaves the shadow
+  // buffer only at an epoch exit, so the drain of a race group depends on that phase.
+  task automatic race_fork_start(output int write_cycle);
+    do begin
+      @(posedge pclk);
+      @(cycle_done);
+    end while ((cycle - model.epoch_start) % (2 * EPOCH_CYCLES) >= 8);
+    write_cycle = cycle;
+    start_written = 0;
+    fork
+      begin
+        apb_expect_write("MBIST START in the dispatch race", ADDR_MBIST_CONTROL, 32'h1, 4'h1, 1'b0);
+        start_written = 1;
+      end
+    join_none
+  endtask
+
   // Wait for the end of the run, check its status and return the fall and rise of disp_ready
   task automatic finish_mbist(input string what, input int after, output int fall, output int rise);
     bit [31:0] data;
@@ -1998,24 +2015,56 @@ module baroque_iq_tb;
     apb_expect_read(what, ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
   endtask
 
+  // Cycles from START to the rise of disp_ready, on an empty block and for each layout and offset.
+  // These figures came from a run of this sequence on release 1.0's RTL.
+  localparam int RACE_RELEASE_LEAD = 28;
+  localparam int RACE_RELEASE_EMPTY = 647;
+  localparam int RACE_RELEASE_RISE [2][RACE_LAST - RACE_FIRST + 1] = '{
+    '{686, 658, 657, 686, 655, 654, 670, 670, 651, 650, 649},
+    '{686, 686, 686, 670, 670, 670, 670, 670, 670, 670, 670}};
+
+  int race_empty = NEVER_CYCLE;
+
+  // Check that every op of the race group issued once, before the march took the SRAMs
+  function automatic int check_race_ops(string what, int rise);
+    int k;
+    int last = NEVER_CYCLE;
+    for (int i = 0; i < 8; i++) begin
+      k = index_of(race_serial[i]);
+      if (last_issue_of(race_serial[i]) > last)
+        last = last_issue_of(race_serial[i]);
+      if (issues_of(race_serial[i]) != 1)
+        fail($sformatf("%s: %s issued %0d times", what, model.describe(k), issues_of(race_serial[i])));
+      else if (last_issue_of(race_serial[i]) >= rise - MARCH_CYCLES)
+        fail($sformatf("%s: %s issued at %0d, inside the march that ended with disp_ready at %0d",
+                       what, model.describe(k), last_issue_of(race_serial[i]), rise));
+    end
+    return last;
+  endfunction
+
   task automatic seq_mbist_dispatch_race();
     int write_cycle;
     int start_cycle;
     int target;
     int fall;
     int rise;
-    int k;
     int last;
+    int expected;
     string what;
 
     $display("[%0d] sequence MBIST START against a dispatch, offsets %0d to %0d", cycle, RACE_FIRST, RACE_LAST);
     idle(4);
 
     // Measure the time from the write to the fall of disp_ready on an empty block
-    fork_start(write_cycle);
+    race_fork_start(write_cycle);
     finish_mbist("MBIST race calibration", write_cycle, fall, rise);
     race_start_lead = fall - write_cycle;
-    $display("[%0d] MBIST race: disp_ready falls %0d cycles after the write starts", cycle, race_start_lead);
+    race_empty = rise - fall + 2;
+    $display("[%0d] MBIST race: disp_ready falls %0d cycles after the write starts, rises %0d cycles after START on an empty block",
+             cycle, race_start_lead, race_empty);
+    if (race_start_lead != RACE_RELEASE_LEAD || race_empty != RACE_RELEASE_EMPTY)
+      fail($sformatf("MBIST race on an empty block: disp_ready fell %0d cycles after the write and rose %0d after START, release 1.0 gave %0d and %0d",
+                     race_start_lead, race_empty, RACE_RELEASE_LEAD, RACE_RELEASE_EMPTY));
     if (race_start_lead - 2 - RACE_LAST < 2)
       fail($sformatf("MBIST race: START lead of %0d cycles leaves no room for the dispatch", race_start_lead));
     drain(200);
@@ -2024,7 +2073,7 @@ module baroque_iq_tb;
       for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
         what = $sformatf("MBIST race layout %0d offset %0d", layout, offset);
         stage_race_group(layout);
-        fork_start(write_cycle);
+        race_fork_start(write_cycle);
         start_cycle = write_cycle + race_start_lead - 2;
         target = start_cycle - offset;
         send_at(what, target);
@@ -2032,21 +2081,15 @@ module baroque_iq_tb;
         if (fall != start_cycle + 2)
           fail($sformatf("%s lost its timing: disp_ready fell at %0d, planned %0d", what, fall, start_cycle + 2));
         drain(200);
+        last = check_race_ops(what, rise);
+        $display("[%0d] %s: dispatched %0d, START at %0d, disp_ready %0d..%0d, last op issued at %0d, rise %0d cycles after START",
+                 cycle, what, target, start_cycle, fall, rise, last, rise - start_cycle);
 
-        // Every op issued once, before the march took the SRAMs
-        last = NEVER_CYCLE;
-        for (int i = 0; i < 8; i++) begin
-          k = index_of(race_serial[i]);
-          if (last_issue_of(race_serial[i]) > last)
-            last = last_issue_of(race_serial[i]);
-          if (issues_of(race_serial[i]) != 1)
-            fail($sformatf("%s: %s issued %0d times", what, model.describe(k), issues_of(race_serial[i])));
-          else if (last_issue_of(race_serial[i]) >= rise - MARCH_CYCLES)
-            fail($sformatf("%s: %s issued at %0d, inside the march that ended with disp_ready at %0d",
-                           what, model.describe(k), last_issue_of(race_serial[i]), rise));
-        end
-        $display("[%0d] %s: dispatched %0d, START at %0d, disp_ready %0d..%0d, last op issued at %0d", cycle,
-                 what, target, start_cycle, fall, rise, last);
+        // Compare the drain with release 1.0's, which GAP 0 must repeat
+        expected = RACE_RELEASE_RISE[layout][offset - RACE_FIRST];
+        if (rise - start_cycle != expected)
+          fail($sformatf("%s at GAP 0: disp_ready rose %0d cycles after START, release 1.0 gave %0d", what,
+                         rise - start_cycle, expected));
       end
   endtask
 
@@ -2496,6 +2539,11 @@ module baroque_iq_tb;
       fail("disp_ready low after the core reset under a waiting request");
   endtask
 
+  // Outcomes that an APB reset in a GAP write aims at
+  localparam int AIM_EITHER = 0;
+  localparam int AIM_OLD = 1;
+  localparam int AIM_WRITTEN = 2;
+
   // APB reset alone, in mid-traffic
   task automatic test_reset_apb();
     bit [31:0] data;
@@ -2537,8 +2585,10 @@ module baroque_iq_tb;
     wait (!traffic_busy);
     drain(800);
     throttle_apb_reset(5, 2);
-    for (int hold = -1; hold <= 6; hold++)
-      throttle_apb_abandon(hold);
+    throttle_apb_abandon(0, AIM_OLD);
+    throttle_apb_abandon(1, AIM_WRITTEN);
+    for (int fall = 2; fall <= 8; fall++)
+      throttle_apb_abandon(fall, AIM_EITHER);
   endtask
 
   // MBIST started during traffic
@@ -2563,6 +2613,8 @@ module baroque_iq_tb;
     int dispatched_before;
     int ready_after;
     int mbist_offsets [5] = '{2, 11, 14, 15, 16};
+    int race_gaps [4] = '{0, 1, 3, 15};
+    max_cycles = 80000;
     random_miss_percent = 20;
     fork
       random_traffic(1400, 60, 30, 40);
@@ -2621,6 +2673,11 @@ module baroque_iq_tb;
     drain(800);
     seq_mbist_held_load();
     seq_mbist_dispatch_race();
+
+    // Race a plain group at GAP 0 and at nonzero GAP values
+    foreach (race_gaps[n])
+      throttle_mbist_race(race_gaps[n]);
+    throttle_set(0);
     seq_mbist_shift_hold();
     throttle_mbist_idle();
     foreach (mbist_offsets[n])
@@ -3256,6 +3313,89 @@ module baroque_iq_tb;
       fail($sformatf("throttle across MBIST: %0d ops issued, %0d dispatched", ops, 8 * 17));
   endtask
 
+  // A group of one op for each tile, no loads and only ready sources, taken at every offset from
+  // START. No op of it waits for an epoch, so its drain does not depend on the epoch phase, which
+  // changes from one test to the next. At GAP 0 the sweep gives the drain of the ops alone. At a nonzero GAP the
+  // test must start as on a block that became empty in the later of the cycle after the gap and
+  // the cycle in which the ops left at GAP 0.
+  int plain_rise [RACE_LAST - RACE_FIRST + 1];
+
+  task automatic throttle_mbist_race(input int gap);
+    int write_cycle;
+    int start_cycle;
+    int target;
+    int rise;
+    int last;
+    int expected;
+    int after_gap;
+    int dst;
+    bit [31:0] data;
+    bit error;
+    string what;
+
+    $display("[%0d] sequence MBIST START against a plain group at GAP %0d, offsets %0d to %0d", cycle, gap,
+             RACE_FIRST, RACE_LAST);
+    if (race_empty == NEVER_CYCLE) begin
+      fail($sformatf("MBIST plain group at GAP %0d: no empty block figure to compare with", gap));
+      return;
+    end
+    throttle_set(gap);
+    idle(4);
+
+    for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++) begin
+      what = $sformatf("MBIST plain group GAP %0d offset %0d", gap, offset);
+      for (int i = 0; i < 8; i++)
+        add_op(i, 1'b0, const_tag(i), (i % 2) ? const_tag(i + 1) : -1, -1, 1'b1, race_serial[i], dst);
+      fork_start(write_cycle);
+      start_cycle = write_cycle + race_start_lead - 2;
+      target = start_cycle - offset;
+      send_at(what, target);
+
+      // Check that the gap alone holds disp_ready until the MBIST hold reaches it
+      for (int at = target + 1; at <= start_cycle + 2; at++) begin
+        @(cycle_done);
+        if (ready_high != (at > target + gap && at < start_cycle + 2))
+          fail($sformatf("%s lost its timing: disp_ready %0d at %0d, group taken at %0d, START at %0d", what,
+                         ready_high, at, target, start_cycle));
+      end
+
+      // Wait for the end of the test
+      while (ready_rise_cycle <= start_cycle + 2 && cycle < write_cycle + 2000)
+        @(cycle_done);
+      rise = ready_rise_cycle;
+      if (rise <= start_cycle + 2) begin
+        fail($sformatf("%s: disp_ready did not rise again after the test", what));
+        return;
+      end
+      wait (start_written);
+      apb_read(ADDR_STATUS, data, error);
+      if (error || data[4:1] != 4'b0010)
+        fail($sformatf("%s: STATUS after MBIST is %08h, PSLVERR %0d", what, data, error));
+      apb_expect_read(what, ADDR_MBIST_RESULT, 32'h0, 32'hFF, 1'b0);
+      drain(200);
+      last = check_race_ops(what, rise);
+
+      // Time the start from the later of the gap's end and the GAP 0 drain
+      if (gap == 0) begin
+        plain_rise[offset - RACE_FIRST] = rise - start_cycle;
+        $display("[%0d] %s: dispatched %0d, START at %0d, disp_ready rose at %0d, %0d cycles after START", cycle,
+                 what, target, start_cycle, rise, rise - start_cycle);
+        continue;
+      end
+      after_gap = race_empty + gap - 1 - offset;
+      expected = plain_rise[offset - RACE_FIRST];
+      if (after_gap > expected)
+        expected = after_gap;
+      $display("[%0d] %s: dispatched %0d, START at %0d, disp_ready rose at %0d, %0d cycles after START, %0d at GAP 0, %0d after the gap alone",
+               cycle, what, target, start_cycle, rise, rise - start_cycle, plain_rise[offset - RACE_FIRST], after_gap);
+      if (rise - start_cycle != expected)
+        fail($sformatf("%s: disp_ready rose %0d cycles after START, expected %0d (%0d at GAP 0, %0d on a block empty after the gap)",
+                       what, rise - start_cycle, expected, plain_rise[offset - RACE_FIRST], after_gap));
+    end
+    apb_expect_read($sformatf("GAP %0d after the plain groups", gap), ADDR_DISPATCH_THROTTLE, 32'(gap), 32'hFFFF_FFFF,
+                    1'b0);
+  endtask
+
   // Register access, spacing at several GAP values and writes in traffic
   task automatic seq_throttle();
     int wide [4] = '{0, 1, 3, 15};
@@ -3369,29 +3509,34 @@ module baroque_iq_tb;
     check_stream("throttle across a core reset", 1'b0, polls);
   endtask
 
-  // APB reset while a GAP write is in flight, hold pclk edges into its access phase. GAP must
-  // end with the old or the written value, whose bits all differ, and keep it. The groups taken
-  // meanwhile may use either value, in order, and must agree with the one that GAP ends with.
-  // A negative hold asserts presetn half a cycle before the setup phase, so the write is made
-  // during the reset and must not be taken.
-  task automatic throttle_apb_abandon(input int hold);
+  // APB reset while a GAP write of 10 over 5 is in flight. presetn falls at the pclk negedge
+  // numbered fall, counting from 0 half a cycle before the setup phase, 1 in the setup phase and
+  // 2 half a cycle before the access phase is sampled. The master keeps the transfer presented
+  // through the reset and drops it before presetn rises.
+  task automatic throttle_apb_abandon(input int fall, input int aim);
     bit [31:0] first;
     bit error;
     bit done = 0;
     bit took;
     int ops;
+    int released;
+    int ending = NONE;
+    int used = NONE;
+    string outcome;
 
-    $display("[%0d] sequence APB reset %0d pclk cycles into a GAP write of 10 over 5", cycle, hold);
+    $display("[%0d] sequence APB reset at pclk negedge %0d of a GAP write of 10 over 5%s", cycle, fall,
+             aim == AIM_OLD ? string'(", aimed at the old value") :
+             aim == AIM_WRITTEN ? string'(", aimed at the written value") : string'(""));
     throttle_set(5);
     model.gap_exact = 1;
     start_stream(24, 1'b0);
     repeat (30) @(cycle_done);
 
     // Drive the write by hand, and drop it at the reset
-    if (hold < 0) begin
-      @(negedge pclk);
+    @(posedge pclk);
+    @(negedge pclk);
+    if (fall == 0)
       presetn = 1'b0;
-    end
     @(posedge pclk);
     model.throttle_write_begin(32'hA, 4'h1);
     apb_psel <= 1'b1;
@@ -3400,9 +3545,12 @@ module baroque_iq_tb;
     apb_paddr <= ADDR_DISPATCH_THROTTLE;
     apb_pwdata <= {28'($urandom), 4'hA};
     apb_pstrb <= 4'h1;
+    @(negedge pclk);
+    if (fall == 1)
+      presetn = 1'b0;
     @(posedge pclk);
     apb_penable <= 1'b1;
-    for (int n = 0; n < hold && !done; n++) begin
+    for (int n = 2; n < fall && !done; n++) begin
       @(posedge pclk);
       if (apb_pready === 1'b1) begin
         done = 1;
@@ -3412,30 +3560,33 @@ module baroque_iq_tb;
         apb_penable <= 1'b0;
       end
     end
-    @(negedge pclk);
-    presetn = 1'b0;
+    if (fall >= 2) begin
+      @(negedge pclk);
+      presetn = 1'b0;
+    end
     for (int n = 0; n < 5; n++) begin
       @(posedge pclk);
-      if (hold < 0 && apb_pready !== 1'b0)
-        fail($sformatf("PREADY %b for a GAP write made during an APB reset", apb_pready));
+      if ((fall == 0 || n >= 3) && apb_pready !== 1'b0)
+        fail($sformatf("PREADY %b in an APB reset that began at pclk negedge %0d of a GAP write", apb_pready, fall));
     end
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     @(negedge pclk);
     presetn = 1'b1;
+    released = cycle;
 
     // Read GAP at once and again later
     apb_read(ADDR_DISPATCH_THROTTLE, first, error);
     took = (first == 32'hA);
-    $display("[%0d] APB reset %0d pclk cycles into a GAP write%s: GAP reads %08h", cycle, hold,
+    $display("[%0d] APB reset at pclk negedge %0d of a GAP write%s: GAP reads %08h", cycle, fall,
              done ? string'(" that had completed") : string'(""), first);
     if (error || (first != 32'h5 && !took))
-      fail($sformatf("APB reset %0d pclk cycles into a GAP write of 10 over 5: GAP reads %08h, PSLVERR %0d", hold, first,
-                     error));
+      fail($sformatf("APB reset at pclk negedge %0d of a GAP write of 10 over 5: GAP reads %08h, PSLVERR %0d", fall,
+                     first, error));
     if (done && !took)
       fail($sformatf("APB reset after a GAP write of 10 had completed: GAP reads %08h", first));
-    if (hold < 0 && took)
-      fail("GAP write of 10 made during an APB reset and dropped before it ended took effect");
+    if (fall == 0 && took)
+      fail("GAP write of 10 presented during an APB reset and dropped before it ended took effect");
     model.throttle_write_end(!took, "an APB reset abandoned without effect");
     repeat (40) @(cycle_done);
     apb_expect_read("GAP kept after an abandoned write", ADDR_DISPATCH_THROTTLE, first, 32'hFFFF_FFFF, 1'b0);
@@ -3446,6 +3597,28 @@ module baroque_iq_tb;
     if (ops != stream_last - stream_first + 1)
       fail($sformatf("throttle across an abandoned GAP write: %0d ops issued, %0d dispatched", ops,
                      stream_last - stream_first + 1));
+
+    // The last group taken before presetn rose shows the GAP that held at the end of the reset
+    foreach (stream_takes[n])
+      if (stream_takes[n] <= released)
+        ending = n;
+    if (ending != NONE && ending + 1 < stream_takes.size())
+      used = stream_takes[ending + 1] - stream_takes[ending] - 1;
+    if (used == NONE)
+      fail($sformatf("APB reset at pclk negedge %0d of a GAP write lost its timing: no gap ran across the end of the reset at %0d; groups at%s",
+                     fall, released, take_list(0, 24)));
+    else if (first != 32'(used))
+      fail($sformatf("APB reset at pclk negedge %0d of a GAP write: the first read after it gave GAP %0d, but the group taken at %0d before presetn rose at %0d started a gap of %0d",
+                     fall, first, stream_takes[ending], released, used));
+
+    // Check that the race produced the outcome it was built for
+    outcome = done ? "completed" : took ? "took effect" : "had no effect";
+    if ((aim == AIM_OLD && (done || took)) || (aim == AIM_WRITTEN && (done || !took)))
+      fail($sformatf("APB reset at pclk negedge %0d of a GAP write lost its timing: the write %s, aimed at GAP %0d while in flight",
+                     fall, outcome, aim == AIM_OLD ? 5 : 10));
+    else
+      $display("[%0d] APB reset at pclk negedge %0d of a GAP write: the write %s, GAP %0d at the end of the reset",
+               cycle, fall, outcome, used);
   endtask
 
   // APB reset alone in a stream: GAP and the spacing carry on, and the domain serves a read at once
