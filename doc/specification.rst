@@ -1045,6 +1045,126 @@ high. The outline below replaces the first estimate of 356 um by 229 um.
 
 The top routes signals on M1 to M7. M8 and M9 carry power only.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 both levels carry spare cells, so that a later fix can be
+made in the metal layers alone, with the base layers of release 2.0 kept. The
+spares stand in groups on a grid of windows at most 40 um wide and 40 um
+high, laid over the free rows of the level (the rows with macros and
+blockages cut out). Each group is placed at the centre of the free rows of
+its window, so that every cell of the level has a group within about 20 um in
+x and in y. The grid is laid regardless of cell density. In the spine, most
+cells crowd into the west half, because the dispatch input register, the
+group buffer and the crossbar sit next to the dispatch pins at the west end,
+and the east half holds the wires of the issue paths more than cells. The
+spares still reach the east half at the same pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Level
+     - Free rows
+     - Windows
+     - Groups
+   * - tile
+     - 95.90 um by 95.85 um (the core)
+     - 3 x 3, 31.97 um by 31.95 um
+     - 9, every cell within 16 um
+   * - spine
+     - 422.06 um by 75.60 um, less the SRAMs
+     - 11 x 2, 38.37 um by 37.80 um
+     - 22, every cell within 19 um
+
+A group holds 20 cells of the design's own standard-Vt kinds and two tie
+cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``INVx1``
+     - 3
+     - polarity, and Q from the flops' QN
+   * - ``BUFx2``
+     - 1
+     - a weak or long net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input terms
+   * - ``AND3x1``, ``AND4x1``, ``OR3x1``, ``OR4x1``
+     - 1 each
+     - a condition that gains a term
+   * - ``AO21x1``, ``AO22x1``, ``AO32x1``, ``OA21x2``, ``OA211x2``
+     - 1 each
+     - next-state logic with reset
+   * - ``XOR2x1``
+     - 1
+     - a compare or a parity bit
+   * - ``SDFHx1``
+     - 2
+     - a new state bit
+   * - ``TIELOx1``
+     - 2
+     - the tied inputs, 25 at most each
+
+The kinds are those that the release 1.1 throttle change used (inverters,
+AND and OR gates of three to five inputs, AO and OA gates and scan flops),
+and the counts follow three worked cases of a metal-only fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Case
+     - Cells of the fix
+     - One group serves
+   * - an enable of the wrong polarity
+     - one ``INVx1`` between the enable's driver and its load
+     - 3 fixes
+   * - a valid or ready condition that misses a term (``a & b`` becomes
+       ``a & b & c``, or an OR gains a term)
+     - one ``AND3x1``, ``AND4x1``, ``OR3x1`` or ``OR4x1`` in place of the
+       driver's load, or a ``NAND2x1`` and a ``NOR2x1`` where the sense is
+       inverted
+     - 4 fixes, and 2 more from the two-input pairs
+   * - a one-bit state register added with its reset (set, clear and
+       synchronous reset)
+     - one ``SDFHx1``, one ``NOR2x1`` for ``q & ~clear`` from QN, one
+       ``OA21x2`` or ``OA211x2`` for ``(set | q & ~clear) & rst_n``, and an
+       ``INVx1`` where the true output is needed
+     - 2 registers
+
+A fix reaches the group of its own window within 16 um (tile) or 19 um
+(spine), and up to three neighbouring groups within about 50 um, so a fix
+near any cell can use about four times the figures above without a long
+wire. A change of the size of the throttle (179 cells and 13 flops) is beyond
+the spares, and needs a new base.
+
+Every input of a spare gate and the D input of a spare flop are tied low
+through the group's tie cells, and each tie cell takes at most 25 inputs (a
+group has 49), so that the tie nets stay within the group. Gate outputs are
+left open. The spare gates and tie cells are inserted after global placement,
+before the scan chains are stitched, and are marked ``dont_touch``, so that
+repair, legalization and the clock tree keep them. The tree builder takes no
+``dont_touch`` sink, so the spare flops are left free. They are connected to
+the level's main clock net before the tree is built (``clk`` in the tile, the
+spine clock multiplexer's output in the spine), become ordinary sinks of the
+tree, and are stitched into the chains of that clock root by location,
+scan enable on ``scan_en``. A metal-only fix that uses a spare flop rewires
+its D input and its QN output and leaves CLK, SE and SI as they are, so the
+design stays full scan, and the chain keeps its length and its phase. The
+chains hold 553 flops at most in the tile (9 chains, 4,973 flops) and at most
+560 in the spine's 12 core chains.
+
+The spares are 198 cells in the tile (18 flops) and 484 in the spine (44
+flops), 0.42% and about 1.05% of the placed cells, against at most 2%. The
+sizes compared with the estimates count the design's cells alone.
+
 Power grid and IR drop
 ----------------------
 

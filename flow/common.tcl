@@ -29,6 +29,18 @@ set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*}
 
+# Spare cell groups
+# The content covers the worked cases of the specification's floorplan section. One tie cell
+# holds at most 25 inputs, so that its net stays within a few microns.
+set spare_pitch_limit 40.0
+set spare_content {INVx1 3 BUFx2 1 NAND2x1 2 NOR2x1 2 AND3x1 1 AND4x1 1 OR3x1 1 OR4x1 1
+  AO21x1 1 AO22x1 1 AO32x1 1 OA21x2 1 OA211x2 1 XOR2x1 1 SDFHx1 2}
+set spare_vt R
+set spare_tie TIELOx1
+set spare_tie_loads 25
+set spare_row_width 3.0
+set spare_halo 1.08
+
 # Read kit views plus any macro views of the level
 proc read_views {macro_lefs macro_libs} {
   source $::platform_dir/liberty_suppressions.tcl
@@ -58,5 +70,17 @@ proc save_stage {dir stage} {
   write_db $dir/$stage.odb
   write_def $dir/$stage.def
   write_verilog $dir/$stage.v
+  write_spare_list $dir/$stage.spares
   puts "saved $dir/$stage.odb, $dir/$stage.def and $dir/$stage.v"
+}
+
+# List the spare cells with their dont_touch flags, which DEF does not carry
+proc write_spare_list {path} {
+  set handle [open $path w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      puts $handle "[$inst getName] [[$inst getMaster] getName] [expr {[$inst isDoNotTouch] ? 1 : 0}]"
+    }
+  }
+  close $handle
 }

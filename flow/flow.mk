@@ -15,7 +15,7 @@ TOP_SDC ?= constraints/baroque_iq.func.sdc
 TOP_BUILD ?= build/top
 export FLOW_THREADS TILE_NETLIST TILE_SDC TILE_SHIFT_SDC TILE_BUILD TOP_NETLIST TOP_SDC TOP_BUILD
 
-FLOW_SHARED := flow/common.tcl flow/pins.tcl flow/report.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+FLOW_SHARED := flow/common.tcl flow/pins.tcl flow/report.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl
 TILE_SETTINGS := flow/tile/settings.tcl $(FLOW_SHARED)
 TILE_CLOSING := flow/closing.tcl flow/tile/closure_settings.tcl $(TILE_SDC) $(TILE_SHIFT_SDC) constraints/iq_tile.ports.sdc
 TOP_SETTINGS := flow/top/settings.tcl $(FLOW_SHARED)
@@ -241,7 +241,7 @@ $(TOP_BUILD)/route.png: $(TOP_BUILD)/final.odb flow/picture.tcl
 PICTURES := $(BUILD)/pictures
 PICTURE_LEF_FILES := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
-PICTURE_NAMES := iq_tile_place baroque_iq_place baroque_iq_route baroque_iq_floorplan
+PICTURE_NAMES := iq_tile_place baroque_iq_place baroque_iq_route baroque_iq_floorplan iq_tile_floorplan
 
 layout-pictures: $(addprefix $(PICTURES)/,$(addsuffix .png,$(PICTURE_NAMES)))
 
@@ -264,10 +264,18 @@ $(PICTURES)/baroque_iq_place.png: $(TOP_BUILD)/place.odb flow/picture.tcl
 
 $(PICTURES)/baroque_iq_floorplan.png: $(TOP_BUILD)/final.def $(TILE_BUILD)/iq_tile.lef flow/floorplan_picture.py
 	@mkdir -p $(@D)
-	python3 flow/floorplan_picture.py $(TOP_BUILD)/final.def $@ $(addprefix --lef ,$(PICTURE_LEF_FILES) $(TILE_BUILD)/iq_tile.lef)
+	python3 flow/floorplan_picture.py $(TOP_BUILD)/final.def $@ --highlight spare_ \
+	  $(addprefix --lef ,$(PICTURE_LEF_FILES) $(TILE_BUILD)/iq_tile.lef)
 
-# Floorplan, scan and layer targets of both placed levels
-layout-check: $(TILE_BUILD)/place.odb $(TOP_BUILD)/place.odb
+# The tile's floorplan, with its spare groups in red
+$(PICTURES)/iq_tile_floorplan.png: $(TILE_BUILD)/final.def flow/floorplan_picture.py
+	@mkdir -p $(@D)
+	python3 flow/floorplan_picture.py $(TILE_BUILD)/final.def $@ --highlight spare_ $(addprefix --lef ,$(PICTURE_LEF_FILES))
+
+# Floorplan, scan and layer targets of both placed levels, and the spare targets again on the routed ones
+layout-check: $(TILE_BUILD)/place.odb $(TOP_BUILD)/place.odb $(TILE_BUILD)/final.odb $(TOP_BUILD)/final.odb
 	python3 scripts/check_targets.py tile $(TILE_BUILD)/place.def
 	python3 scripts/check_targets.py top $(TOP_BUILD)/place.def
+	python3 scripts/check_targets.py tile $(TILE_BUILD)/final.def --spares-only
+	python3 scripts/check_targets.py top $(TOP_BUILD)/final.def --spares-only
 	python3 scripts/vt_mix.py $(TILE_BUILD)/place.def $(TOP_BUILD)/place.def

@@ -290,7 +290,7 @@ proc stitch_scan_chains {limit exclude_patterns first_stage_patterns} {
     set removed 0
     foreach inst [$block getInsts] {
       set master_name [[$inst getMaster] getName]
-      if {![regexp {^(TIE|BUF)} $master_name]} {
+      if {![regexp {^(TIE|BUF)} $master_name] || [$inst isDoNotTouch]} {
         continue
       }
       set used 0

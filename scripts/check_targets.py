@@ -18,6 +18,7 @@ DEF_ORIENT = {"N": "R0", "W": "R90", "S": "R180", "E": "R270",
               "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 FLOW_CELL = re.compile(r"^(place|rebuffer|split|clone|wire|load_slew|max_cap|max_length|"
                        r"gate_clone|input|output|hold|scan_out_buffer_)[0-9_]")
+SPARE_CELL = re.compile(r"^spare_(c(\d+)r(\d+))_")
 BLOCK_EDGES = {
     "west": ["disp_*"],
     "east": ["iss_*", "rel_*", "lp_*"],
@@ -222,6 +223,7 @@ def check_utilization(report, design, macros, settings):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = 0.0
     design_area = 0.0
+    spare_area = 0.0
     all_area = 0.0
     for name, component in design["components"].items():
         macro = macros.get(component["master"])
@@ -234,14 +236,18 @@ def check_utilization(report, design, macros, settings):
         all_area += area
         if component["master"].startswith(("TAPCELL", "FILLER", "DECAP")) or FLOW_CELL.match(name):
             continue
+        if SPARE_CELL.match(name):
+            spare_area += area
+            continue
         design_area += area
     free = core_area - macro_area
     low = float(settings["utilization_min"])
     high = float(settings["utilization_max"])
     utilization = design_area / free
-    report.check("utilization", low <= utilization <= high,
+    with_spares = (design_area + spare_area) / free
+    report.check("utilization", low <= utilization <= high and low <= with_spares <= high,
                  f"{100 * utilization:.2f}% of {free:.1f} um2 from the netlist's cells after the scan swap, "
-                 f"range {100 * low:.0f}% to {100 * high:.0f}%")
+                 f"{100 * with_spares:.2f}% with the spare cells, range {100 * low:.0f}% to {100 * high:.0f}%")
     placed_limit = float(settings["placed_utilization_limit"])
     report.check("placed utilization", all_area / free <= placed_limit,
                  f"{100 * all_area / free:.2f}% with taps and repair buffers, limit {100 * placed_limit:.0f}%")
@@ -561,12 +567,172 @@ def check_chains(report, design, macros, settings, level):
     report.check("chain count", len(chains) >= needed, f"{len(chains)} chains for {len(flops)} flops, {needed} needed at {plan}")
 
 
+def read_spare_list(path, design):
+    """Return the spare cells' masters and dont_touch flags, which the flow lists beside its DEF"""
+    entries = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 3 or words[2] not in ("0", "1") or not SPARE_CELL.match(words[0]):
+                raise Failure(f"{path}:{number} cannot be read: {line.strip()}")
+            entries[words[0]] = {"master": words[1], "dont_touch": words[2] == "1"}
+    in_def = {name for name in design["components"] if SPARE_CELL.match(name)}
+    if set(entries) != in_def:
+        raise Failure(f"{path} lists {len(entries)} spare cells and the DEF holds {len(in_def)}")
+    return entries
+
+
+def check_spares(report, design, macros, settings, spare_path):
+    entries = read_spare_list(spare_path, design)
+    netlist = Netlist(design, macros)
+    vt = settings["spare_vt"]
+    tie_master = f"{settings['spare_tie']}_ASAP7_75t_{vt}"
+    tie_limit = int(settings["spare_tie_loads"])
+    pitch_limit = float(settings["spare_pitch_limit"])
+    words = settings["spare_content"].split()
+    content = {f"{kind}_ASAP7_75t_{vt}": int(count) for kind, count in zip(words[0::2], words[1::2])}
+
+    # Group the spare cells
+    groups = defaultdict(list)
+    for name in entries:
+        groups[SPARE_CELL.match(name).group(1)].append(name)
+    report.check("spare groups", bool(groups), f"{len(groups)} groups")
+    if not groups:
+        return
+
+    # Compare each group's content with the settings
+    # Spare flops are not dont_touch, so timing repair may resize them like any other flop, and a flop of
+    # another drive strength of its kind counts as the one that was placed.
+    def kind(master):
+        return re.sub(r"x\d+(_ASAP7)", r"x1\1", master) if "SI" in macros[master]["pins"] else master
+
+    wrong = []
+    for group, names in sorted(groups.items()):
+        counts = defaultdict(int)
+        for name in names:
+            master = design["components"][name]["master"]
+            if master != tie_master:
+                counts[kind(master)] += 1
+        if dict(counts) != content:
+            wrong.append(group)
+    per_group = sum(content.values())
+    report.check("spare content", not wrong, f"each group holds {per_group} cells of {len(content)} kinds besides its tie cells"
+                 + (f"; differs in {', '.join(wrong[:5])}" if wrong else ""))
+
+    # Check that inputs are tied low within the group and outputs are open
+    loose = []
+    tie_loads = defaultdict(int)
+    for name, entry in entries.items():
+        master = design["components"][name]["master"]
+        group = SPARE_CELL.match(name).group(1)
+        pins = macros[master]["pins"]
+        is_flop = "SI" in pins
+        if master == tie_master:
+            continue
+        for pin, info in pins.items():
+            if pin in ("VDD", "VSS"):
+                continue
+            net = netlist.pin_net.get((name, pin))
+            if info["direction"] == "OUTPUT":
+                loads = [c for c in design["nets"].get(net, []) if c != (name, pin)] if net else []
+                if loads and not is_flop:
+                    loose.append(f"{name}/{pin} drives {len(loads)} pins")
+                continue
+            if is_flop and pin in ("CLK", "SE", "SI"):
+                continue
+            driver = netlist.drivers.get(net) if net else None
+            if driver is None or not driver[0].startswith(f"spare_{group}_") or design["components"][driver[0]]["master"] != tie_master:
+                loose.append(f"{name}/{pin} is not on a tie cell of its group")
+                continue
+            tie_loads[driver[0]] += 1
+    over = [tie for tie, count in tie_loads.items() if count > tie_limit]
+    report.check("spare ties", not loose and not over,
+                 f"{sum(tie_loads.values())} inputs on {len(tie_loads)} tie cells, at most {max(tie_loads.values(), default=0)} "
+                 f"a tie cell (limit {tie_limit}), gate outputs open"
+                 + ("; " + ", ".join((loose + [f"{tie} over the limit" for tie in over])[:5]) if loose or over else ""))
+
+    # Check dont_touch on gates and tie cells, and the clock of the flops
+    touchable = sorted(name for name, entry in entries.items()
+                       if "SI" not in macros[design["components"][name]["master"]]["pins"] and not entry["dont_touch"])
+    report.check("spare dont_touch", not touchable, f"every spare gate and tie cell is dont_touch"
+                 + (f"; {len(touchable)} are not, such as {touchable[0]}" if touchable else ""))
+    flops = [name for name in entries if "SI" in macros[design["components"][name]["master"]]["pins"]]
+    roots = defaultdict(int)
+    for name, component in design["components"].items():
+        if is_scan_flop(macros, component["master"]) and not SPARE_CELL.match(name):
+            roots[netlist.clock_root(name)] += 1
+    main_root = max(roots, key=roots.get) if roots else None
+    off_clock = [name for name in flops if netlist.clock_root(name) != main_root]
+    report.check("spare flops", bool(flops) and not off_clock,
+                 f"{len(flops)} spare flops clocked from {main_root}, the root of {roots.get(main_root, 0)} flops"
+                 + (f"; {len(off_clock)} are not, such as {off_clock[0]}" if off_clock else ""))
+
+    # Measure the reach of the groups over the level's cells
+    centres = {}
+    cells = []
+    for name, component in design["components"].items():
+        macro = macros.get(component["master"])
+        if macro is None or macro["class"] == "BLOCK" or component["status"] == "UNPLACED":
+            continue
+        centre = (component["x"] + macro["size"][0] / 2, component["y"] + macro["size"][1] / 2)
+        match = SPARE_CELL.match(name)
+        if match:
+            centres.setdefault(match.group(1), []).append(centre)
+        elif not component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
+            cells.append(centre)
+    centres = {group: (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+               for group, points in centres.items()}
+    points = list(centres.values())
+    worst = 0.0
+    for x, y in cells:
+        worst = max(worst, min(max(abs(x - gx), abs(y - gy)) for gx, gy in points))
+    reach = pitch_limit / 2
+    report.check("spare reach", worst <= reach + 2,
+                 f"every cell has a group within {worst:.1f} um in x and in y, target about {reach:.0f} um (at most {reach + 2:.0f})")
+
+    # Rebuild the grid of windows over the free rows from the groups' column and row indices
+    x_min, y_min, x_max, y_max = core_box(design)
+    columns = max(int(SPARE_CELL.match(f"spare_{g}_").group(2)) for g in groups) + 1
+    grid_rows = max(int(SPARE_CELL.match(f"spare_{g}_").group(3)) for g in groups) + 1
+    pitch_x = (x_max - x_min) / columns
+    pitch_y = (y_max - y_min) / grid_rows
+    outside = []
+    for group, (gx, gy) in centres.items():
+        column, row = (int(v) for v in SPARE_CELL.match(f"spare_{group}_").groups()[1:])
+        wx1, wy1 = x_min + column * pitch_x, y_min + row * pitch_y
+        if not (wx1 - 2 <= gx <= wx1 + pitch_x + 2 and wy1 - 2 <= gy <= wy1 + pitch_y + 2):
+            outside.append(group)
+    empty = []
+    for column in range(columns):
+        for row in range(grid_rows):
+            if f"c{column:02d}r{row}" in groups:
+                continue
+            wx1, wy1 = x_min + column * pitch_x, y_min + row * pitch_y
+            if any(r[0] < wx1 + pitch_x and r[2] > wx1 and wy1 <= r[1] < wy1 + pitch_y for r in design["rows"]):
+                empty.append(f"c{column:02d}r{row}")
+    report.check("spare pitch", pitch_x <= pitch_limit and pitch_y <= pitch_limit and not outside and not empty,
+                 f"{columns} x {grid_rows} windows of {pitch_x:.2f} x {pitch_y:.2f} um over the rows, limit {pitch_limit:.0f} um, "
+                 f"each group in its window" + (f"; outside: {', '.join(outside[:5])}" if outside else "")
+                 + (f"; windows with rows and no group: {', '.join(empty[:5])}" if empty else ""))
+
+    # Count the spare share of the placed cells
+    placed = sum(1 for c in design["components"].values()
+                 if c["status"] != "UNPLACED" and macros.get(c["master"], {}).get("class") != "BLOCK"
+                 and not c["master"].startswith(("TAPCELL", "FILLER", "DECAP")))
+    share = len(entries) / placed if placed else 1.0
+    report.check("spare share", share <= 0.02,
+                 f"{len(entries)} spare cells ({len(flops)} flops) of {placed} placed cells, {placed - len(entries)} without spares, "
+                 f"{100 * share:.2f}% (limit 2%), taps, fill and decaps left out")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", nargs="?", choices=sorted(LEVELS) + sorted(LEVEL_NAMES))
     parser.add_argument("def_file", nargs="?")
     parser.add_argument("--level", dest="level_option", choices=sorted(LEVELS) + sorted(LEVEL_NAMES))
     parser.add_argument("--def", dest="def_option")
+    parser.add_argument("--spares", help="spare list beside the DEF (default: the DEF's name with .spares)")
+    parser.add_argument("--spares-only", action="store_true", help="check the spare targets alone, as on a routed DEF")
     args = parser.parse_args()
     args.level = LEVEL_NAMES.get(args.level_option or args.level, args.level_option or args.level)
     args.def_file = args.def_option or args.def_file
@@ -582,6 +748,11 @@ def main():
         print(f"reading {len(lefs)} LEF files and {args.def_file}", flush=True)
         macros = read_lef(lefs)
         design = read_def(args.def_file, float(settings["row_height"]))
+        spare_path = args.spares or re.sub(r"\.def$", "", args.def_file) + ".spares"
+        if args.spares_only:
+            check_spares(report, design, macros, settings, spare_path)
+            print(f"{report.failures} failed", flush=True)
+            return 1 if report.failures else 0
         core = check_utilization(report, design, macros, settings) if args.level == "tile" else core_box(design)
         if args.level == "tile":
             check_square(report, design, core, settings)
@@ -592,6 +763,7 @@ def main():
             check_block_pins(report, design, settings, spine)
         check_layers(report, design, settings, args.level)
         check_chains(report, design, macros, settings, args.level)
+        check_spares(report, design, macros, settings, spare_path)
     except (Failure, OSError, KeyError, ValueError, AttributeError, IndexError, ZeroDivisionError) as error:
         print(f"FAIL could not finish: {type(error).__name__}: {error}", flush=True)
         return 2

@@ -125,6 +125,18 @@ def join_chains(text):
     return text[:section.start(1)] + "\n".join(entries) + text[section.end(1):]
 
 
+def untie_spare(text):
+    """Move input A of the first NAND2 of the centre spare group from its tie net onto scan_en"""
+    section = def_section(text, "NETS")
+    body = section.group(1)
+    pin = " ( spare_c01r1_nand2x1_0 A )"
+    if body.count(pin) != 1:
+        raise BuildError(f"{pin.strip()} is not on exactly one net")
+    body = body.replace(pin, "")
+    body = replace_once(body, r"^(\s*- scan_en \( PIN scan_en \))", r"\1" + pin, "the scan_en net")
+    return text[:section.start(1)] + body + text[section.end(1):]
+
+
 def flip_tile(text, tile):
     match = re.search(rf"^(\s*- {tile} \S+ \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )(\S+) ;", text, re.M)
     if not match:
@@ -347,10 +359,12 @@ def main():
     print(f"selftest: copying the inputs into {inputs}", flush=True)
     sources = {
         "tile_def": (f"{args.tile_build}/global_place.def", "tile/global_place.def"),
+        "tile_spares": (f"{args.tile_build}/global_place.spares", "tile/global_place.spares"),
         "tile_netlist": (f"{args.tile_build}/final.v", "tile/final.v"),
         "tile_ss_spef": (f"{args.tile_build}/iq_tile_ss.spef", "tile/iq_tile_ss.spef"),
         "tile_ff_spef": (f"{args.tile_build}/iq_tile_ff.spef", "tile/iq_tile_ff.spef"),
         "top_def": (f"{args.top_build}/final.def", "top/final.def"),
+        "top_spares": (f"{args.top_build}/final.spares", "top/final.spares"),
         "top_netlist": (f"{args.top_build}/final.v", "top/final.v"),
         "bumps_vdd": (f"{args.top_build}/bumps_VDD.csv", "top/bumps_VDD.csv"),
         "bumps_vss": (f"{args.top_build}/bumps_VSS.csv", "top/bumps_VSS.csv"),
@@ -447,18 +461,27 @@ def main():
              r"could not finish: .*No such file"),
         Case("targets_tile_die", "check_targets.py", "bad", f"DIEAREA of the tile widened by {STEP} um on the east side",
              lambda: ["python3", "scripts/check_targets.py", "tile",
-                      edited("targets_tile_die", "tile_def", widen_die, "tile.def")],
+                      edited("targets_tile_die", "tile_def", widen_die, "tile.def"),
+                      "--spares", need(copies["tile_spares"])],
              r"^FAIL die:"),
         Case("targets_tile_chain", "check_targets.py", "bad",
              "chain 1 fed from the end of chain 0 and scan_out[0] strapped to scan_in[0], as if one chain too few were stitched",
              lambda: ["python3", "scripts/check_targets.py", "tile",
-                      edited("targets_tile_chain", "tile_def", join_chains, "tile.def")],
+                      edited("targets_tile_chain", "tile_def", join_chains, "tile.def"),
+                      "--spares", need(copies["tile_spares"])],
              r"^FAIL chain length: longest ([6-9]\d\d|\d{4,}) flops"),
+        Case("targets_tile_spare_tie", "check_targets.py", "bad",
+             "input A of a spare NAND2 of the centre group moved from its tie net onto scan_en",
+             lambda: ["python3", "scripts/check_targets.py", "tile",
+                      edited("targets_tile_spare_tie", "tile_def", untie_spare, "tile.def"),
+                      "--spares", need(copies["tile_spares"])],
+             r"^FAIL spare ties:.*spare_c01r1_nand2x1_0/A is not on a tie cell"),
         Case("targets_top_good", "check_targets.py", "good", "routed block DEF",
              lambda: ["python3", "scripts/check_targets.py", "top", need(copies["top_def"])]),
         Case("targets_top_orient", "check_targets.py", "bad", "u_tile5 of the south row placed unflipped (FS turned to N)",
              lambda: ["python3", "scripts/check_targets.py", "top",
-                      edited("targets_top_orient", "top_def", lambda text: flip_tile(text, "u_tile5"), "top.def")],
+                      edited("targets_top_orient", "top_def", lambda text: flip_tile(text, "u_tile5"), "top.def"),
+                      "--spares", need(copies["top_spares"])],
              r"^FAIL tile orientation:.*u_tile5"),
 
         # Threshold-voltage mix
