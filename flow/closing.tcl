@@ -112,6 +112,42 @@ proc buffer_by_grid {iterms bins fanout cell name} {
   return $inputs
 }
 
+# Replace a scan enable tree that placement's repair left as a chain by a grid tree
+# The functional SDC holds scan_en by case analysis, so no repair sees these nets under it.
+# read_sdc adds to the constraints in force, which is why the case analysis is lifted by hand.
+proc rebuild_scan_enable_tree {depth_limit leaf_bins leaf_fanout leaf_cell branch_bins branch_fanout branch_cell
+                               root_cell shift_sdc sdc} {
+  set block [ord::get_db_block]
+  set chain [fanout_buffers [[$block findBTerm scan_en] getNet]]
+  set depth [tcl::mathfunc::max 0 {*}[lmap entry $chain {lindex $entry 1}]]
+  puts "scan_en: $depth buffer levels, [llength $chain] buffers"
+  if {$depth <= $depth_limit} {
+    return
+  }
+  remove_buffers {*}[lmap entry $chain {lindex $entry 0}]
+  set loads [[[$block findBTerm scan_en] getNet] getITerms]
+  set leaves [buffer_by_grid $loads $leaf_bins $leaf_fanout $leaf_cell scan_en_leaf]
+  set branches [buffer_by_grid $leaves $branch_bins $branch_fanout $branch_cell scan_en_branch]
+  insert_buffer -buffer_cell $root_cell -net [get_nets -of_objects [get_ports scan_en]] \
+    -buffer_name scan_en_root -net_name scan_en_root
+
+  # Repair slew on the tree under the shift constraints
+  read_sdc $shift_sdc
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  repair_design
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+
+  set chain [fanout_buffers [[$block findBTerm scan_en] getNet]]
+  set depth [tcl::mathfunc::max 0 {*}[lmap entry $chain {lindex $entry 1}]]
+  puts "scan_en: rebuilt as $depth buffer levels, [llength $chain] buffers, [llength $loads] loads"
+  if {$depth > $depth_limit} {
+    error "the scan enable tree still has $depth levels"
+  }
+}
+
 # Setup and hold slack of a mode at each corner, as lines of a summary
 proc timing_summary {mode corners} {
   set lines {}

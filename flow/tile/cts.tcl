@@ -44,38 +44,8 @@ set_propagated_clock [all_clocks]
 # Rebuild the scan enable tree if placement chained it
 # Placement's repair buffers scan_en for slew alone, as a chain (ten deep, 1.3 ns at SS), which
 # breaks the 1 ns that shift mode leaves the tile. A grid tree replaces it.
-set block [ord::get_db_block]
-set chain [fanout_buffers [[$block findBTerm scan_en] getNet]]
-set depth [tcl::mathfunc::max 0 {*}[lmap entry $chain {lindex $entry 1}]]
-puts "scan_en: $depth buffer levels, [llength $chain] buffers"
-if {$depth > $scan_enable_depth} {
-  remove_buffers {*}[lmap entry $chain {lindex $entry 0}]
-  set loads [[[$block findBTerm scan_en] getNet] getITerms]
-  set leaves [buffer_by_grid $loads $scan_enable_leaf_bins $scan_enable_leaf_fanout $scan_enable_leaf_cell \
-    scan_en_leaf]
-  set branches [buffer_by_grid $leaves $scan_enable_branch_bins $scan_enable_branch_fanout \
-    $scan_enable_branch_cell scan_en_branch]
-  insert_buffer -buffer_cell $scan_enable_root_cell -net [get_nets -of_objects [get_ports scan_en]] \
-    -buffer_name scan_en_root -net_name scan_en_root
-
-  # Repair slew on the tree under the shift constraints
-  # The functional SDC holds scan_en by case analysis, so no repair sees these nets under it.
-  # read_sdc adds to the constraints in force, which is why the case analysis is lifted by hand.
-  read_sdc $shift_sdc
-  unset_case_analysis [get_ports scan_en]
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  repair_design
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-
-  set chain [fanout_buffers [[$block findBTerm scan_en] getNet]]
-  set depth [tcl::mathfunc::max 0 {*}[lmap entry $chain {lindex $entry 1}]]
-  puts "scan_en: rebuilt as $depth buffer levels, [llength $chain] buffers, [llength $loads] loads"
-  if {$depth > $scan_enable_depth} {
-    error "the scan enable tree still has $depth levels"
-  }
-}
+rebuild_scan_enable_tree $scan_enable_depth $scan_enable_leaf_bins $scan_enable_leaf_fanout $scan_enable_leaf_cell \
+  $scan_enable_branch_bins $scan_enable_branch_fanout $scan_enable_branch_cell $scan_enable_root_cell $shift_sdc $sdc
 
 # Repair setup and hold at both corners
 estimate_parasitics -placement

@@ -24,6 +24,7 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 
 # Scan enable tree
 set scan_enable_fanout 64
+set scan_enable_logic_cell BUFx8_ASAP7_75t_R
 
 # Timing repair, in ps
 set setup_margin 0

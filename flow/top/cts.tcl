@@ -166,6 +166,43 @@ if {$scan_enable_loads > $scan_enable_fanout} {
   puts "scan_en now drives [$scan_enable_net getITermCount] pins from the port"
 }
 
+# Give the tiles and the phase generator a scan enable branch of their own
+# Placement's repair buffers scan_en as one chain for all its loads. A dozen buffers deep, it put the
+# phase generator's ring, clocked by scan_clk itself, 360 ps past its shift-mode budget. The loads
+# other than flop SE pins move to a buffer at the port, and repair then buffers that branch for slew,
+# with the case analysis on scan_en lifted by hand.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set pending [list $scan_enable_net]
+set logic_loads {}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[[$iterm getMTerm] getName] ne "SE"} {
+      lappend logic_loads $iterm
+    }
+  }
+}
+foreach iterm $logic_loads {
+  $iterm disconnect
+  $iterm connect $scan_enable_net
+}
+set logic_pins [lmap iterm $logic_loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+insert_buffer -buffer_cell $scan_enable_logic_cell -load_pins $logic_pins -buffer_name scan_en_logic \
+  -net_name scan_en_logic
+puts "scan_en: [llength $logic_loads] loads other than SE pins on a branch of their own"
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
 # Repair setup and hold at both corners
 estimate_parasitics -placement
 repair_design
