@@ -832,8 +832,9 @@ The design is full scan, with each chain on one phase and at most 600 flops a
 chain. Chains are planned at 560 flops at most, which leaves room for ECO
 flops. ``TILE_CHAINS`` is the tile's flop count at the chosen depth over 560,
 rounded up, and is fixed in the tile's LEF. At depth 8 the tile has 4,955
-flops, so ``TILE_CHAINS`` is 9, and the tile global placement run puts 551
-flops on the longest chain. The spine has about 6,700 scan flops. A chain
+flops, so ``TILE_CHAINS`` is 9. With its 18 spare flops the tile has 4,973
+scan flops, and the longest chain holds 553. The spine has 6,751 scan flops,
+44 of them spares, and its longest chain holds 559. A chain
 holds flops of one clock root only, so the flops on the spine's root take 12
 chains and the APB domain's flops one more, and ``SCAN_CHAINS`` = 8 x 9 + 13 =
 85.

@@ -7,7 +7,10 @@ and scripts are unchanged, so ``make`` still builds release 1.0. The RTL and
 bench changes are the patch ``eco/dispatch_throttle.patch``, which
 ``make eco-sources`` applies to a copy in ``build/eco/src/``. All runs below
 are on the build of the clean run of commit e45d405 (*Sign-off from a clean
-checkout*), with the release's ``build/top/final.odb`` as the start.
+checkout*), with the release's ``build/top/final.odb`` as the start. The
+patch, the ``eco-*`` make targets and the ECO's sign-off configuration named
+below are those of commit b6e93f4. Release 2.0 folded the patch into the RTL
+and removed them from the build, and ``flow/eco/`` keeps the scripts.
 
 Steps
 -----
@@ -228,9 +231,10 @@ Other figures:
      - 12 of 12 in 67 s, MBIST 2 of 2, with the throttle sequences
 
 ``make equiv-eco`` proved the ECO's final netlist equal to the patched RTL
-(eqcheck, EQUIVALENT), and ``make equiv-eco-fault`` turned the patch's gate
+(the equivalence step of ``tools/``, verdict equivalent), and
+``make equiv-eco-fault`` turned the patch's gate
 ``eco__31748_`` from OR2 into AND2 in a copy, which the same proof found
-NOT-EQUIVALENT, as it must. Sign-off's ``equiv`` and ``rtl`` pass on the ECO.
+not equivalent, as it must. Sign-off's ``equiv`` and ``rtl`` pass on the ECO.
 ``make eco-layout-check`` passes every floorplan and scan target of the
 block.
 

@@ -134,3 +134,40 @@ No case was proved on the whole block with the tiles flattened. The mutant
 netlist of the sign-off command was not compared directly, and the patches
 were written by reading it. The check of 107 ignores metastability and any
 skew between ``command_select_q`` and its read in the core domain.
+
+Release 2.0
+-----------
+
+The throttle changes the spine, which the proof of mutant 9 joins, so
+``make mutant-proofs`` ran again on the RTL frozen at commit 121c7ab. The
+sign-off command's draw on that RTL holds the same survivors (0, 7, 9, 16, 21
+and 29, and 98 in the control draw), with the same mutations, though
+mutant 9 now lies on line 25 of ``iq_broadcast.v``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Verdict
+     - Time
+   * - 0
+     - proved
+     - 2 s
+   * - 0, wrong lane
+     - fails, as it must
+     - 4 s
+   * - 21
+     - proved
+     - 4 s
+   * - 98
+     - proved
+     - 4 s
+   * - 9, spine with the throttle (k-induction)
+     - proved
+     - 15 s
+   * - 9, tile
+     - proved
+     - 35 s
+
+The script printed ``6 passed, 0 failed`` in 64 s. Mutant 107 was left out,
+as before.
