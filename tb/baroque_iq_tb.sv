@@ -2016,12 +2016,20 @@ module baroque_iq_tb;
   endtask
 
   // Cycles from START to the rise of disp_ready, on an empty block and for each layout and offset.
-  // These figures came from a run of this sequence on release 1.0's RTL.
+  // These figures came from runs of this sequence on release 1.0's RTL. The race group's drain
+  // follows the traffic before it, which $urandom draws, and each simulator draws its own stream,
+  // so the figures are kept for the sign-off's simulator and for the one that runs the netlists.
   localparam int RACE_RELEASE_LEAD = 28;
   localparam int RACE_RELEASE_EMPTY = 647;
+`ifdef VERILATOR
   localparam int RACE_RELEASE_RISE [2][RACE_LAST - RACE_FIRST + 1] = '{
     '{686, 658, 657, 686, 655, 654, 670, 670, 651, 650, 649},
     '{686, 686, 686, 670, 670, 670, 670, 670, 670, 670, 670}};
+`else
+  localparam int RACE_RELEASE_RISE [2][RACE_LAST - RACE_FIRST + 1] = '{
+    '{686, 658, 657, 652, 655, 670, 649, 652, 651, 647, 647},
+    '{686, 686, 686, 671, 670, 670, 670, 670, 670, 670, 670}};
+`endif
 
   int race_empty = NEVER_CYCLE;
 
