@@ -16,39 +16,54 @@ Floorplan, Power grid and IR drop, and Timing budgets).
 Releases
 --------
 
-Two releases of the block exist. Both use the same tile, whose views and
-sign-off are unchanged.
+Release 2.0 is the block to integrate. It carries the dispatch throttle in
+its RTL and spare cells in both levels for later fixes in the metal layers.
+Its ports, protocols and LEF pins are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 70
+   :widths: 12 88
 
    * - Release
-     - Hand-off folder
      - Content
    * - 1.0
-     - ``baroque_iq``
-     - The frozen design, laid out by ``make`` from the committed RTL and
-       scripts.
+     - The first frozen design.
    * - 1.1
-     - ``baroque_iq_eco``
      - Release 1.0 with the dispatch throttle (``DISPATCH_THROTTLE`` at APB
        offset 0x014), made as a functional ECO on release 1.0's routed
-       database. Ports, pins, outline, grid and the place of every released
-       cell are those of release 1.0.
+       database.
+   * - 2.0
+     - A new base: the throttle folded into the RTL, both levels laid out
+       again from it, with spare cell groups placed over each level.
 
-Use release 1.1 unless you need the layout of release 1.0 itself. Software
-tells them apart by a read of 0x014, which ends with an error on release 1.0
-only.
+Software tells release 1.0 from the later ones by a read of 0x014, which
+ends with an error on release 1.0 only. The chain lengths, the scan phases
+and the clock arrivals of release 2.0 differ from release 1.1, so take them
+from this document and the hand-off views of release 2.0, not from
+release 1.1's.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds groups of 20 spare cells (inverters, a buffer, NAND2 and
+NOR2 gates, AND and OR gates of three and four inputs, AO and OA gates, an
+XOR2 gate and two scan flops) with two tie cells, on a grid of at most 40 um
+in x and y: 9 groups in the tile and 22 in the spine. The gates' inputs are
+tied low and their outputs are open. The spare flops are clocked by the
+level's core clock and sit on the scan chains, with D tied low, so they hold
+0 after any capture and take part in every shift. A fix in metal alone
+rewires their D input and QN output and keeps them on their chain. When you
+count cells or flops from the netlist, or generate test patterns, note that
+every instance named ``spare_*`` is a spare. The specification (section
+Floorplan, Spare cells) gives the content, the worked cases and the reach of
+the groups.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds all views from the routed databases of both levels
-and of the ECO, and writes them under ``build/handoff/``, one folder for
-each (``iq_tile``, ``baroque_iq`` and ``baroque_iq_eco``). The files of
-``baroque_iq_eco`` keep the block's own names, since the block is still
-``baroque_iq``. You need the tile's views only if you analyse the block
+and writes them under ``build/handoff/``, one folder for each (``iq_tile``
+and ``baroque_iq``). You need the tile's views only if you analyse the block
 flat.
 
 .. list-table::
@@ -618,7 +633,7 @@ Both figures rest on the SRAM's stated power and are estimates.
 Scan
 ----
 
-The block is full scan with 85 chains, each of at most 554 flops and each on
+The block is full scan with 85 chains, each of at most 559 flops and each on
 one phase. Only the five ring flops of the phase generator are left off the
 chains. The ASAP7 scan flops give QN only, so every chain inverts its data
 from one flop to the next, and any inverter that repair placed on a chain
@@ -663,8 +678,8 @@ it and would otherwise glitch. A test runs as follows.
 #. Shift with ``scan_clk``. Each group of five pulses shifts every chain by
    one flop, tile pairs 0 to 3 first and the spine last. Drive each
    ``scan_in`` and sample each ``scan_out`` within the 4 ns budgets of its
-   chain's phase. A full load of the 554-flop chains takes 554 shift cycles,
-   2,770 ``scan_clk`` pulses or 5.54 us.
+   chain's phase. A full load of the 559-flop chains takes 559 shift cycles,
+   2,795 ``scan_clk`` pulses or 5.59 us.
 #. Stop ``scan_clk`` low after a whole number of shift cycles and drive
    ``scan_en`` low.
 #. Capture with ``clk`` pulses at the functional period. The APB domain
@@ -691,47 +706,48 @@ layouts in the sign-off summary.
      - Phase
    * - 0 to 8
      - ``u_tile0``
-     - 550 or 551
+     - 552 or 553
      - ``shift_ph0``
    * - 9 to 17
      - ``u_tile1``
-     - 550 or 551
+     - 552 or 553
      - ``shift_ph1``
    * - 18 to 26
      - ``u_tile2``
-     - 550 or 551
+     - 552 or 553
      - ``shift_ph2``
    * - 27 to 35
      - ``u_tile3``
-     - 550 or 551
+     - 552 or 553
      - ``shift_ph3``
    * - 36 to 44
      - ``u_tile4``
-     - 550 or 551
+     - 552 or 553
      - ``shift_ph0``
    * - 45 to 53
      - ``u_tile5``
-     - 550 or 551
+     - 552 or 553
      - ``shift_ph1``
    * - 54 to 62
      - ``u_tile6``
-     - 550 or 551
+     - 552 or 553
      - ``shift_ph2``
    * - 63 to 71
      - ``u_tile7``
-     - 550 or 551
+     - 552 or 553
      - ``shift_ph3``
    * - 72 to 80 and 82 to 84
      - spine
-     - 553 (72 and 78) or 554
+     - 558, or 559 (77 and 84)
      - ``shift_ph4``
    * - 81
      - APB domain
-     - 48
+     - 53
      - ``shift_ph4_apb``
 
-In every tile, chains 0, 2, 4 and 6 hold 550 flops and chains 1, 3, 5, 7 and
-8 hold 551. The spine's chains are cut by location, west to east, so their
+In every tile, chains 0, 2, 4 and 6 hold 552 flops and chains 1, 3, 5, 7 and
+8 hold 553. These counts include the spare flops (two in each spare group, 18
+in a tile and 44 in the spine), which shift like any other flop. The spine's chains are cut by location, west to east, so their
 numbers follow the x position of their flops, and the APB domain's chain
 sits among them at the middle of the spine.
 
@@ -895,12 +911,9 @@ Status of sign-off
 
 The tile is signed off, and its views are those of a passing run. The block
 is not: its sign-off run passes every check but the mutant score, which is a
-measure of the testbench, not of the layout or the views. The same holds for
-release 1.1, whose sign-off run fails or leaves open only the mutant score,
-with the same survivors. The sign-off
+measure of the testbench, not of the layout or the views. The sign-off
 summary (*Baroque-IQ sign-off summary*) gives the results of both levels and
-the run behind each figure. Hold at FF in shift has 3.2 ps of margin at the
-block's scan inputs into the tiles in release 1.0 and 5.9 ps in release 1.1,
-so keep your own scan-in paths from adding skew there. Release 1.1 keeps
-37.6 ps of setup at SS in capture, on its APB inputs, so hold the APB inputs
-to their capture budget.
+the run behind each figure. Hold at FF in capture has 4.6 ps of margin at
+the block on ``apb_pstrb[0]`` (4.4 ps in flat timing), and hold at FF in
+shift 6.4 ps at the block's scan inputs into the tiles, so keep your own APB
+and scan-in paths from adding skew there.

@@ -5,20 +5,23 @@ Baroque-IQ is signed off at two levels. The issue tile ``iq_tile`` is
 hardened once and signed off alone, and the block ``baroque_iq`` is signed
 off with eight instances of the tile's views, eight payload SRAMs and its own
 spine logic. A level is signed off only when its whole run of the sign-off
-command ends with ``SIGNOFF PASS``. The tile is signed off. The block is not:
-its run ends with ``SIGNOFF OPEN``, on the mutant score alone. Release 1.0 is
-the design and flow of commit e45d405, made with the block's mutant rows
-standing: the tile's release run passes, and the block's is refused on the
-mutant score alone. Release 1.1 adds the dispatch throttle to the block as a
-functional ECO, whose sign-off is given at the end.
+command ends with ``SIGNOFF PASS``. In release 2.0 the tile is signed off.
+The block is not: its run ends with ``SIGNOFF OPEN``, on the mutant score
+alone.
 
-Every figure below comes from one ``make signoff`` on a clean checkout of
-commit e45d405 with an empty build folder, whose record is the run record
-*Sign-off from a clean checkout*. That run laid out both levels, ran the
-whole sign-off command at each and then the project's own checks. A figure
-marked *estimate* rests on the payload SRAM's typical-only view, which the
-constraints derate by 10% each way and which counts each SRAM at its
-Liberty power plus 1.5 mW.
+Release 2.0 is the design and flow of commit d0138ea. It carries the
+dispatch throttle in its RTL, frozen at commit 121c7ab, and spare cell groups
+in both levels. Every figure below comes from one ``make signoff`` on a clean
+clone of commit f267e26 with an empty build folder and an empty ``HOME``,
+whose record is the run record *Release 2.0 sign-off from a clean checkout*.
+Commit d0138ea changes only a figure table of the testbench that the sign-off
+command's simulator does not compile, and later commits only documents and
+run records. That run laid out both levels, ran the whole sign-off command at
+each and then the project's own checks. The bench on the routed netlists
+failed there on that table and passed at d0138ea on the same build. A figure marked *estimate* rests on the payload SRAM's typical-only
+view, which the constraints derate by 10% each way and which counts each
+SRAM at its Liberty power plus 1.5 mW. The figures of release 1.0 are those
+of its clean run (run record *Sign-off from a clean checkout*).
 
 Verdicts
 --------
@@ -31,14 +34,22 @@ Verdicts
      - Tile
      - Block
    * - verdict
-     - ``SIGNOFF PASS``, 27 checks pass
-     - ``SIGNOFF OPEN``, 29 checks pass, ``mutants`` open
+     - ``SIGNOFF PASS``, 26 checks pass
+     - ``SIGNOFF OPEN``, 28 checks pass, ``mutants`` open
    * - open items
      - none
      - mutant score over all modules, 24 of 30 against 26
+   * - not applicable
+     - lock, frozen, macros, antenna, rebuilt, levels, faults, record
+     - lock, frozen, antenna, faults, record
    * - release run (``signoff run --release``) on the same build
-     - ``SIGNOFF PASS``, 28 checks pass
-     - ``SIGNOFF FAIL``, 30 checks pass, ``mutants`` refused
+     - ``SIGNOFF PASS``, 27 checks pass
+     - not run
+
+``lock`` did not apply because the clean clone lay outside the project's
+folder, where the locked limits are kept; ``signoff lock`` in the working
+checkout passes (``LOCK PASS``). ``record`` did not apply because the run
+wrote its figures into ``runs/signoff.csv``.
 
 Timing
 ------
@@ -47,7 +58,8 @@ Timing is taken on the extracted routed database at SS (0.63 V, 100 C), TT
 and FF (0.77 V, 0 C), with 40 ps of setup and 10 ps of hold uncertainty and
 5% derates. The block's run times the tiles through their Liberty views.
 Every endpoint meets its check in every mode and corner at both levels, so
-every TNS is 0. Figures are worst slack in ps.
+every TNS is 0. Figures are worst slack in ps, release 2.0 first and release
+1.0 in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -61,51 +73,93 @@ every TNS is 0. Figures are worst slack in ps.
      - Block TT
      - Block FF
    * - setup, func
-     - +26.8
-     - +87.2
-     - +117.7
-     - +144.5
-     - +301.3
-     - +353.2
+     - +9.3 (+26.8)
+     - +80.4 (+87.2)
+     - +113.5 (+117.7)
+     - +141.8 (+144.5)
+     - +297.2 (+301.3)
+     - +358.9 (+353.2)
    * - setup, shift
-     - +491.9
-     - +622.3
-     - +696.5
-     - +746.8
-     - +1045.3
-     - +1204.7
+     - +508.0 (+491.9)
+     - +625.1 (+622.3)
+     - +694.2 (+696.5)
+     - +901.6 (+746.8)
+     - +1113.4 (+1045.3)
+     - +1203.7 (+1204.7)
    * - setup, capture
-     - +26.8
-     - +87.2
-     - +117.7
-     - +115.8
-     - +301.3
-     - +353.6
+     - +9.3 (+26.8)
+     - +80.4 (+87.2)
+     - +113.5 (+117.7)
+     - +138.2 (+115.8)
+     - +297.0 (+301.3)
+     - +358.8 (+353.6)
    * - hold, func
-     - +33.0
-     - +19.4
-     - +8.4
-     - +35.8
-     - +24.3
-     - +14.0
+     - +26.4 (+33.0)
+     - +16.5 (+19.4)
+     - +7.9 (+8.4)
+     - +44.0 (+35.8)
+     - +30.9 (+24.3)
+     - +16.6 (+14.0)
    * - hold, shift
-     - +33.0
-     - +19.4
-     - +8.4
-     - +31.9
-     - +14.9
-     - +3.2
+     - +26.4 (+33.0)
+     - +16.5 (+19.4)
+     - +7.9 (+8.4)
+     - +51.2 (+31.9)
+     - +30.9 (+14.9)
+     - +6.4 (+3.2)
    * - hold, capture
-     - +33.0
-     - +19.4
-     - +8.4
-     - +25.3
-     - +12.9
-     - +4.7
+     - +26.4 (+33.0)
+     - +16.5 (+19.4)
+     - +7.9 (+8.4)
+     - +36.1 (+25.3)
+     - +17.0 (+12.9)
+     - +4.6 (+4.7)
 
 No worst path of the block runs through a payload SRAM. The paths that do
 have at least the slack above, and their slack at SS and FF is an
 *estimate*, because the SRAM's view is typical only.
+
+Where release 2.0 holds less margin than release 1.0, the worst path is one
+of these:
+
+* Tile, setup in func and capture (-17.5, -6.8 and -4.2 ps at SS, TT and
+  FF) and hold in every mode (-6.6, -2.9 and -0.5 ps). Every worst path is
+  an input port into its first register, at SS ``wake_in_tag[47]`` into
+  ``wake_tag_q[47]`` for setup and ``in_src_tag[19]`` into
+  ``in_src_tag_q[19]`` for hold, at FF ``wake_in_tag[61]`` into
+  ``wake_tag_q[61]`` for hold. The port budgets set these paths against the
+  mean clock arrival of the tile's port registers, and hold repair puts
+  buffers on them for the hold budget, which then take from the setup
+  window. On ``wake_in_tag[47]`` the port buffer and three hold buffers take
+  158 ps, and the capturing register's clock arrives 26.6 ps before the
+  reference mean at SS. The same class of path was worst in release 1.0
+  (``in_dst_tag[2]``, with four hold buffers). About 10 ps of the setup at
+  SS is the spread of the flow itself, since an earlier tile of the same
+  flow gave +20.1 ps (run record *Release 2.0 layout*).
+* Tile, setup in shift at FF (-2.3 ps): ``scan_en`` into the SE pin of
+  ``g_window[1].u_window.ring[6][15]``, through the tile's scan enable tree.
+* Block, setup in func at SS (-2.7 ps): ``scan_in[37]`` into
+  ``u_tile4/scan_in[1]``, the scan input's budget into a tile, which release
+  1.0 also had as its worst (``scan_in[11]``).
+* Block, setup in func and capture at TT (-4.1 and -4.3 ps): the worst is
+  now ``lp_miss_tag[13]`` into ``u_issue_east.lp_miss_tag_q[13]``, a load
+  pipe input into its east register, where release 1.0's was the scan
+  output of ``u_tile4``.
+* Block, setup in shift at FF (-1.0 ps): ``rst_n`` into the first stage of
+  ``u_reset_sync_core``, against ``presetn`` into ``u_reset_sync_apb`` in
+  release 1.0.
+* Block, hold in capture at FF (-0.1 ps): ``apb_pstrb[0]`` into
+  ``u_apb_regs.command_strobe_q``, a register that the throttle added to the
+  APB command, against ``scan_in[81]`` into the APB domain's chain in
+  release 1.0.
+
+Release 1.1 had lost 78 ps of setup at SS in capture on the path from
+``apb_pwrite`` into ``command_data_q`` and 20 ps in func on the path from
+``disp_valid`` into the gap count. With the throttle synthesized and placed
+with the rest, a timing query on the sign-off run's extracted wires and
+constraints gave +194.7 ps for ``apb_pwrite`` into ``command_data_q[0]`` in
+capture and +257.7 ps for ``disp_valid`` into ``gap_count_q[1]`` in func, at
+SS. Neither is a worst path of its mode.
 
 Flat timing
 ~~~~~~~~~~~
@@ -124,20 +178,20 @@ All six sessions pass with a TNS of 0. It was not run at TT.
      - Setup FF
      - Hold FF
    * - func
-     - +30.8
-     - +31.8
-     - +330.3
-     - +11.7
+     - +45.4 (+30.8)
+     - +30.2 (+31.8)
+     - +328.3 (+330.3)
+     - +11.6 (+11.7)
    * - shift
-     - +178.5
-     - +20.6
-     - +918.3
-     - +3.0
+     - +498.4 (+178.5)
+     - +33.4 (+20.6)
+     - +1047.0 (+918.3)
+     - +8.1 (+3.0)
    * - capture
-     - +30.8
-     - +20.4
-     - +329.7
-     - +6.3
+     - +45.4 (+30.8)
+     - +27.6 (+20.4)
+     - +325.4 (+329.7)
+     - +4.4 (+6.3)
 
 Static drop
 -----------
@@ -160,36 +214,37 @@ simulation (``make shift-ir``).
      - At 1.25 times that power
      - Shift, at its own power
    * - VDD, tile
-     - 0.249%, 1.74 mV
-     - 0.311%
-     - 0.055%, 0.34 mV
+     - 0.297%, 2.08 mV
+     - 0.371%
+     - 0.054%, 0.34 mV
    * - VSS, tile
-     - 0.262%, 1.83 mV
-     - 0.328%
-     - 0.056%, 0.35 mV
+     - 0.303%, 2.12 mV
+     - 0.379%
+     - 0.057%, 0.36 mV
    * - VDD, block
-     - 1.252%, 8.77 mV at ``u_ram4`` (*estimate*)
-     - 1.565% (*estimate*)
-     - 0.302%, 1.90 mV at ``u_ram4`` (*estimate*)
+     - 1.255%, 8.78 mV at ``u_ram4`` (*estimate*)
+     - 1.568% (*estimate*)
+     - 0.303%, 1.91 mV at ``u_ram4`` (*estimate*)
    * - VSS, block
-     - 1.228%, 8.60 mV at ``u_ram4`` (*estimate*)
-     - 1.535% (*estimate*)
-     - 0.293%, 1.84 mV at ``u_ram0`` (*estimate*)
+     - 1.232%, 8.62 mV at ``u_ram4`` (*estimate*)
+     - 1.540% (*estimate*)
+     - 0.294%, 1.85 mV at ``u_ram0`` (*estimate*)
    * - VDD, sum
-     - 1.501%
-     - 1.877% of 3%
+     - 1.551%
+     - 1.939% of 3%
      - 0.357% of 3%
    * - VSS, sum
-     - 1.490%
-     - 1.863% of 3%
-     - 0.349% of 3%
+     - 1.535%
+     - 1.919% of 3%
+     - 0.351% of 3%
+
+The shift drop counts each tile at the tile's own shift power of 2.44 mW.
+Release 1.0 read 1.877% and 1.863% at 1.25 times the workload's power.
 
 The block's worst drop lies at the SRAM supply pins, so it rests on the
-SRAM's stated power. The shift drop counts each tile at the tile's own shift
-power of 2.42 mW and each SRAM at 1.5 mW, although the SRAMs do not switch in
-shift. The sums add the worst point of each level, which need not lie under
-one another. At 1.25 times the workload's power the two levels use 1.88% of
-the 3%, and 1.12% stays unused.
+SRAM's stated power. The shift drop counts each SRAM at 1.5 mW, although the
+SRAMs do not switch in shift. The sums add the worst point of each level,
+which need not lie under one another.
 
 Electrical
 ----------
@@ -202,25 +257,22 @@ Electrical
      - Tile
      - Block
    * - data slew, worst at SS, TT, FF (limit 320 ps)
-     - 260.8, 248.8, 245.4 ps, 0 pins over
-     - 280.6, 239.9, 229.8 ps, 0 pins over
+     - 259.9, 227.4, 215.3 ps, 0 pins over
+     - 269.4, 254.3, 249.9 ps, 0 pins over
    * - capacitance, worst at SS, TT, FF (limit 23.04 fF)
-     - 6.10, 6.18, 6.30 fF
-     - 2.08, 2.20, 2.39 fF
+     - 5.51, 5.59, 5.71 fF
+     - 0.85, 0.88, 0.92 fF
    * - fanout
      - not checked, because neither Liberty nor the constraints limit it
      - not checked, for the same reason
    * - clock slew at TT (limit 60 ps)
-     - 43.3 ps
-     - 45.0 ps
+     - 43.7 ps
+     - 46.9 ps
    * - clock latency at SS, skew
-     - 171.5 ps, 14.9 ps
-     - 383.5 ps for ``clk`` and 409.0 ps at most (phase 4 in shift),
-       16.6 ps
+     - 182.9 ps, 16.5 ps
+     - 428.6 ps, 24.0 ps
 
-The slew and capacitance figures are the same in all three modes. The
-block's ECO stage buffered five nets that the detailed router had taken
-round the crowded spine (run record *ECO stage on the routed block*).
+The slew and capacitance figures are the same in all three modes.
 
 Physical checks
 ---------------
@@ -233,8 +285,8 @@ Physical checks
      - Tile
      - Block
    * - router violations, opens, shorts
-     - 0, 0 of 47,690 nets, 0
-     - 0, 0 of 48,136 nets, 0
+     - 0, 0 of 48,128 nets, 0
+     - 0, 0 of 48,820 nets, 0
    * - DRC
      - 0 violations on 36 of 100 windows
      - 0 violations on 241 of 1,204 windows
@@ -246,12 +298,11 @@ Physical checks
      - 0 nets in the router's check
 
 The DRC deck runs on the windows that the sign-off command draws, and does
-not judge the markers of the rules that stock blocks break too (25,378
-markers in 9 rules on the tile, 425,724 in 15 rules on the block). The kit
-has no LVS deck, so LVS traces the GDS's metal and vias to the cells' pins
-and extracts no device. The block's LVS takes the SRAMs as their LEF pins.
-The kit has no antenna rules, so the sign-off command's antenna check does
-not apply, and only the router's own check was run.
+not judge the markers of the rules that stock blocks break too. The kit has
+no LVS deck, so LVS traces the GDS's metal and vias to the cells' pins and
+extracts no device. The block's LVS takes the SRAMs as their LEF pins. The
+kit has no antenna rules, so the sign-off command's antenna check does not
+apply, and only the router's own check was run.
 
 Implementation
 --------------
@@ -268,30 +319,35 @@ Implementation
      - 424.224 x 277.020 um
    * - cells, synthesized
      - 41,505
-     - 27,288 spine cells, 8 tiles and 8 SRAMs
+     - 27,388 spine cells, 8 tiles and 8 SRAMs
    * - cells, placed (taps, fill and decaps aside)
-     - 47,382
-     - 45,849 spine cells
+     - 47,982, of which 198 spares
+     - 46,929 spine cells, of which 484 spares
+   * - spare groups
+     - 9 on a 3 x 3 grid of 31.97 x 31.95 um, every cell within 16.2 um
+     - 22 on an 11 x 2 grid of 38.37 x 37.80 um, every cell within 21.6 um
    * - SLVT share after placement (limit 25%)
-     - 2.1%
-     - 1.6%
+     - 1.4%
+     - 0.8%
    * - utilization
-     - 62.24% of the core from the netlist after the scan swap, 67.04% with
-       taps and repair buffers
+     - 62.33% of the core from the netlist after the scan swap, 62.57% with
+       the spares
      - the spine's rows hold the top's own cells, the tiles and SRAMs
        outside them
    * - channel width (limit 10 um)
      -
      - 8.64 um
    * - scan chains, longest (limit 600 flops)
-     - 9 chains, 551 flops
-     - 85 chains (72 through the tiles, 12 spine, 1 APB), 554 flops
+     - 9 chains, 553 flops
+     - 85 chains (72 through the tiles, 12 spine, 1 APB), 559 flops
    * - scan shift, capture and shift on the routed netlists
      - 9 chains pass
-     - 85 chains pass
+     - 85 chains pass, 46,535 scan flops
 
-The SLVT share and utilization come from ``make layout-check`` on the
-placed databases of the same run.
+The SLVT share and utilization come from ``make layout-check`` on the placed
+databases of the same run, and the spare figures from the same check on the
+placed and routed ones. The spare cells count among the placed cells, and
+the size rows against the estimates count the design's cells alone.
 
 Verification
 ------------
@@ -304,26 +360,26 @@ Verification
      - Tile
      - Block
    * - mutants over all modules (bar 85%)
-     - 27 of 30, 90%
+     - 28 of 30, 93%
      - 24 of 30, 80%, open
    * - mutants in control logic (bar 70%)
      - 17 of 20, 85%
-     - 18 of 20, 90%
+     - 19 of 20, 95%
    * - line coverage (bar 90%)
      - 100%, 291 of 291
-     - 97.8%, 717 of 733
+     - 97.9%, 734 of 750
    * - branch coverage (bar 90%)
      - 100%, 87 of 87
-     - 95.9%, 233 of 243
+     - 96.0%, 242 of 252
    * - bench runs on the RTL, the synthesized and the routed netlists
      - 11 of 11 on each
      - 12 of 12 on each
    * - bench runs on the routed block with routed tiles (``make netlist-bench``)
      -
-     - 12 of 12
-   * - equivalence of the routed netlist
-     - 4,955 of 4,955 registers proved
-     - 6,699 of 6,699 registers and 3,400 macro inputs proved
+     - 12 of 12 at commit d0138ea
+   * - equivalence of the routed netlist with the RTL
+     - 4,972 of 4,972 registers proved
+     - 6,740 of 6,740 registers and 3,400 macro inputs proved
    * - sustained issue rate (goal 7.0)
      - 7.899 a cycle
      - 7.899 a cycle
@@ -332,11 +388,12 @@ Verification
      - 8, 1, 4 cycles
 
 Both levels are tested through the block's testbench. Over all modules,
-six of the block's mutants survive. Mutants 0, 9 and 21 are proved unable
-to change an output by ``make mutant-proofs``, which the sign-off command's
-prover left undecided, and 7, 29 and 16 rest on reading (run record *First
-mutant runs*, sections Fourth and Fifth mutant run). In the control draw, 98
-is proved and 107 stays open.
+six of the block's mutants survive, the same six as in release 1.0. Mutants
+0, 9 and 21 are proved unable to change an output by ``make
+mutant-proofs``, run again on the release 2.0 RTL, which the sign-off
+command's prover left undecided, and 7, 29 and 16 rest on reading (run
+record *First mutant runs*, sections Fourth and Fifth mutant run). In the
+control draw, 98 is proved and 107 stays open.
 
 Power
 -----
@@ -349,80 +406,39 @@ Power
      - Tile
      - Block
    * - power of the workload run at TT
-     - 9.80 mW
-     - 143.5 mW (*estimate*)
-   * - of which the eight tiles and eight SRAMs
-     -
-     - 126.4 mW (*estimate*)
+     - 9.90 mW
+     - 144.4 mW (*estimate*)
    * - power in shift
-     - 2.42 mW
-     - 35.8 mW (*estimate*)
+     - 2.44 mW
+     - 36.0 mW (*estimate*)
 
-The block's run counts each tile at the 9.80 mW of the tile's own run and
-each SRAM at its Liberty power plus 1.5 mW. The activity comes from a run
-without cell delays, so glitch power is left out at both levels.
+The block's run counts each tile at the power of the tile's own run and each
+SRAM at its Liberty power plus 1.5 mW. The activity comes from a run without
+cell delays, so glitch power is left out at both levels.
 
-Release 1.1
------------
-
-Release 1.1 is release 1.0's block with the dispatch throttle, made as a
-functional ECO on its routed database and signed off by its own
-configuration, ``signoff/baroque_iq_eco.toml``, with the block's limits, a
-frozen table against release 1.0 and targets of its own. The run record
-*Dispatch throttle ECO* gives the steps, the cells and the runs. The tile is
-unchanged, and its sign-off above stands.
+Releases
+--------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 12 28 60
 
-   * - Figure
-     - Release 1.0 block
-     - Release 1.1 block
-   * - verdict
-     - ``SIGNOFF OPEN``, mutants open
-     - ``SIGNOFF OPEN``, 31 checks pass, ``mutants`` open (24 of 30)
-   * - frozen: ports, pins, pin order, outline
-     -
-     - unchanged
-   * - frozen: released cells moved, resized
-     -
-     - 0, 0
-   * - cells added, removed, nets rerouted
-     -
-     - 317, 134, 1,938 (targets 360, 150, 2,000)
-   * - setup WNS at SS: func, shift, capture
-     - +144.5, +746.8, +115.8 ps
-     - +124.5, +726.1, +37.6 ps
-   * - hold WNS at FF: func, shift, capture
-     - +14.0, +3.2, +4.7 ps
-     - +14.1, +5.9, +15.3 ps
-   * - flat timing, worst setup SS and hold FF
-     - +30.8 ps, +3.0 ps
-     - +30.8 ps, +11.7 ps
-   * - data slew, worst at SS
-     - 280.6 ps
-     - 282.6 ps
-   * - static drop VDD / VSS (*estimate*)
-     - 1.252% / 1.228%
-     - 1.253% / 1.229%
-   * - shift-mode drop VDD / VSS (*estimate*)
-     - 0.302% / 0.293%
-     - 0.302% / 0.293%
-   * - power of the workload at TT (*estimate*)
-     - 143.50 mW
-     - 143.54 mW
-   * - coverage, lines / branches
-     - 97.8% / 95.9%
-     - 97.9% / 96.0%
-   * - mutants, all / control
-     - 24 of 30 / 18 of 20
-     - 24 of 30 / 19 of 20
-   * - equivalence with the patched RTL
-     -
-     - proved; a copy with one gate of the patch altered fails
-
-TNS is 0 in every mode and corner. The ECO's own checks (scan shift,
-four-state reset, flat timing, shift-mode drop, floorplan and scan targets,
-the bench and MBIST on the routed netlist) pass on its layout.
-
+   * - Release
+     - Built by
+     - Sign-off
+   * - 1.0
+     - ``make signoff`` at commit e45d405, run twice from a clean clone
+     - tile ``SIGNOFF PASS``; block ``SIGNOFF OPEN`` on the mutant score,
+       its release run refused on that score alone
+   * - 1.1
+     - ``make signoff`` at commit b6e93f4, whose ECO stages start from
+       release 1.0's routed block; never run from an empty build folder
+     - the ECO's configuration ``baroque_iq_eco`` ended ``SIGNOFF OPEN`` on
+       the mutant score (24 of 30), 31 checks passing, with 37.6 ps of setup
+       at SS in capture on ``apb_pwrite`` into ``command_data_q`` and
+       124.5 ps in func on ``disp_valid`` into the gap count (run record
+       *Dispatch throttle ECO*)
+   * - 2.0
+     - ``make signoff`` at commit f267e26, from a clean clone
+     - tile ``SIGNOFF PASS`` (26 checks); block ``SIGNOFF OPEN`` on the mutant
+       score (24 of 30, the same six survivors), 28 checks passing

@@ -1159,12 +1159,13 @@ tree, and are stitched into the chains of that clock root by location,
 scan enable on ``scan_en``. A metal-only fix that uses a spare flop rewires
 its D input and its QN output and leaves CLK, SE and SI as they are, so the
 design stays full scan, and the chain keeps its length and its phase. The
-chains hold 553 flops at most in the tile (9 chains, 4,973 flops) and at most
-560 in the spine's 12 core chains.
+chains hold 553 flops at most in the tile (9 chains, 4,973 flops) and 559 at
+most in the spine's 12 core chains.
 
 The spares are 198 cells in the tile (18 flops) and 484 in the spine (44
-flops), 0.42% and about 1.05% of the placed cells, against at most 2%. The
-sizes compared with the estimates count the design's cells alone.
+flops), 0.41% of the tile's 47,982 placed cells and 1.03% of the spine's
+46,929, against at most 2%. The sizes compared with the estimates count the
+design's cells alone.
 
 Power grid and IR drop
 ----------------------
@@ -1281,30 +1282,34 @@ mask stage.
      - Ceiling
    * - tile
      - 26,000 cells
-     - 41,505 cells at depth 8 (synthesis of 693eb31)
-     - 47,382 cells (sign-off from a clean checkout)
+     - 41,505 cells at depth 8 (synthesis of 121c7ab)
+     - 47,784 cells, and 198 spare cells (sign-off from a clean checkout of
+       f267e26)
      - 52,000 cells
    * - top, own cells
      - 18,000 cells
-     - 27,288 cells (synthesis of 693eb31)
-     - 45,849 cells (sign-off from a clean checkout)
+     - 27,388 cells (synthesis of 121c7ab)
+     - 46,445 cells, and 484 spare cells (the same run)
      - 36,000 cells
    * - block
      - 226,000 placed cells and 8 SRAMs
-     - 359,328 cells (8 x 41,505 + 27,288) and 8 SRAMs
-     - 424,905 cells (8 x 47,382 + 45,849) and 8 SRAMs
+     - 359,428 cells (8 x 41,505 + 27,388) and 8 SRAMs
+     - 428,717 cells (8 x 47,784 + 46,445), and 2,068 spare cells, and 8
+       SRAMs
      -
 
 The synthesized counts come from the synthesis of the RTL frozen at commit
-693eb31 and count standard cells alone, so the top's netlist holds 27,304
-instances with its 8 tiles and 8 SRAMs. The placed counts are the standard
-cells of the routed databases, with taps, end caps, fill and decaps left out,
-as the sign-off command counts them in the run record *Sign-off from a clean
-checkout* (layout of the flow of commit e45d405). Placement, the clock tree,
-hold repair and the ECO stage add about 5,900 cells to each tile and 18,600
-to the top. The ceilings are judged on the synthesized counts. The top's
-first figure, 20,574 cells in the crossbar bench run (commit 8c1822d), was
-taken before the crossbar took its present form.
+121c7ab, whose tile RTL is that of release 1.0, and count standard cells
+alone, so the top's netlist holds 27,404 instances with its 8 tiles and 8
+SRAMs. The placed counts are the standard cells of the routed databases,
+with taps, end caps, fill and decaps left out, as the sign-off command counts
+them, less the spare cells, in the run record *Release 2.0 sign-off from a
+clean checkout*. Placement, the clock tree, hold repair and the ECO stage
+add about 6,300 cells to each tile and 19,100 to the top. The ceilings are
+judged on the synthesized counts. Release 1.0 had 41,505 and 27,288 cells
+synthesized and 47,382 and 45,849 placed. The top's first figure, 20,574
+cells in the crossbar bench run (commit 8c1822d), was taken before the
+crossbar took its present form.
 
 Verification
 ------------

@@ -49,7 +49,7 @@ exactly.
      - 3 x 3, 31.97 x 31.95 um
      - 198 (18)
      - 16.2 um
-     - 47,520 / 47,322
+     - 47,982 / 47,784
    * - spine
      - 11 x 2, 38.37 x 37.80 um
      - 484 (44)
@@ -118,12 +118,12 @@ Routed results of the flow's own report
      - Block, release 2.0
    * - setup at SS
      - +21.5 ps
-     - +18.3 ps
+     - +9.8 ps
      - +137.1 ps
      - +131.8 ps
    * - hold at FF
      - +8.2 ps
-     - +8.3 ps
+     - +8.0 ps
      - +16.1 ps
      - +17.4 ps
    * - router violations, overflow
@@ -132,5 +132,88 @@ Routed results of the flow's own report
      - 0, 0
      - 0, 0
 
+The tile's figures come from the clean run of commit f267e26. An earlier
+tile of the same flow reported +18.3 ps and +8.3 ps, and its sign-off slack
+run gave +20.1 ps of setup at SS. Between the two, only the names of the
+spare groups changed, and the tile's scan enable rebuild moved into a
+procedure with the same commands, so about 10 ps of the tile's setup at SS
+is the spread of the flow itself.
+
 The LEF pins of both levels, 370 on the tile and 2,080 on the block, and both
 outlines are those of release 1.1, compared pin by pin.
+
+Throttle bench
+--------------
+
+The release 1.1 record listed weaknesses of the throttle's bench. The runs
+``reset_apb`` and ``mbist`` now close them as follows, each new check seen to
+fail on a fault planted in a scratch copy of the RTL and switched on by a
+plusarg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fault that made it fail
+     - Message
+   * - APB reset half a ``pclk`` before a ``GAP`` write's setup phase: the old
+       value stays (row T4), and the run checks that it aimed there
+     - APB reset synchroniser one flop longer
+     - lost its timing: the write took effect, aimed at GAP 5 while in flight
+   * - ``PREADY`` low from the fourth ``pclk`` edge of the reset
+     - the same fault
+     - PREADY 1 in an APB reset that began at pclk negedge 3 of a GAP write
+   * - APB reset inside the setup phase: the written value is taken (row T2)
+     - core serves a request only after 12 ``clk``
+     - lost its timing: the write had no effect, aimed at GAP 10 while in
+       flight
+   * - first read after the reset equals the gap that the last group ran (T4)
+     - reads of 0x014 from an APB-side copy updated on completion
+     - the first read after it gave GAP 5, but the group taken at 3169 ...
+       started a gap of 10
+   * - MBIST race drain at ``GAP`` 0 equal to release 1.0's (28, 647 and 22
+       cases)
+     - drain condition one cycle late
+     - rose 648 after START, release 1.0 gave 28 and 647
+   * - MBIST started against a gap at ``GAP`` 1 and 3, exact start
+     - drain treats every non-zero ``GAP`` as 15
+     - MBIST plain group GAP 1 offset 1: disp_ready rose 660 cycles after
+       START, expected 653
+   * - the same at ``GAP`` 15
+     - drain ignores the running gap (review row T7)
+     - MBIST plain group GAP 15 offset 1: disp_ready rose 653 cycles after
+       START, expected 660
+
+Left open in the bench:
+
+* An APB reset once the write's setup phase has begun always ends with the
+  written value on this RTL, so the old value is reached only with the reset
+  half a cycle earlier. The specification allows either outcome for a write
+  in flight.
+* The hazard of row T2, an APB reset clearing the command while the core
+  serves it, cannot be reached with an APB reset alone, and no fault was
+  planted for it.
+* The race figures at ``GAP`` 0 hold only for this bench's traffic, the
+  epoch alignment it makes and a ``pclk`` of eight ``clk`` cycles, and they
+  differ between simulators, whose random streams differ. The bench holds
+  release 1.0's figures for the sign-off's simulator and for the one that
+  runs the netlists; the netlist runs of the clean run failed until the
+  second table was added (run record *Release 2.0 sign-off from a clean
+  checkout*).
+* The guard that ``disp_ready`` stays low for exactly the gap in the MBIST
+  cases was not seen to fail, since no planted fault changed the gap length.
+* After ``seq_mbist_shift_hold`` stops the core clock, the reference model's
+  epoch start is stale. Nothing later in the ``mbist`` run uses loads, so the
+  new sweeps run before it.
+
+The bench took 229 s for the block's 12 runs in the sign-off command, against
+158 s before.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of commit f267e26 with an empty ``HOME``
+passed in 16m04s, while the clean sign-off of the same commit laid out both
+levels and signed off the tile beside it. The block's function checks gave
+the same mutant score as the sign-off (24 of 30, open on its rows), and the
+tile's passed (bench, coverage and mutants).

@@ -286,3 +286,80 @@ column.
      - 0
      - ``SIGNOFF OPEN`` on mutants alone (24/30), 31 passed, record compared (29 items)
      - ``eco_throttle.rst``
+   * - spare groups at the free-area centroid
+     - before 6fb21e3
+     - both
+     - placement
+     -
+     -
+     -
+     -
+     -
+     - block: spare reach 23.0 um, pitch 46.1 um, six spare flops resized; tile passes
+     - ``release_2_0.rst``
+   * - spare groups at the window centre
+     - 6fb21e3
+     - both
+     - routed
+     - +9.8 tile, +131.8 block (flow's report)
+     - 0
+     - +8.0 tile, +17.4 block (FF)
+     - 0
+     - 0
+     - reach 16.2 um (tile), 21.6 um (spine); block shift setup -362.5 after the tree
+     - ``release_2_0.rst``
+   * - scan enable branch of the block
+     - e47c035
+     - ``baroque_iq``
+     - routed, ``--only slack,electrical``
+     - +138.2 (capture SS), +141.8 (func SS)
+     - 0
+     - +4.6 (FF, capture)
+     - 0
+     -
+     - shift setup +901.6 at SS; slew and capacitance pass
+     - ``release_2_0.rst``
+   * - mutant proofs on the release 2.0 RTL
+     - 121c7ab
+     - ``baroque_iq``
+     - ``make mutant-proofs``
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 cases as expected, 64 s
+     - ``mutant_proofs.rst``
+   * - CI rehearsal
+     - f267e26
+     - both
+     - ``bash .ci/run``, empty ``HOME``
+     -
+     -
+     -
+     -
+     -
+     - passed in 16m04s, beside the clean sign-off's layout and tile sign-off
+     - ``release_2_0.rst``
+   * - clean sign-off, release 2.0
+     - f267e26
+     - both
+     - ``make signoff THREADS=6 SIGNOFF_ARGS=--record``, empty ``build/`` and ``HOME``
+     - +9.3 tile, +138.2 block (capture SS)
+     - 0
+     - +7.9 tile, +4.6 block (FF, capture)
+     - 0
+     - 0
+     - tile ``SIGNOFF PASS``; block ``SIGNOFF OPEN`` on mutants (24/30); make failed on the netlist bench's race table
+     - ``signoff_release_2_0.rst``
+   * - netlist bench with both race tables
+     - d0138ea
+     - ``baroque_iq``
+     - ``make netlist-bench netlist-mbist`` on the clean run's build
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 and 2 of 2 pass
+     - ``signoff_release_2_0.rst``
