@@ -18,9 +18,10 @@ Commit d0138ea changes only a figure table of the testbench that the sign-off
 command's simulator does not compile, and later commits only documents and
 run records. That run laid out both levels, ran the whole sign-off command at
 each and then the project's own checks. The bench on the routed netlists
-failed there on that table and passed at d0138ea on the same build. A figure marked *estimate* rests on the payload SRAM's typical-only
-view, which the constraints derate by 10% each way and which counts each
-SRAM at its Liberty power plus 1.5 mW. The figures of release 1.0 are those
+failed there on that table and passed at d0138ea on the same build. A figure
+marked *estimate* rests on the payload SRAM's typical-only view, which the
+constraints derate by 10% each way and which counts each SRAM at its Liberty
+power plus 1.5 mW. The figures of release 1.0 are those
 of its clean run (run record *Sign-off from a clean checkout*).
 
 Verdicts
@@ -44,7 +45,7 @@ Verdicts
      - lock, frozen, antenna, faults, record
    * - release run (``signoff run --release``) on the same build
      - ``SIGNOFF PASS``, 27 checks pass
-     - not run
+     - ``SIGNOFF FAIL``, 29 checks pass, ``mutants`` refused
 
 ``lock`` did not apply because the clean clone lay outside the project's
 folder, where the locked limits are kept; ``signoff lock`` in the working

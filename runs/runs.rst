@@ -363,3 +363,14 @@ column.
      -
      - 12 of 12 and 2 of 2 pass
      - ``signoff_release_2_0.rst``
+   * - release runs, release 2.0
+     - d0138ea
+     - both
+     - ``signoff run --release`` on the clean run's build
+     -
+     -
+     -
+     -
+     -
+     - tile ``SIGNOFF PASS`` (27, record 28 of 28, 35 min); block ``SIGNOFF FAIL`` on mutants alone (29 passed, record 29 of 29, 51 min)
+     - ``signoff_release_2_0.rst``

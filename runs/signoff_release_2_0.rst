@@ -247,9 +247,16 @@ macros, antenna, rebuilt, levels, faults`` in 35 minutes. Its ``record`` check
 compared the run's figures with those that ``--record`` had written (28 items
 pass).
 
-The block's release run was not made, for time. Its bars allow nothing
-open, so the open mutant score alone would refuse it, as it refused release
-1.0's.
+The block's release run followed it, on its own output folder with 10
+threads::
+
+   signoff run signoff/baroque_iq.toml --release -j 10 --out build/release/baroque_iq
+
+It ended ``SIGNOFF FAIL baroque_iq (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, antenna, faults`` in 51 minutes. The release bars refuse exactly
+one item, the mutant score over all modules, which the ordinary run leaves
+open on its pending rows (24 of 30 against 26). Every other check passed
+under the release bars, ``levels`` (the tile's passing report) and
+``record`` (29 items) among them.
 
 ``make handoff`` wrote every hand-off view of both levels from this build in
 29 s. ``make selftest THREADS=4`` ran on the same build after the own checks

@@ -35,7 +35,7 @@ the routed netlists had failed on it in that run; `make netlist-bench` and
 | Level | Verdict of the clean run | Release run (`signoff run --release`) |
 |---|---|---|
 | `iq_tile` | `SIGNOFF PASS`: signed off, 26 checks pass | `SIGNOFF PASS`, 27 checks pass, `record` equal on 28 figures |
-| `baroque_iq` | `SIGNOFF OPEN`: **not signed off**, 28 checks pass and the mutant score is open | not run, for time; the release bars allow nothing open, so the open mutant score alone would refuse it, as it refused release 1.0's |
+| `baroque_iq` | `SIGNOFF OPEN`: **not signed off**, 28 checks pass and the mutant score is open | `SIGNOFF FAIL` on the mutant score alone, 29 checks pass, `record` equal on 29 figures |
 
 The block's mutant score over all modules is 24 of 30 caught against a bar of
 26. The draw on the release 2.0 RTL holds the same six survivors as release
@@ -49,7 +49,7 @@ project's folder; `signoff lock` in the working checkout passes.
 |---|---|---|---|
 | 1.0 | e45d405 (`make signoff`) | the first frozen design, RTL frozen at 693eb31 | tile `SIGNOFF PASS`; block `SIGNOFF OPEN` on the mutant score, its release run refused on that score alone (`runs/final_signoff.rst`) |
 | 1.1 | b6e93f4 (`make signoff`, which runs `make eco-final` on release 1.0's block) | the dispatch throttle as a functional ECO on release 1.0's routed block (patch, scripts and configuration of d52b058) | `baroque_iq_eco` `SIGNOFF OPEN` on the mutant score (`runs/eco_throttle.rst`); never built by one clean `make signoff` from an empty `build/` |
-| 2.0 | d0138ea (`make signoff`; its clean run was of f267e26) | the throttle in the RTL, both levels laid out again with spare cells | tile `SIGNOFF PASS`; block `SIGNOFF OPEN` on the mutant score (24 of 30, the same six survivors) |
+| 2.0 | d0138ea (`make signoff`; its clean run was of f267e26) | the throttle in the RTL, both levels laid out again with spare cells | tile `SIGNOFF PASS`, its release run passing; block `SIGNOFF OPEN` on the mutant score (24 of 30, the same six survivors), its release run refused on that score alone |
 
 ## Targets and results
 
@@ -128,7 +128,6 @@ Open:
   sign-off simulator's figures, so that make ended with an error although
   every sign-off verdict and every other own check passed. d0138ea adds the
   figures of the project's own simulator (`runs/signoff_release_2_0.rst`).
-* The block's release run (`--release`) was not run for release 2.0.
 * The block's mutant score over all modules: 24 of 30 against 26. The
   sign-off command's prover left 0, 9 and 21 undecided, again at its version
   1.6d, and the project's proofs, run again on the release 2.0 RTL, settle
