@@ -12,13 +12,12 @@ alone.
 Release 2.0 is the design and flow of commit d0138ea. It carries the
 dispatch throttle in its RTL, frozen at commit 121c7ab, and spare cell groups
 in both levels. Every figure below comes from one ``make signoff`` on a clean
-clone of commit f267e26 with an empty build folder and an empty ``HOME``,
+clone of commit 9b1d988 with an empty build folder and an empty ``HOME``,
 whose record is the run record *Release 2.0 sign-off from a clean checkout*.
-Commit d0138ea changes only a figure table of the testbench that the sign-off
-command's simulator does not compile, and later commits only documents and
-run records. That run laid out both levels, ran the whole sign-off command at
-each and then the project's own checks. The bench on the routed netlists
-failed there on that table and passed at d0138ea on the same build. A figure
+Commit 9b1d988 holds the design, flow and testbench of d0138ea and adds only
+documents and run records. That run laid out both levels, ran the whole
+sign-off command at each and then the project's own checks, and make ended
+with exit status 0. An earlier clean run of f267e26 gave the same figures. A figure
 marked *estimate* rests on the payload SRAM's typical-only view, which the
 constraints derate by 10% each way and which counts each SRAM at its Liberty
 power plus 1.5 mW. The figures of release 1.0 are those
@@ -377,7 +376,7 @@ Verification
      - 12 of 12 on each
    * - bench runs on the routed block with routed tiles (``make netlist-bench``)
      -
-     - 12 of 12 at commit d0138ea
+     - 12 of 12 (clean run of 9b1d988)
    * - equivalence of the routed netlist with the RTL
      - 4,972 of 4,972 registers proved
      - 6,740 of 6,740 registers and 3,400 macro inputs proved
@@ -440,6 +439,7 @@ Releases
        124.5 ps in func on ``disp_valid`` into the gap count (run record
        *Dispatch throttle ECO*)
    * - 2.0
-     - ``make signoff`` at commit f267e26, from a clean clone
-     - tile ``SIGNOFF PASS`` (26 checks); block ``SIGNOFF OPEN`` on the mutant
-       score (24 of 30, the same six survivors), 28 checks passing
+     - ``make signoff`` at commit 9b1d988 (the design of d0138ea), from a
+       clean clone
+     - tile ``SIGNOFF PASS`` (27 checks); block ``SIGNOFF OPEN`` on the mutant
+       score (24 of 30, the same six survivors), 29 checks passing

@@ -374,3 +374,14 @@ column.
      -
      - tile ``SIGNOFF PASS`` (27, record 28 of 28, 35 min); block ``SIGNOFF FAIL`` on mutants alone (29 passed, record 29 of 29, 51 min)
      - ``signoff_release_2_0.rst``
+   * - clean sign-off, release 2.0 (its record)
+     - 9b1d988
+     - both
+     - ``make signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone in the project's folder, empty ``build/`` and ``HOME``
+     - +9.3 tile, +138.2 block (capture SS)
+     - 0
+     - +7.9 tile, +4.6 block (FF, capture)
+     - 0
+     - 0
+     - exit status 0 in 78 min; tile ``SIGNOFF PASS`` (27); block ``SIGNOFF OPEN`` on mutants (24/30; 29 passed); own checks, mutant proofs, netlist bench 12/12 and MBIST 2/2 pass; ``runs/signoff.csv`` unchanged
+     - ``signoff_release_2_0.rst``

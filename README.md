@@ -25,23 +25,23 @@ north, west and east edges. The tile's nine spare groups are in
 the dispatch throttle of release 1.1 is folded into the RTL, frozen at commit
 121c7ab, and both levels are laid out again with spare cell groups for later
 fixes in the metal layers alone. Its record is one clean `make signoff` of
-commit f267e26 with `build/` empty and an empty `HOME`
-(`runs/signoff_release_2_0.rst`). Commit d0138ea changes only a table of the
-testbench that the sign-off's simulator does not compile, after the bench on
-the routed netlists had failed on it in that run; `make netlist-bench` and
-`make netlist-mbist` then passed at d0138ea on the same build. A clean
-`make signoff` of d0138ea itself has not been run.
+commit 9b1d988, whose design, flow and testbench are those of d0138ea (it
+adds only documents and records), on a fresh clone with `build/` empty and
+an empty `HOME`: make ended with exit status 0 after 78 minutes
+(`runs/signoff_release_2_0.rst`). An earlier clean run of f267e26 gave the
+same layouts and verdicts but failed on a testbench table of the netlist
+simulation, which d0138ea corrected.
 
 | Level | Verdict of the clean run | Release run (`signoff run --release`) |
 |---|---|---|
-| `iq_tile` | `SIGNOFF PASS`: signed off, 26 checks pass | `SIGNOFF PASS`, 27 checks pass, `record` equal on 28 figures |
-| `baroque_iq` | `SIGNOFF OPEN`: **not signed off**, 28 checks pass and the mutant score is open | `SIGNOFF FAIL` on the mutant score alone, 29 checks pass, `record` equal on 29 figures |
+| `iq_tile` | `SIGNOFF PASS`: signed off, 27 checks pass | `SIGNOFF PASS`, 27 checks pass, `record` equal on 28 figures (on the build of the f267e26 run, at d0138ea) |
+| `baroque_iq` | `SIGNOFF OPEN`: **not signed off**, 29 checks pass and the mutant score is open | `SIGNOFF FAIL` on the mutant score alone, 29 checks pass, `record` equal on 29 figures (on the build of the f267e26 run, at d0138ea) |
 
 The block's mutant score over all modules is 24 of 30 caught against a bar of
 26. The draw on the release 2.0 RTL holds the same six survivors as release
-1.0's, whose causes stand in `signoff/pending`. The sign-off command's
-`lock` check did not apply in the clean clone, which lay outside the
-project's folder; `signoff lock` in the working checkout passes.
+1.0's, whose causes stand in `signoff/pending`. The clean run of 9b1d988
+wrote into `runs/signoff.csv` the same figures as the run of f267e26, so the
+file is unchanged.
 
 ### Release history
 
@@ -49,11 +49,11 @@ project's folder; `signoff lock` in the working checkout passes.
 |---|---|---|---|
 | 1.0 | e45d405 (`make signoff`) | the first frozen design, RTL frozen at 693eb31 | tile `SIGNOFF PASS`; block `SIGNOFF OPEN` on the mutant score, its release run refused on that score alone (`runs/final_signoff.rst`) |
 | 1.1 | b6e93f4 (`make signoff`, which runs `make eco-final` on release 1.0's block) | the dispatch throttle as a functional ECO on release 1.0's routed block (patch, scripts and configuration of d52b058) | `baroque_iq_eco` `SIGNOFF OPEN` on the mutant score (`runs/eco_throttle.rst`); never built by one clean `make signoff` from an empty `build/` |
-| 2.0 | d0138ea (`make signoff`; its clean run was of f267e26) | the throttle in the RTL, both levels laid out again with spare cells | tile `SIGNOFF PASS`, its release run passing; block `SIGNOFF OPEN` on the mutant score (24 of 30, the same six survivors), its release run refused on that score alone |
+| 2.0 | d0138ea (`make signoff`; its clean run was of 9b1d988, which adds only documents) | the throttle in the RTL, both levels laid out again with spare cells | tile `SIGNOFF PASS`, its release run passing; block `SIGNOFF OPEN` on the mutant score (24 of 30, the same six survivors), its release run refused on that score alone |
 
 ## Targets and results
 
-Every figure of release 2.0 comes from the clean run of commit f267e26
+Every figure of release 2.0 comes from the clean run of commit 9b1d988
 with `build/` empty and an empty `HOME` (`runs/signoff_release_2_0.rst`),
 which synthesized and laid out both levels, ran the whole sign-off at each
 and then the project's own checks, the mutant proofs and the netlist
@@ -109,25 +109,23 @@ Closed at this commit:
 * The tile's sign-off (`SIGNOFF PASS`) and every check of the block's but the
   mutant score.
 * The project's own checks, each seen to fail on bad inputs (`make selftest`
-  on the build of the clean run: 29 of 29 bad inputs caught, 9 good inputs
-  pass): floorplan, scan and spare targets, Vt mix, scan shift, four-state
+  on the build of the f267e26 clean run: 29 of 29 bad inputs caught, 9 good
+  inputs pass): floorplan, scan and spare targets, Vt mix, scan shift, four-state
   reset, flat timing, shift-mode drop, bump feed points, the bench on the
   routed netlists and the equivalence check. All pass on release 2.0's
-  layouts, the bench on the routed netlists at d0138ea.
-* `make handoff` writes the views of both levels (29 s on the clean run's
-  build).
+  layouts in the clean run of 9b1d988.
+* `make handoff` writes the views of both levels (29 s on the build of the
+  f267e26 clean run).
+* One clean `make signoff` of the release (commit 9b1d988, the design of
+  d0138ea) from an empty `build/` and an empty `HOME`: exit status 0, tile
+  `SIGNOFF PASS`, block `SIGNOFF OPEN` on the mutant score alone, every own
+  check passing.
 * Proofs that mutants 0, 9, 21 and 98 of the block cannot change an output,
   run again on the release 2.0 RTL (`make mutant-proofs`,
   `runs/mutant_proofs.rst`).
 
 Open:
 
-* One clean `make signoff` of commit d0138ea, the release's own commit, has
-  not been run. Its clean run was of f267e26, whose netlist-bench and
-  netlist-MBIST steps failed on a testbench table that held only the
-  sign-off simulator's figures, so that make ended with an error although
-  every sign-off verdict and every other own check passed. d0138ea adds the
-  figures of the project's own simulator (`runs/signoff_release_2_0.rst`).
 * The block's mutant score over all modules: 24 of 30 against 26. The
   sign-off command's prover left 0, 9 and 21 undecided, again at its version
   1.6d, and the project's proofs, run again on the release 2.0 RTL, settle
