@@ -385,3 +385,14 @@ column.
      - 0
      - exit status 0 in 78 min; tile ``SIGNOFF PASS`` (27); block ``SIGNOFF OPEN`` on mutants (24/30; 29 passed); own checks, mutant proofs, netlist bench 12/12 and MBIST 2/2 pass; ``runs/signoff.csv`` unchanged
      - ``signoff_release_2_0.rst``
+   * - release run of the tile, release 2.0
+     - 9b1d988
+     - ``iq_tile``
+     - ``signoff run --release -j 8`` on the build of the 9b1d988 clean run
+     -
+     -
+     -
+     -
+     -
+     - ``SIGNOFF PASS`` (28 passed, record 28 of 28, 24 min)
+     - ``signoff_release_2_0.rst``

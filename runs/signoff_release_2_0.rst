@@ -1,7 +1,60 @@
 Release 2.0 sign-off from a clean checkout
 ==========================================
 
+The record of release 2.0
+-------------------------
+
 ``make signoff THREADS=6 SIGNOFF_ARGS=--record`` ran once on a fresh clone of
+commit 9b1d988 in the project's folder, with ``build/`` a link to an empty
+folder and an empty ``HOME``, with the sign-off command at version 1.6d.
+Commit 9b1d988 holds the RTL, testbench, constraints and flow of d0138ea and
+adds only documents and records. make ended with exit status 0 after 78
+minutes: 6 for synthesis and both layouts, 24 for the tile's sign-off, 43 for
+the block's and 6 for the project's own checks, the mutant proofs and the
+netlist simulations. Nothing else ran on the machine.
+
+::
+
+   SIGNOFF PASS iq_tile: 27 passed; not applicable: frozen, macros, antenna,
+     rebuilt, levels, faults, record
+   SIGNOFF OPEN baroque_iq (not signed off): 29 passed; open: mutants;
+     not applicable: frozen, antenna, faults, record
+   OPEN  mutants  1 of 2 items passed
+     fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+     pass control: 95 % (at least 70), 19 of 20 caught
+
+``lock`` applied and passed at both levels, since the clone lay in the
+project's folder. Every figure that the run wrote into ``runs/signoff.csv``
+equals the run of f267e26 below, so the file is unchanged, and every worst
+slack, slew, drop, power, coverage and size figure in the tables below came
+out the same to the last digit printed. The retry of the ``tool:`` row found
+the prover of version 1.6d still leaving mutants 0, 9 and 21 undecided.
+
+``signoff run signoff/iq_tile.toml -j 8 --release`` on this run's build, in
+the clone, with its own output folder: ``SIGNOFF PASS iq_tile: 28 passed``
+(lock and record among them, record 28 of 28) in 24 minutes. The block's
+release run on this build was started after it and had not finished when
+these records were written; the block's release run of the f267e26 build
+(below, at d0138ea) stands.
+
+The project's own checks in the same run, each with its summary line::
+
+   scan: 9 passed, 0 failed          (tile chains)
+   scan: 85 passed, 0 failed         (block chains)
+   rtl: reset: 86 passed, 0 failed
+   netlist: reset: 36 passed, 0 failed
+   flat: 6 passed, 0 failed
+   shift_ir: 4 passed, 0 failed
+   layout check: 0 failed at both levels, placed and routed
+   Vt mix: SLVT 1.4% (tile), 0.8% (top)
+   mutant proofs: 6 passed, 0 failed
+   netlist: bench: 12 passed, 0 failed, in 46 s
+   netlist: mbist: 2 passed, 0 failed, in 16 s
+
+The run of f267e26
+------------------
+
+Before d0138ea, ``make signoff THREADS=6 SIGNOFF_ARGS=--record`` ran once on a fresh clone of
 commit f267e26 with ``build/`` empty and an empty ``HOME``, with the sign-off
 command at version 1.6d. It synthesized both levels, laid out the tile and
 the block with their spare groups to GDS and views, ran the whole sign-off

@@ -34,8 +34,8 @@ simulation, which d0138ea corrected.
 
 | Level | Verdict of the clean run | Release run (`signoff run --release`) |
 |---|---|---|
-| `iq_tile` | `SIGNOFF PASS`: signed off, 27 checks pass | `SIGNOFF PASS`, 27 checks pass, `record` equal on 28 figures (on the build of the f267e26 run, at d0138ea) |
-| `baroque_iq` | `SIGNOFF OPEN`: **not signed off**, 29 checks pass and the mutant score is open | `SIGNOFF FAIL` on the mutant score alone, 29 checks pass, `record` equal on 29 figures (on the build of the f267e26 run, at d0138ea) |
+| `iq_tile` | `SIGNOFF PASS`: signed off, 27 checks pass | `SIGNOFF PASS`, 28 checks pass with `lock` and `record` (on this run's build, 24 min) |
+| `baroque_iq` | `SIGNOFF OPEN`: **not signed off**, 29 checks pass and the mutant score is open | `SIGNOFF FAIL` on the mutant score alone, 29 checks pass, `record` equal on 29 figures (on the build of the f267e26 run, at d0138ea; its repeat on this run's build was not finished) |
 
 The block's mutant score over all modules is 24 of 30 caught against a bar of
 26. The draw on the release 2.0 RTL holds the same six survivors as release
