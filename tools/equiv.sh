@@ -54,6 +54,11 @@ ${GATESYN:-gatesyn} ref "${options[@]}" "${sources[@]}"
 
 # Copy the netlist and the synthesis stages
 python3 tools/unscan.py "$netlist" "$work/in/netlist.v" "$level" scan_out
+
+# Pair a spare flop that became a register with that register's name
+if [ -n "${REGISTER_NAMES:-}" ]; then
+    python3 tools/rename_registers.py "$work/in/netlist.v" "$REGISTER_NAMES" "$synth_dir/synth.v"
+fi
 cp -r "$synth_dir/stages" "$work/in/stages"
 
 # Hold the netlist to every value of an x in the reference
