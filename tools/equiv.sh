@@ -55,11 +55,27 @@ ${GATESYN:-gatesyn} ref "${options[@]}" "${sources[@]}"
 # Copy the netlist and the synthesis stages
 python3 tools/unscan.py "$netlist" "$work/in/netlist.v" "$level" scan_out
 
+# Take the unused spare flops out, which have no partner in the RTL and feed only scan inputs
+if [ -n "${TIE_SPARE_FLOPS:-}" ]; then
+    python3 tools/tie_spare_flops.py "$work/in/netlist.v" "$work/in/netlist.v"
+fi
+
 # Pair a spare flop that became a register with that register's name
 if [ -n "${REGISTER_NAMES:-}" ]; then
     python3 tools/rename_registers.py "$work/in/netlist.v" "$REGISTER_NAMES" "$synth_dir/synth.v"
 fi
 cp -r "$synth_dir/stages" "$work/in/stages"
+
+# Compare with the synthesized netlist in place of the RTL where one is given
+# The ECO's netlist is proved against the synthesis of its patched RTL, which make equiv-eco proves
+# against that RTL in a run of its own.
+golden=reference.v
+hints="'in/stages'"
+if [ -n "${GOLDEN_NETLIST:-}" ]; then
+    python3 tools/unscan.py "$GOLDEN_NETLIST" "$work/in/golden.v" "$level" scan_out
+    golden=golden.v
+    hints=""
+fi
 
 # Hold the netlist to every value of an x in the reference
 # The reference writer turns the hold of a register with two or more branches into an enable and
@@ -74,7 +90,7 @@ fi
 # Write the job
 {
     echo "input_paths:"
-    echo "  - ['in/reference.v', 'in/reference.v.boxes']"
+    echo "  - ['in/$golden', 'in/reference.v.boxes']"
     echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
     echo "verilog_design1_top: $level"
     echo "verilog_design2_top: $level"
@@ -87,7 +103,7 @@ fi
         echo "control_rule: off"
     fi
     echo "constants: {scan_en: 0}"
-    echo "hints: ['in/stages']"
+    echo "hints: [$hints]"
     echo "budget_wall_s: $wall"
     echo "threads: ${EQUIV_THREADS:-${THREADS:-4}}"
     echo "report_json: report.json"
@@ -95,7 +111,7 @@ fi
 } > "$work/job.yaml"
 
 # Prove the netlist
-echo "equiv: $netlist against the RTL of $level, in $work"
+echo "equiv: $netlist against ${GOLDEN_NETLIST:-the RTL of $level}, in $work"
 status=0
 (cd "$work" && ${EQCHECK:-eqcheck} --config job.yaml) || status=$?
 if [ "$status" -ne 0 ]; then
