@@ -582,8 +582,30 @@ def read_spare_list(path, design):
     return entries
 
 
-def check_spares(report, design, macros, settings, spare_path):
+def read_used_list(path):
+    """Return the spares that an ECO lists as used, in the order of the list"""
+    used = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                if len(words) != 5:
+                    raise ValueError
+                used.append({"cell": words[0], "name": words[1], "master": words[2],
+                             "centre": (float(words[3]), float(words[4]))})
+            except ValueError:
+                raise Failure(f"{path}:{number} cannot be read: {line.strip()}")
+    if not used:
+        raise Failure(f"{path} names no spare cell")
+    return used
+
+
+def check_spares(report, design, macros, settings, spare_path, used_path=None):
     entries = read_spare_list(spare_path, design)
+    used_list = read_used_list(used_path) if used_path else None
+    used = {item["name"]: item for item in used_list} if used_list else {}
     netlist = Netlist(design, macros)
     vt = settings["spare_vt"]
     tie_master = f"{settings['spare_tie']}_ASAP7_75t_{vt}"
@@ -620,13 +642,18 @@ def check_spares(report, design, macros, settings, spare_path):
                  + (f"; differs in {', '.join(wrong[:5])}" if wrong else ""))
 
     # Check that inputs are tied low within the group and outputs are open
+    # The used spares of an ECO are exempt on their rewired pins only; their other inputs stay on the ties.
     loose = []
     tie_loads = defaultdict(int)
+    rewired = defaultdict(list)
+    driven = defaultdict(int)
+    touched = set()
     for name, entry in entries.items():
         master = design["components"][name]["master"]
         group = SPARE_CELL.match(name).group(1)
         pins = macros[master]["pins"]
         is_flop = "SI" in pins
+        listed = name in used
         if master == tie_master:
             continue
         for pin, info in pins.items():
@@ -635,28 +662,50 @@ def check_spares(report, design, macros, settings, spare_path):
             net = netlist.pin_net.get((name, pin))
             if info["direction"] == "OUTPUT":
                 loads = [c for c in design["nets"].get(net, []) if c != (name, pin)] if net else []
-                if loads and not is_flop:
+                if is_flop:
+                    continue
+                if listed:
+                    driven[name] = len(loads)
+                elif loads:
                     loose.append(f"{name}/{pin} drives {len(loads)} pins")
+                    touched.add(name)
+                elif net and used_list:
+                    loose.append(f"{name}/{pin} is on net {net}")
+                    touched.add(name)
                 continue
             if is_flop and pin in ("CLK", "SE", "SI"):
                 continue
             driver = netlist.drivers.get(net) if net else None
-            if driver is None or not driver[0].startswith(f"spare_{group}_") or design["components"][driver[0]]["master"] != tie_master:
+            tied = driver is not None and driver[0] != "PIN" and design["components"][driver[0]]["master"] == tie_master
+            if tied and driver[0].startswith(f"spare_{group}_"):
+                tie_loads[driver[0]] += 1
+            elif listed and driver is not None and not tied:
+                rewired[name].append(pin)
+            elif listed and driver is None:
+                loose.append(f"{name}/{pin} is on no driven net")
+            else:
                 loose.append(f"{name}/{pin} is not on a tie cell of its group")
-                continue
-            tie_loads[driver[0]] += 1
+                touched.add(name)
     over = [tie for tie, count in tie_loads.items() if count > tie_limit]
+    exempt = (f"; {sum(map(len, rewired.values()))} rewired inputs of {len(rewired)} used spares exempt" if used_list else "")
     report.check("spare ties", not loose and not over,
                  f"{sum(tie_loads.values())} inputs on {len(tie_loads)} tie cells, at most {max(tie_loads.values(), default=0)} "
-                 f"a tie cell (limit {tie_limit}), gate outputs open"
+                 f"a tie cell (limit {tie_limit}), gate outputs open" + exempt
                  + ("; " + ", ".join((loose + [f"{tie} over the limit" for tie in over])[:5]) if loose or over else ""))
 
     # Check dont_touch on gates and tie cells, and the clock of the flops
     touchable = sorted(name for name, entry in entries.items()
                        if "SI" not in macros[design["components"][name]["master"]]["pins"] and not entry["dont_touch"])
-    report.check("spare dont_touch", not touchable, f"every spare gate and tie cell is dont_touch"
-                 + (f"; {len(touchable)} are not, such as {touchable[0]}" if touchable else ""))
     flops = [name for name in entries if "SI" in macros[design["components"][name]["master"]]["pins"]]
+    if used_list:
+        held = sorted(name for name in flops if entries[name]["dont_touch"] and name not in used)
+        report.check("spare dont_touch", not touchable and not held,
+                     f"every spare gate and tie cell is dont_touch, the {len(set(flops) - set(used))} unused spare flops are not"
+                     + (f"; {len(touchable)} gates or tie cells are not, such as {touchable[0]}" if touchable else "")
+                     + (f"; {len(held)} unused flops are, such as {held[0]}" if held else ""))
+    else:
+        report.check("spare dont_touch", not touchable, f"every spare gate and tie cell is dont_touch"
+                     + (f"; {len(touchable)} are not, such as {touchable[0]}" if touchable else ""))
     roots = defaultdict(int)
     for name, component in design["components"].items():
         if is_scan_flop(macros, component["master"]) and not SPARE_CELL.match(name):
@@ -724,6 +773,81 @@ def check_spares(report, design, macros, settings, spare_path):
                  f"{len(entries)} spare cells ({len(flops)} flops) of {placed} placed cells, {placed - len(entries)} without spares, "
                  f"{100 * share:.2f}% (limit 2%), taps, fill and decaps left out")
 
+    if used_list:
+        check_spare_use(report, design, macros, entries, groups, used_list, rewired, driven, touched, tie_master, kind, vt)
+
+
+def check_spare_use(report, design, macros, entries, groups, used_list, rewired, driven, touched, tie_master, kind, vt):
+    """Hold the ECO's list of used spares to the DEF and report what each group has left"""
+    problems = []
+    seen = set()
+    counted = set()
+    good = []
+    for item in used_list:
+        name = item["name"]
+        component = design["components"].get(name)
+        if name in seen:
+            problems.append(f"{name} listed twice")
+            continue
+        seen.add(name)
+        if name not in entries or component is None:
+            problems.append(f"{name} ({item['cell']}) is no spare cell of the DEF")
+            continue
+        master = component["master"]
+        if master == tie_master:
+            problems.append(f"{name} is a tie cell")
+            continue
+        if master != item["master"]:
+            problems.append(f"{name} is {master}, listed as {item['master']}")
+            continue
+        counted.add(name)
+        box = macro_box(component, macros[master])
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if max(abs(centre[0] - item["centre"][0]), abs(centre[1] - item["centre"][1])) > 0.011:
+            problems.append(f"{name} is at {centre[0]:.3f} {centre[1]:.3f} um, listed at {item['centre'][0]:.2f} {item['centre'][1]:.2f}")
+        is_flop = "SI" in macros[master]["pins"]
+        if not rewired.get(name):
+            problems.append(f"{name} ({item['cell']}) is listed and still tied")
+        elif not is_flop and not driven.get(name):
+            problems.append(f"{name} ({item['cell']}) drives no load")
+        elif not entries[name]["dont_touch"]:
+            problems.append(f"{name} ({item['cell']}) is not dont_touch")
+        else:
+            good.append(name)
+    unlisted = sorted(touched - seen)
+    if unlisted:
+        problems.append(f"in use and not listed: {', '.join(unlisted[:5])}" + (f" and {len(unlisted) - 5} more" if len(unlisted) > 5 else ""))
+
+    # Count the use and the content left per group
+    def short(master):
+        return kind(master).replace(f"_ASAP7_75t_{vt}", "")
+
+    by_group = defaultdict(list)
+    for name in counted:
+        by_group[SPARE_CELL.match(name).group(1)].append(name)
+    for group in sorted(by_group):
+        used_kinds = defaultdict(int)
+        for name in by_group[group]:
+            used_kinds[short(design["components"][name]["master"])] += 1
+        left = {}
+        for name in groups[group]:
+            master = design["components"][name]["master"]
+            if master != tie_master and name not in by_group[group]:
+                left[short(master)] = left.get(short(master), 0) + 1
+        placed_kinds = list(dict.fromkeys(short(design["components"][name]["master"]) for name in groups[group]
+                                          if design["components"][name]["master"] != tie_master))
+        spent = [k for k in placed_kinds if k not in left]
+        kinds = ", ".join(k if used_kinds[k] == 1 else f"{used_kinds[k]} {k}" for k in sorted(used_kinds))
+        print(f"  spare use {group}: {len(by_group[group])} used ({kinds}), left "
+              + ", ".join(f"{k} {left[k]}" for k in placed_kinds if k in left)
+              + (f"; none left of {', '.join(spent)}" if spent else ""), flush=True)
+    summary = f"{len(good)} of {len(used_list)} listed spares in use in {len(by_group)} of {len(groups)} groups"
+    if problems:
+        summary += "; " + "; ".join(problems[:5])
+    else:
+        summary += ", each with its listed master and place, rewired and dont_touch; no other spare touched"
+    report.check("spare use", not problems, summary)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -733,6 +857,7 @@ def main():
     parser.add_argument("--def", dest="def_option")
     parser.add_argument("--spares", help="spare list beside the DEF (default: the DEF's name with .spares)")
     parser.add_argument("--spares-only", action="store_true", help="check the spare targets alone, as on a routed DEF")
+    parser.add_argument("--used", help="an ECO's list of the spares it used, one line a cell: plan cell, instance, master, x, y")
     args = parser.parse_args()
     args.level = LEVEL_NAMES.get(args.level_option or args.level, args.level_option or args.level)
     args.def_file = args.def_option or args.def_file
@@ -750,7 +875,7 @@ def main():
         design = read_def(args.def_file, float(settings["row_height"]))
         spare_path = args.spares or re.sub(r"\.def$", "", args.def_file) + ".spares"
         if args.spares_only:
-            check_spares(report, design, macros, settings, spare_path)
+            check_spares(report, design, macros, settings, spare_path, args.used)
             print(f"{report.failures} failed", flush=True)
             return 1 if report.failures else 0
         core = check_utilization(report, design, macros, settings) if args.level == "tile" else core_box(design)
@@ -763,7 +888,7 @@ def main():
             check_block_pins(report, design, settings, spine)
         check_layers(report, design, settings, args.level)
         check_chains(report, design, macros, settings, args.level)
-        check_spares(report, design, macros, settings, spare_path)
+        check_spares(report, design, macros, settings, spare_path, args.used)
     except (Failure, OSError, KeyError, ValueError, AttributeError, IndexError, ZeroDivisionError) as error:
         print(f"FAIL could not finish: {type(error).__name__}: {error}", flush=True)
         return 2

@@ -163,6 +163,32 @@ def rename_to_slvt(text):
     return text[:section.start(1)] + "\n".join(lines) + text[section.end(1):]
 
 
+# Spare list edits
+
+def drop_used_gate(text):
+    """Leave the last spare gate out of an ECO's list of used spares"""
+    lines = [line for line in text.splitlines() if line.strip()]
+    gates = [index for index, line in enumerate(lines) if len(line.split()) == 5 and not line.split()[2].startswith("SDF")]
+    if len(lines) < 2 or not gates:
+        raise BuildError("the list of used spares holds fewer than two cells or no gate")
+    print(f"   left out: {lines[gates[-1]]}", flush=True)
+    del lines[gates[-1]]
+    return "\n".join(lines) + "\n"
+
+
+def list_free_spare(used_text, spares_text):
+    """Add a spare gate of a group that the ECO did not touch to its list of used spares"""
+    listed = [line.split() for line in used_text.splitlines() if line.strip()]
+    groups = {re.match(r"spare_(c\d+r\d+)_", words[1]).group(1) for words in listed if re.match(r"spare_c\d+r\d+_", words[1])}
+    for line in spares_text.splitlines():
+        words = line.split()
+        match = re.match(r"spare_(c\d+r\d+)_", words[0]) if words else None
+        if match and match.group(1) not in groups and not words[1].startswith(("TIE", "SDF")):
+            print(f"   added: {words[0]} {words[1]}", flush=True)
+            return used_text.rstrip("\n") + f"\nunused_gate {words[0]} {words[1]} 0.00 0.00\n"
+    raise BuildError("no spare gate outside the used groups")
+
+
 # Netlist edits
 
 def instances(text):
@@ -341,6 +367,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tile-build", default="build/tile")
     parser.add_argument("--top-build", default="build/top")
+    parser.add_argument("--eco-build", default="build/eco/top", help="the spare ECO's block folder")
     parser.add_argument("--synth-dir", default="build/synth")
     parser.add_argument("--out", default="build/selftest")
     parser.add_argument("--only", help="run only the cases whose names contain this text")
@@ -366,6 +393,9 @@ def main():
         "top_def": (f"{args.top_build}/final.def", "top/final.def"),
         "top_spares": (f"{args.top_build}/final.spares", "top/final.spares"),
         "top_netlist": (f"{args.top_build}/final.v", "top/final.v"),
+        "eco_def": (f"{args.eco_build}/final.def", "eco/final.def"),
+        "eco_spares": (f"{args.eco_build}/final.spares", "eco/final.spares"),
+        "eco_used": (f"{args.eco_build}/eco_spares.txt", "eco/eco_spares.txt"),
         "bumps_vdd": (f"{args.top_build}/bumps_VDD.csv", "top/bumps_VDD.csv"),
         "bumps_vss": (f"{args.top_build}/bumps_VSS.csv", "top/bumps_VSS.csv"),
         "synth_top": (f"{args.synth_dir}/baroque_iq/synth.v", "synth/baroque_iq.v"),
@@ -404,6 +434,10 @@ def main():
         if spef:
             os.symlink(os.path.abspath(need(copies["tile_ss_spef"])), os.path.join(folder, "iq_tile_ss.spef"))
         return folder
+
+    def eco_targets(used):
+        return ["python3", "scripts/check_targets.py", "top", need(copies["eco_def"]),
+                "--spares", need(copies["eco_spares"]), "--used", used]
 
     def flat(name, level="tile", corners="SS", modes="func", extra=()):
         return ["python3", "scripts/flat_timing.py", "--timer", args.timer, "--level", level, "--corners", corners,
@@ -483,6 +517,19 @@ def main():
                       edited("targets_top_orient", "top_def", lambda text: flip_tile(text, "u_tile5"), "top.def"),
                       "--spares", need(copies["top_spares"])],
              r"^FAIL tile orientation:.*u_tile5"),
+        Case("targets_eco_good", "check_targets.py", "good", "spare ECO's block DEF with its list of used spares",
+             lambda: eco_targets(need(copies["eco_used"]))),
+        Case("targets_eco_unlisted", "check_targets.py", "bad",
+             "spare ECO's list of used spares with its last gate left out, so that a rewired spare is not listed",
+             lambda: eco_targets(edited("targets_eco_unlisted", "eco_used", drop_used_gate, "eco_spares.txt")),
+             r"^FAIL spare use: .*in use and not listed: spare_c\d+r\d+_"),
+        Case("targets_eco_tied", "check_targets.py", "bad",
+             "spare ECO's list of used spares with a gate added from a group that the ECO did not touch",
+             lambda: eco_targets(write(os.path.join(case_dir("targets_eco_tied"), "eco_spares.txt"),
+                                       list_free_spare(read(copies["eco_used"]), read(copies["eco_spares"])))),
+             r"^FAIL spare use: .*spare_c\d+r\d+_\w+ \(unused_gate\) is listed and still tied"),
+        Case("targets_eco_list_missing", "check_targets.py", "bad", "a list of used spares that does not exist",
+             lambda: eco_targets(absent + ".txt"), r"could not finish: .*No such file"),
 
         # Threshold-voltage mix
         Case("vt_good", "vt_mix.py", "good", "placed tile DEF",
