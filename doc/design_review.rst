@@ -8,7 +8,9 @@ the revised plan gave S1 to S4. The Murphi models of the replay protocol
 later gave M1 to M3 and the epoch relation M4. The dispatch throttle of
 release 1.1 was reviewed the same way before its RTL was written, against
 the statement of work and the interface document, and gave T1 to T6. Its
-testbench then found T7 in the RTL. Each fix is part of the
+testbench then found T7 in the RTL. The ``OVERFLOW`` bit and ``ID`` revision
+of release 2.1 were reviewed in the same way, together with the plan of their
+spare cells, and gave E1 to E7. Each fix is part of the
 specification. The last column names what exercises the fix in the design as
 it now stands. A testbench run is named by its ``+test=`` argument, with its
 seed where it has one, a check of the sign-off command by its name, and a
@@ -283,6 +285,64 @@ kept in *Baroque-IQ sign-off summary*.
        empty after the gap. Found by the testbench on the first RTL of the
        change.
      - ``mbist`` (starts 11 and 15 cycles after a take at ``GAP`` 15)
+   * - E1
+     - A second offence arrives at the edge at which a clear takes effect.
+       "Set when an error arrives while ``LOAD_TILE`` is 1" would set
+       ``OVERFLOW`` together with a clear that makes the same error the new
+       first one.
+     - high
+     - The clear wins. The error becomes the new first error and
+       ``OVERFLOW`` ends 0.
+     - ``apb`` (a second offender from two edges before to two edges after
+       a clear, offset 0 included)
+   * - E2
+     - A read of ``ERROR_STATUS`` is served at the edge at which
+       ``OVERFLOW`` is set. The register map gave no outcome.
+     - medium
+     - A read returns the fields as they stood before the edge at which the
+       core raises its acknowledge.
+     - ``apb`` (the same sweep around a read), ``random`` seeds 1 and 2 (every
+       read compared with the reference model)
+   * - E3
+     - Two lanes of one group offend in one cycle. Counted per lane, the
+       group would set ``OVERFLOW`` by itself.
+     - medium
+     - A group counts as one offence, as the single error pulse of the
+       dispatch register gives it.
+     - ``apb`` (a group with two offending lanes leaves ``OVERFLOW`` 0)
+   * - E4
+     - Software cannot tell release 2.1 from 2.0, because both map the same
+       registers and bit 1 reads 0 on 2.0 until an offence is lost.
+     - medium
+     - ``ID`` reads 0x1B0A_0002 on release 2.1. The interface document gives
+       the reads that tell every release apart.
+     - ``apb`` and both reset runs (every ``ID`` read)
+   * - E5
+     - ``ID`` is a constant of the RTL, so no register or net holds its
+       value. A change of its low bits must find the term that loads the
+       constant into ``prdata_q``.
+     - medium
+     - The read term is the D net of the ``prdata_q`` bits that only ``ID``
+       sets, found by its function. Bit 0 takes it inverted through a spare
+       ``NOR2x1`` and bit 1 through a spare ``OR3x1``.
+     - ``make equiv-eco``, sign-off ``equiv`` and ``rtl`` of
+       ``baroque_iq_eco``
+   * - E6
+     - A spare flop has QN alone, and its QN already drives the next flop of
+       its scan chain through a hold buffer. Moving the chain to a true
+       output would change its phase.
+     - medium
+     - The new logic is written for QN and adds loads to the chain's net.
+       CLK, SE and SI stay as they are.
+     - ``make eco-scan-sim``, ``make eco-reset-sim``
+   * - E7
+     - The D input of ``ack_data_q[1]`` comes through a hold buffer, and the
+       new ``AO32x1`` after it opens a second path from ``serve`` that the
+       buffer does not cover.
+     - low
+     - The hold slack of the new path is read at FF in every mode before the
+       change is accepted. A hold buffer, if needed, is a spare ``BUFx2``.
+     - ``make eco-timing``, sign-off ``slack`` of ``baroque_iq_eco``
 
 Smaller points were settled at the first review and are part of the
 specification. An MBIST start drops ``disp_ready`` and waits for the block to

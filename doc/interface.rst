@@ -413,7 +413,7 @@ field changes only when the strobe of its byte is set. On reads it is ignored.
      - ``ID``
      - RO
      - APB
-     - 0x1B0A_0001 (constant)
+     - 0x1B0A_0002 (constant)
    * - 0x004
      - ``STATUS``
      - RO
@@ -523,6 +523,9 @@ ERROR_STATUS
    * - 0
      - ``LOAD_TILE``
      - sticky, set when a load lane is aimed at a tile other than 3 or 7
+   * - 1
+     - ``OVERFLOW``
+     - sticky, set when a further offence arrives while ``LOAD_TILE`` is 1
    * - 6:4
      - ``TILE``
      - target tile of the first offending op since the last clear
@@ -530,9 +533,26 @@ ERROR_STATUS
      - ``LANE``
      - lane of the first offending op since the last clear
 
-Writing 1 to bit 0 clears all three fields. ``TILE`` and ``LANE`` are recorded
+Writing 1 to bit 0 clears all four fields. ``TILE`` and ``LANE`` are recorded
 only when ``LOAD_TILE`` goes from 0 to 1. When several lanes of one group
-offend, the lowest lane is recorded.
+offend, the lowest lane is recorded, and the group counts as one offence.
+
+``OVERFLOW`` tells software that offences were lost. It is set at the ``clk``
+edge at which an offending group's error arrives while ``LOAD_TILE`` is
+already 1, unless a clear takes effect at the same edge. A clear takes effect
+at the edge at which the core raises its acknowledge of the write. An error
+that meets a clear becomes the new first error, so ``LOAD_TILE`` ends set
+with the new op's tile and lane, and ``OVERFLOW`` ends 0. ``OVERFLOW`` is
+cleared by the core reset only and keeps its value through an APB reset, as
+the other fields do.
+
+A read of ``ERROR_STATUS`` takes all four fields from the ``clk`` edge at
+which the core raises its acknowledge, as they stood before that edge. An
+error or clear that takes effect at that edge shows in the next read.
+
+``OVERFLOW`` and the ``ID`` value 0x1B0A_0002 came with release 2.1, which
+was made on release 2.0's layout in the metal layers alone. Bit 1 reads 0 on
+earlier releases.
 
 DISPATCH_THROTTLE
 ~~~~~~~~~~~~~~~~~
@@ -570,9 +590,36 @@ reset does not clear them, so ``GAP`` only ever takes its old value or a
 written one.
 
 Offset 0x014 was unmapped before release 1.1, which added the register as an
-ECO. Software tells the releases apart by a read of 0x014, which ends with
-``apb_pslverr`` on release 1.0 only. ``ID`` is the same on both, because
-with ``GAP`` at 0 release 1.1 behaves as release 1.0.
+ECO. Release 2.0 holds it in its RTL.
+
+Releases
+~~~~~~~~
+
+You can tell the releases apart with at most two reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 30 34
+
+   * - Release
+     - ``ID``
+     - Read of 0x014
+     - ``ERROR_STATUS`` bit 1
+   * - 1.0
+     - 0x1B0A_0001
+     - ends with ``apb_pslverr``
+     - reads 0
+   * - 1.1 and 2.0
+     - 0x1B0A_0001
+     - returns ``GAP``
+     - reads 0
+   * - 2.1
+     - 0x1B0A_0002
+     - returns ``GAP``
+     - ``OVERFLOW``
+
+Releases 1.1 and 2.0 behave alike at the ports and registers. Release 2.0
+adds spare cells only.
 
 Transfers and errors
 ~~~~~~~~~~~~~~~~~~~~
@@ -941,7 +988,27 @@ slot or resource, or says that the order is free.
        ``iss_load`` low. ``ERROR_STATUS`` records it as given above.
    * - new offending load in the cycle of an ``ERROR_STATUS`` clear
      - The new offence wins. ``LOAD_TILE`` ends set, with the new op's tile
-       and lane.
+       and lane, and ``OVERFLOW`` ends 0.
+   * - offending load while ``LOAD_TILE`` is 1
+     - ``OVERFLOW`` is set at the edge at which the error arrives. ``TILE``
+       and ``LANE`` keep the first op's values.
+   * - ``ERROR_STATUS`` read at the edge at which ``OVERFLOW`` or
+       ``LOAD_TILE`` is set or cleared
+     - The read returns the fields from before that edge. The next read
+       returns the new values.
+   * - offending load in the first cycle after a core reset
+     - No error can arrive until a group is taken, and the reset has cleared
+       ``LOAD_TILE``, so the first offence is recorded as the first error and
+       ``OVERFLOW`` stays 0.
+   * - offending load in the first cycle after an APB reset
+     - Recorded as at any time, since the core domain kept running. If
+       ``LOAD_TILE`` was 1 before the reset, ``OVERFLOW`` is set.
+   * - ``ID`` or ``ERROR_STATUS`` transfer in the first cycle after a reset
+     - ``ID`` reads 0x1B0A_0002 in every case, because the APB domain answers
+       it. ``ERROR_STATUS`` behaves as every core register: after a core
+       reset it ends with ``apb_pslverr`` while ``CORE_RESET`` reads 1 and then
+       reads 0. After an APB reset alone it completes normally and reads the
+       fields from before the reset.
    * - ``DISPATCH_THROTTLE`` write and a group taken in one cycle
      - A group taken in the cycle that ends with the core's acknowledge of the
        write starts a gap of the old ``GAP``. A group taken in the next cycle

@@ -1167,6 +1167,84 @@ flops), 0.41% of the tile's 47,982 placed cells and 1.03% of the spine's
 46,929, against at most 2%. The sizes compared with the estimates count the
 design's cells alone.
 
+Release 2.1 in the metal layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds ``OVERFLOW`` to ``ERROR_STATUS`` and reads 0x1B0A_0002 from
+``ID`` (*Baroque-IQ interface*, register map). It is made on release 2.0's
+routed block with nine spine spares, and the tile is not touched. The RTL
+change stands as a patch beside the frozen RTL. The spares implement it as
+follows, where a name in parentheses is the RTL signal that the tapped net
+carries. The netlist is searched for these nets by their function over the
+registers that feed them, not by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Spare
+     - Function
+     - Connections
+   * - ``SDFHx1``
+     - ``OVERFLOW`` register
+     - D from the ``NOR2x1`` below. QN keeps its scan chain and feeds the
+       next two gates. CLK, SE and SI stay as they are.
+   * - ``OR3x1``
+     - no second error
+     - the QN outputs of ``load_error`` and ``error_valid_q``, third input
+       tied
+   * - ``AO21x1``
+     - hold low or reset
+     - QN of ``OVERFLOW`` and the gate above, or the core reset
+   * - ``NOR2x1``
+     - next state
+     - the gate above, and ``clear_command``
+   * - ``NOR2x1``
+     - ``OVERFLOW`` selected
+     - not ``ERROR_STATUS`` selected (command select not 3), and QN of
+       ``OVERFLOW``
+   * - ``AO32x1``
+     - read data bit 1
+     - ``serve``, QN of ``fresh_q`` and the gate above, or the old D net of
+       ``ack_data_q[1]`` on both B inputs. Drives that register's D.
+   * - ``OR3x1``
+     - ``ID`` bit 1
+     - the old D net of ``prdata_q[1]`` and the ``ID`` read term (the D net
+       of the ``prdata_q`` bits that only ``ID`` sets). Drives that
+       register's D.
+   * - ``INVx1`` and ``NOR2x1``
+     - ``ID`` bit 0
+     - the old D net of ``prdata_q[0]``, inverted, and the ``ID`` read term.
+       The ``NOR2x1`` drives that register's D.
+
+Each gate takes the nearest free spare of its kind to the registers that it
+serves. The change is held to these targets, which the sign-off configuration
+of the ECO (``signoff/baroque_iq_eco.toml``) sets as goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Figure
+     - Target
+     - Basis
+   * - cells added, removed, resized and moved
+     - 0 each
+     - a metal-only change, fill included
+   * - nets rerouted
+     - at most 33
+     - 8 new gate outputs, 12 existing nets that gain or lose a pin (seven
+       tapped signals, the flop's QN, three old D nets and the ``ID`` read
+       term), at most 4 tie nets (two groups), and one neighbouring net for
+       each of the 9 rewired cells that the detailed router may move aside
+   * - kept from release 2.0
+     - all
+     - base layers, clock tree, ports, pin shapes and outline
+       (``[frozen]``)
+
+A path that needs a buffer for hold or slew takes a spare ``BUFx2``. Release
+2.0's margins must hold on every other path.
+
 Power grid and IR drop
 ----------------------
 
