@@ -7,7 +7,9 @@ off with eight instances of the tile's views, eight payload SRAMs and its own
 spine logic. A level is signed off only when its whole run of the sign-off
 command ends with ``SIGNOFF PASS``. In release 2.0 the tile is signed off.
 The block is not: its run ends with ``SIGNOFF OPEN``, on the mutant score
-alone.
+alone. Release 2.1 is release 2.0 with a metal-only ECO of the block, whose
+own configuration ``baroque_iq_eco`` is summarized in the section *Release
+2.1*. The tables below hold release 2.0's figures unless they say otherwise.
 
 Release 2.0 is the design and flow of commit d0138ea. It carries the
 dispatch throttle in its RTL, frozen at commit 121c7ab, and spare cell groups
@@ -443,3 +445,131 @@ Releases
        clean clone
      - tile ``SIGNOFF PASS`` (27 checks); block ``SIGNOFF OPEN`` on the mutant
        score (24 of 30, the same six survivors), 29 checks passing
+   * - 2.1
+     - ``make signoff`` at commit d82636a, which builds release 2.0 and then
+       the ECO on its routed block
+     - ``baroque_iq_eco`` ``SIGNOFF OPEN`` on the mutant score (24 of 30, the
+       same six survivors) in the run of this build, ``[frozen]`` within its
+       targets; the tile is release 2.0's
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``ERROR_STATUS.OVERFLOW`` and ``ID`` 0x1B0A_0002 with nine
+spine spares in the metal layers (run record *Error overflow ECO with spare
+cells*). The figures are from ``signoff run signoff/baroque_iq_eco.toml`` and
+the ECO's own checks on this session's build of commit d82636a. That build
+had no run of the tile's own, so its ``levels`` check failed and its power
+and drop count the tiles at their Liberty power only. Those two figures are
+left out here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 2.1
+     - Release 2.0
+   * - ``[frozen]``: cells added, removed, resized, moved
+     - 0, 0, 0, 0 (targets 0)
+     - n/a
+   * - nets rerouted
+     - 29 (target at most 33)
+     - n/a
+   * - setup WNS at SS, func / shift / capture
+     - +141.8 / +901.6 / +138.4 ps
+     - +141.8 / +901.6 / +138.2 ps
+   * - setup WNS at TT
+     - +297.2 / +1113.4 / +297.1 ps
+     - +297.2 / +1113.4 / +297.0 ps
+   * - setup WNS at FF
+     - +358.9 / +1203.7 / +358.8 ps
+     - +358.9 / +1203.7 / +358.8 ps
+   * - hold WNS at SS
+     - +44.0 / +51.2 / +36.3 ps
+     - +44.0 / +51.2 / +36.1 ps
+   * - hold WNS at TT
+     - +30.9 / +30.9 / +17.1 ps
+     - +30.9 / +30.9 / +17.0 ps
+   * - hold WNS at FF
+     - +16.6 / +6.4 / +4.5 ps
+     - +16.6 / +6.4 / +4.6 ps
+   * - flat timing, setup at SS / hold at FF, worst
+     - +45.4 / +4.3 ps (capture)
+     - +45.4 / +4.4 ps (capture)
+   * - equivalence
+     - sign-off ``equiv`` and ``rtl`` pass; ``make equiv-eco`` proves the
+       netlist against the synthesis of the patched RTL, and that against
+       the RTL
+     -
+   * - mutants
+     - 24 of 30, control 19 of 20 (open, the six survivors of release 2.0)
+     - 24 of 30, control 19 of 20
+   * - own checks
+     - scan 85 chains, reset 86 + 36, flat 6 of 6, shift drop 4 of 4
+       (0.303% / 0.294%), spares 9 of 9 used in 2 groups, netlist bench 12
+       of 12, netlist MBIST 2 of 2, touched paths all met
+     - as listed above
+
+The worst setup loss on a touched path is 84.8 ps at SS, on the new path
+from ``serve`` through ``clear_command`` into ``OVERFLOW`` (+143.7 ps). The
+worst slack of every mode and corner is that of release 2.0, within 0.2 ps.
+
+The tile's func setup at SS fell from +26.8 ps in release 1.0 to +9.3 ps in
+release 2.0, on the input port path ``wake_in_tag[47]`` into
+``wake_tag_q[47]`` (section *Timing*): the port buffer and three hold
+buffers take 158 ps, and the capturing register's clock arrives 26.6 ps
+before the mean arrival that the port budget assumes. Release 2.1 keeps the
+tile as it is, so the path stands. A later base revision, which lays the
+tile out again, would budget the wakeup inputs against the arrival of their
+own registers rather than the mean of all port registers, so that hold
+repair adds fewer buffers, and would hold the spread of the port registers'
+clock arrival in the tree builder's skew bound.
+
+Status
+------
+
+Closed:
+
+* The specification, interface, integration notes, review table and this
+  summary. The outlines are constants of the layout settings and are those
+  of release 1.0.
+* The RTL of both levels at full size with the dispatch throttle, frozen at
+  commit 121c7ab, and release 2.1's patch beside it.
+* Spare cell groups in both levels, held to their grid, content, ties and
+  ``dont_touch`` by ``make layout-check``, and the ECO's use of nine of them
+  checked by ``make eco-layout-check``.
+* Both levels of release 2.0 laid out to GDS and views by ``make``, and
+  release 2.0's clean ``make signoff`` of commit 9b1d988: tile ``SIGNOFF
+  PASS``, block ``SIGNOFF OPEN`` on the mutant score alone, every own check
+  passing.
+* Release 2.1 as a metal-only ECO: ``[frozen]`` with 0 cells added, removed,
+  resized or moved and 29 nets rerouted, every sign-off check of
+  ``baroque_iq_eco`` but the mutant score passing on this session's build,
+  its netlist proved against the synthesis of the patched RTL, and every
+  own check passing on its layout.
+* ``make handoff`` writes the views of the tile, release 2.0's block and the
+  ECO'd block.
+* Proofs that mutants 0, 9, 21 and 98 of the block cannot change an output
+  on the release 2.0 RTL (``make mutant-proofs``).
+* ``make ci`` on a clean clone of d82636a with an empty ``HOME``: passed in
+  11 min 30 s beside the clean sign-off run.
+
+Open:
+
+* The block's mutant score, 24 of 30 against 26, in release 2.0 and in the
+  ECO's configuration. The sign-off command's prover (1.6d) left 0, 9 and 21
+  undecided, which the project's proofs settle (a row that starts with
+  'tool:'). 7 and 29 need more slots than a tile can hold, and 16 needs the
+  scan clock in shift, both by reading. No bench run that passes on the RTL
+  and the final netlist can catch any of the six, so the bar cannot be met
+  on this draw. The proof of 9 was not run again on the patched spine.
+* The tile's func setup at SS of +9.3 ps (+26.8 ps in release 1.0), on
+  ``wake_in_tag[47]``, and the other port paths that release 2.0 holds with
+  less margin than release 1.0, listed under *Timing*.
+* The bench weaknesses listed in the run records *Release 2.0 layout*
+  (throttle) and *Error overflow ECO with spare cells* (``OVERFLOW``).
+* The tile is 1.6 times its size estimate at the smallest legal depth, and
+  the spine 1.5 times its own. Neither is padded or cut.
+* Release 1.1 was never built by one clean ``make signoff`` from an empty
+  build folder.

@@ -396,3 +396,25 @@ column.
      -
      - ``SIGNOFF PASS`` (28 passed, record 28 of 28, 24 min)
      - ``signoff_release_2_0.rst``
+   * - spare ECO, first run
+     - scripts before 1dd4093, uncommitted, with the overflow cells chosen first
+     - ``baroque_iq_eco``
+     - ``make eco-final`` and ``signoff run --only logic,timing,layout`` on a build of release 2.0
+     - +56.2 (capture SS)
+     - 0
+     - +4.7 (FF, capture)
+     - 0
+     - 0
+     - 0 cells changed, 27 nets rerouted; the ``ID`` bit 0 gate 45.7 um from its register cost 82 ps of capture setup
+     - ``eco_overflow.rst``
+   * - spare ECO, release 2.1
+     - d82636a
+     - ``baroque_iq_eco``
+     - ``make eco-final``, whole ``signoff run``, ``make equiv-eco equiv-eco-fault eco-checks`` on the same build
+     - +138.4 (capture SS)
+     - 0
+     - +4.5 (FF, capture)
+     - 0
+     - 0
+     - 0 cells changed, 29 nets rerouted; ``SIGNOFF FAIL`` on ``levels`` (no tile run in that build) and ``record``, ``mutants`` open (24/30); every own check passes
+     - ``eco_overflow.rst``
