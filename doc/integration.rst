@@ -16,9 +16,11 @@ Floorplan, Power grid and IR drop, and Timing budgets).
 Releases
 --------
 
-Release 2.0 is the block to integrate. It carries the dispatch throttle in
-its RTL and spare cells in both levels for later fixes in the metal layers.
-Its ports, protocols and LEF pins are those of release 1.1.
+Release 2.1 is the block to integrate. It is release 2.0 with
+``ERROR_STATUS.OVERFLOW`` and ``ID`` 0x1B0A_0002, made in the metal layers
+alone with nine of the spine's spare cells. Its base layers, ports, LEF
+pins, clock tree and scan chains are those of release 2.0, and the tile is
+release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +37,14 @@ Its ports, protocols and LEF pins are those of release 1.1.
    * - 2.0
      - A new base: the throttle folded into the RTL, both levels laid out
        again from it, with spare cell groups placed over each level.
+   * - 2.1
+     - Release 2.0 with ``ERROR_STATUS.OVERFLOW`` and a new ``ID``, made with
+       spare cells on release 2.0's routed block. Only metal and via layers
+       differ.
 
-Software tells release 1.0 from the later ones by a read of 0x014, which
-ends with an error on release 1.0 only. The chain lengths, the scan phases
+Software tells release 2.1 by ``ID`` and release 1.0 by a read of 0x014,
+which ends with an error on release 1.0 only (interface document, section
+Releases). The chain lengths, the scan phases
 and the clock arrivals of release 2.0 differ from release 1.1, so take them
 from this document and the hand-off views of release 2.0, not from
 release 1.1's.
@@ -54,7 +61,9 @@ level's core clock and sit on the scan chains, with D tied low, so they hold
 0 after any capture and take part in every shift. A fix in metal alone
 rewires their D input and QN output and keeps them on their chain. When you
 count cells or flops from the netlist, or generate test patterns, note that
-every instance named ``spare_*`` is a spare. The specification (section
+every instance named ``spare_*`` is a spare, and that in release 2.1
+``spare_c05r1_sdfhx1_1`` is the ``OVERFLOW`` register and eight more spares
+of groups c04r1 and c05r1 carry logic. The specification (section
 Floorplan, Spare cells) gives the content, the worked cases and the reach of
 the groups.
 
@@ -62,9 +71,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds all views from the routed databases of both levels
-and writes them under ``build/handoff/``, one folder for each (``iq_tile``
-and ``baroque_iq``). You need the tile's views only if you analyse the block
-flat.
+and writes them under ``build/handoff/``, one folder for each (``iq_tile``,
+``baroque_iq`` for release 2.0 and ``baroque_iq_eco`` for release 2.1, whose
+files keep the block's name ``baroque_iq``). You need the tile's views only
+if you analyse the block flat.
 
 .. list-table::
    :header-rows: 1
