@@ -549,7 +549,10 @@ Closed:
   its netlist proved against the synthesis of the patched RTL, and every
   own check passing on its layout.
 * ``make handoff`` writes the views of the tile, release 2.0's block and the
-  ECO'd block.
+  ECO'd block (run on the build of commit d82636a).
+* ``make selftest`` on that build: 32 of 32 bad inputs caught, among them a
+  used spare left out of the ECO's list and a tied spare named in it, and 10
+  good inputs passing, in 300 s.
 * Proofs that mutants 0, 9, 21 and 98 of the block cannot change an output
   on the release 2.0 RTL (``make mutant-proofs``).
 * ``make ci`` on a clean clone of d82636a with an empty ``HOME``: passed in

@@ -304,6 +304,11 @@ Own checks on the ECO's block
    netlist: bench: 12 passed, 0 failed, in 40 s
    netlist: mbist: 2 passed, 0 failed, in 15 s
    timing: every path through a touched net meets setup and hold in every mode at both corners
+   selftest: 32 of 32 bad inputs caught, 10 good inputs passed, 0 failed, in 300 s
+
+``make handoff`` wrote the ECO'd block's GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF by corner and SDC for func, shift and capture into
+``build/handoff/baroque_iq_eco/``.
 
 Testbench
 ---------
