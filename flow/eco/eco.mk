@@ -19,7 +19,8 @@ eco-route: $(ECO_TOP)/final.odb
 eco-gds: $(ECO_TOP)/final.gds
 eco-views: $(ECO_TOP)/baroque_iq.lef
 eco-report: $(ECO_TOP)/reports/final_summary.txt
-eco-final: eco-gds eco-views eco-report $(ECO_TOP)/bumps.toml
+# The sign-off of the ECO reads the patched copy and its synthesis besides the layout
+eco-final: eco-sources eco-synth eco-gds eco-views eco-report $(ECO_TOP)/bumps.toml
 
 # Copy the frozen sources and patch the copy
 $(ECO_BUILD)/sources.inputs: $(ECO_PATCH) flow/eco/copy_sources.py design.json $(RTL_COMMON) $(RTL_TILE) $(RTL_SPINE) \
