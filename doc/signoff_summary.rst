@@ -446,22 +446,29 @@ Releases
      - tile ``SIGNOFF PASS`` (27 checks); block ``SIGNOFF OPEN`` on the mutant
        score (24 of 30, the same six survivors), 29 checks passing
    * - 2.1
-     - ``make signoff`` at commit d82636a, which builds release 2.0 and then
-       the ECO on its routed block
+     - ``make signoff`` at commit d82636a from a clean clone, which builds
+       release 2.0 and then the ECO on its routed block; the ECO's sign-off
+       ran after it on the same build with the make rule of a6e26d9
      - ``baroque_iq_eco`` ``SIGNOFF OPEN`` on the mutant score (24 of 30, the
-       same six survivors) in the run of this build, ``[frozen]`` within its
-       targets; the tile is release 2.0's
+       same six survivors), 30 checks passing, ``[frozen]`` within its
+       targets; tile ``SIGNOFF PASS``
 
 Release 2.1
 -----------
 
 Release 2.1 adds ``ERROR_STATUS.OVERFLOW`` and ``ID`` 0x1B0A_0002 with nine
 spine spares in the metal layers (run record *Error overflow ECO with spare
-cells*). The figures are from ``signoff run signoff/baroque_iq_eco.toml`` and
-the ECO's own checks on this session's build of commit d82636a. That build
-had no run of the tile's own, so its ``levels`` check failed and its power
-and drop count the tiles at their Liberty power only. Those two figures are
-left out here.
+cells*). The figures are from the clean ``make signoff THREADS=6
+SIGNOFF_ARGS=--record`` of commit d82636a on a fresh clone with an empty
+build folder and an empty ``HOME``. Make built both levels, the ECO, every
+sign-off and own check, and ended with exit status 2 after 91 minutes,
+because the ECO's sign-off found no patched copy: ``make eco-final`` did not
+build it, and only the later equivalence step did. Commit a6e26d9 makes
+``eco-final`` build it, and ``make signoff-eco SIGNOFF_ARGS=--record`` then
+ran on the same build in 47 minutes: ``SIGNOFF OPEN``, 30 checks passing,
+``mutants`` open, and 27 figures written to ``runs/signoff.csv``. The same
+build's tile run ended ``SIGNOFF PASS`` (27) and release 2.0's block
+``SIGNOFF OPEN`` on the mutant score (29), as in release 2.0's record.
 
 .. list-table::
    :header-rows: 1
@@ -502,6 +509,9 @@ left out here.
        netlist against the synthesis of the patched RTL, and that against
        the RTL
      -
+   * - power of the workload at TT, static drop (worse rail)
+     - 144.4 mW, 1.255% (estimates)
+     - 144.4 mW, 1.255% (estimates)
    * - mutants
      - 24 of 30, control 19 of 20 (open, the six survivors of release 2.0)
      - 24 of 30, control 19 of 20
@@ -545,9 +555,9 @@ Closed:
   passing.
 * Release 2.1 as a metal-only ECO: ``[frozen]`` with 0 cells added, removed,
   resized or moved and 29 nets rerouted, every sign-off check of
-  ``baroque_iq_eco`` but the mutant score passing on this session's build,
-  its netlist proved against the synthesis of the patched RTL, and every
-  own check passing on its layout.
+  ``baroque_iq_eco`` but the mutant score passing in the clean run of
+  d82636a, its netlist proved against the synthesis of the patched RTL, and
+  every own check passing on its layout.
 * ``make handoff`` writes the views of the tile, release 2.0's block and the
   ECO'd block (run on the build of commit d82636a).
 * ``make selftest`` on that build: 32 of 32 bad inputs caught, among them a

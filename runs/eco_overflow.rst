@@ -361,6 +361,44 @@ outcome never fired on a fault. An ``ERROR_STATUS`` clear left waiting
 through a core reset was not produced. In the simulator both ``random``
 seeds give the same traffic.
 
+Clean run
+---------
+
+``make signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone of commit
+d82636a in the project's folder, with ``build/`` a link to an empty folder
+and an empty ``HOME``, ended with exit status 2 after 91 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS iq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN baroque_iq (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, faults, record
+   SIGNOFF FAIL baroque_iq_eco (not signed off): 2 passed; failed: design, bench, coverage, mutants, gatesim, size, equiv, ...
+   make[1]: *** [flow/eco/eco.mk:121: signoff-eco] Error 1
+
+The ECO's sign-off found no ``build/eco/src/design.json``: ``make eco-final``
+laid out the ECO but did not build the patched copy or its synthesis, which
+only ``equiv-eco`` made, after the sign-off. Every other step passed, the
+ECO's own checks included (scan 85 chains, reset 86 and 36, flat 6 of 6,
+shift drop 4 of 4, spare use 9 of 9, netlist bench 12 of 12 in 56 s,
+netlist MBIST 2 of 2, touched paths all met, ``equiv-eco`` both proofs,
+``equiv-eco-fault`` not equivalent). Its ECO layout is the same as that of
+the runs above (the DEF differs in no line but its header). Commit a6e26d9
+makes ``eco-final`` build the patched copy and its synthesis, and
+``make signoff-eco SIGNOFF_ARGS=--record`` then ran on the same build:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  mutants      1 of 2 items passed
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN baroque_iq_eco (not signed off): 30 passed; open: mutants; not applicable: antenna, faults, record
+
+It took 47 minutes and wrote the ECO's figures into ``runs/signoff.csv``
+(setup 138.4 ps and hold 4.5 ps worst, 144.4 mW, 29 rerouted nets). A whole
+clean ``make signoff`` of a6e26d9 has not been run.
+
 Not run or open
 ---------------
 

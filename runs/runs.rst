@@ -418,3 +418,14 @@ column.
      - 0
      - 0 cells changed, 29 nets rerouted; ``SIGNOFF FAIL`` on ``levels`` (no tile run in that build) and ``record``, ``mutants`` open (24/30); every own check passes
      - ``eco_overflow.rst``
+   * - clean sign-off, release 2.1 (its record)
+     - d82636a
+     - all three
+     - ``make signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone in the project's folder, empty ``build/`` and ``HOME``
+     - +9.3 tile, +138.2 block, +138.4 ECO (capture SS)
+     - 0
+     - +7.9 tile, +4.6 block, +4.5 ECO (FF, capture)
+     - 0
+     - 0
+     - exit status 2 in 91 min: tile ``SIGNOFF PASS`` (27), block ``SIGNOFF OPEN`` (29), every own check and ECO check passing; the ECO's sign-off failed for want of its patched copy (make rule added in a6e26d9), then ``SIGNOFF OPEN`` on mutants alone (30 passed, 47 min) on the same build
+     - ``eco_overflow.rst``

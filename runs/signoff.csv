@@ -40,19 +40,19 @@ baroque_iq_eco,bench_power_tile_least_passed_by_double_depth,331
 baroque_iq_eco,bench_power_to_ns,2888.12
 baroque_iq_eco,bench_power_window_cycles,1332
 baroque_iq_eco,bench_wakeup_cycles,4
-baroque_iq_eco,cell_area_um2,6801.8
+baroque_iq_eco,cell_area_um2,6776.55
 baroque_iq_eco,core_area_um2,31908
 baroque_iq_eco,die_area_um2,117519
-baroque_iq_eco,excepted_endpoints,88
+baroque_iq_eco,excepted_endpoints,90
 baroque_iq_eco,exceptions,21
-baroque_iq_eco,hold_slack_ns,0.005875
+baroque_iq_eco,hold_slack_ns,0.004517
 baroque_iq_eco,max_delays_ns,1.25
 baroque_iq_eco,period_ns,1.25
-baroque_iq_eco,power_mw,143.54
-baroque_iq_eco,setup_slack_ns,0.037627
-baroque_iq_eco,synth_cells,27388
-baroque_iq_eco,timed_endpoints,58190
-baroque_iq_eco,wire_length_um,994353
+baroque_iq_eco,power_mw,144.384
+baroque_iq_eco,setup_slack_ns,0.138409
+baroque_iq_eco,synth_cells,27313
+baroque_iq_eco,timed_endpoints,58369
+baroque_iq_eco,wire_length_um,999522
 iq_tile,bench_cascade_latency_cycles,15
 iq_tile,bench_cycles,2377
 iq_tile,bench_dispatch_to_issue_cycles,8

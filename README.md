@@ -20,10 +20,13 @@ payload SRAMs (green), the spine's cells (grey, clock buffers in cyan), its
 0x1B0A_0002 from `ID`. It is a metal-only ECO on release 2.0's routed block:
 nine spine spares are rewired and no cell is added, removed, moved or
 resized (`runs/eco_overflow.rst`, picture `runs/baroque_iq_eco_spares.png`).
-The tile is release 2.0's. The figures below come from runs of this
-session's build of commit d82636a, which holds release 2.1's design, patch
-and flow. Its clean `make signoff` from an empty `build/` and an empty
-`HOME` is listed in `runs/runs.rst` with its outcome.
+The tile is release 2.0's. Release 2.1's record is one clean
+`make signoff THREADS=6 SIGNOFF_ARGS=--record` of commit d82636a on a fresh
+clone with `build/` empty and an empty `HOME` (91 min). Every step passed
+but the ECO's sign-off, which found no patched copy, because `make
+eco-final` did not build it. Commit a6e26d9 adds that rule, and the ECO's
+sign-off then ran on the same build (47 min) and ended `SIGNOFF OPEN` on the
+mutant score alone.
 
 ## Releases
 
@@ -32,7 +35,7 @@ and flow. Its clean `make signoff` from an empty `build/` and an empty
 | 1.0 | e45d405 | the first frozen design | tile `SIGNOFF PASS`; block `SIGNOFF OPEN` on the mutant score |
 | 1.1 | b6e93f4 | `DISPATCH_THROTTLE` as a functional ECO on release 1.0's block | `SIGNOFF OPEN` on the mutant score; never built from an empty `build/` |
 | 2.0 | d0138ea (clean run of 9b1d988) | the throttle in the RTL, both levels laid out again with spare cells | tile `SIGNOFF PASS`; block `SIGNOFF OPEN` on the mutant score |
-| 2.1 | d82636a | `ERROR_STATUS.OVERFLOW` and `ID` 0x1B0A_0002, with spares in the metal layers | tile `SIGNOFF PASS` (release 2.0's); ECO `SIGNOFF OPEN` on the mutant score, `[frozen]` within its targets |
+| 2.1 | d82636a (clean run), a6e26d9 (its make rule) | `ERROR_STATUS.OVERFLOW` and `ID` 0x1B0A_0002, with spares in the metal layers | tile `SIGNOFF PASS`; release 2.0's block and the ECO `SIGNOFF OPEN` on the mutant score, `[frozen]` within its targets |
 
 Software tells the releases apart by `ID` and a read of 0x014, as
 `doc/interface.rst` gives. Every release's block ends open on the same six
@@ -43,9 +46,9 @@ surviving mutants (24 of 30 caught against 26), whose causes stand in
 
 Timing is at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C) with 5% derates and
 40 ps of setup and 10 ps of hold uncertainty. Figures resting on the payload
-SRAM's typical-only view are estimates. Release 2.0's figures are from its
-clean run (`runs/signoff_release_2_0.rst`), those of the ECO'd block from its
-sign-off and own checks on this session's build (`runs/eco_overflow.rst`).
+SRAM's typical-only view are estimates. All figures are from release 2.1's
+clean run (`runs/eco_overflow.rst`), those in parentheses from release
+2.0's (`runs/signoff_release_2_0.rst`).
 
 | Target | Specification | Release 2.1 (release 2.0) |
 |---|---|---|
@@ -58,7 +61,8 @@ sign-off and own checks on this session's build (`runs/eco_overflow.rst`).
 | Spare cells | within about 20 um of every cell, at most 2% | tile 0.41%, spine 1.03%; 9 of the spine's 484 used, in 2 of 22 groups |
 | Scan | chains of at most 600 flops, one phase each | 85 block chains (559), all pass shift, capture and shift on the ECO'd netlist |
 | Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass |
-| Static IR drop, VDD / VSS | 0.6% tile, 1.8% block | tile 0.297% / 0.303%; block passes (release 2.0: 1.255% / 1.232%, estimate) |
+| Static IR drop | 0.6% tile, 1.8% block | tile 0.297% / 0.303% (VDD / VSS); block 1.255% on the worse rail (1.255%), estimate |
+| Power of the workload at TT | | tile 9.90 mW, block 144.4 mW (144.4), estimate |
 | Shift-mode IR drop | 0.75% tile, 2.25% block | block 0.303% / 0.294% |
 | Coverage | 90% of lines and branches | tile 100% / 100%, block passes |
 | Mutants | 26 of 30, 14 of 20 in control | tile 28 and 17; block and ECO 24 (open) and 19 |
