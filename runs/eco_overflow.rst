@@ -399,6 +399,11 @@ It took 47 minutes and wrote the ECO's figures into ``runs/signoff.csv``
 (setup 138.4 ps and hold 4.5 ps worst, 144.4 mW, 29 rerouted nets). A whole
 clean ``make signoff`` of a6e26d9 has not been run.
 
+The release bars of release 2.0's block (``signoff run signoff/baroque_iq.toml
+--release``), which release 2.0's record had not repeated on its own build,
+ran on this build: ``SIGNOFF FAIL`` on the mutant score alone, 30 checks
+passing, ``lock`` and ``record`` (29 of 29 figures) among them.
+
 Not run or open
 ---------------
 

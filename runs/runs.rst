@@ -429,3 +429,14 @@ column.
      - 0
      - exit status 2 in 91 min: tile ``SIGNOFF PASS`` (27), block ``SIGNOFF OPEN`` (29), every own check and ECO check passing; the ECO's sign-off failed for want of its patched copy (make rule added in a6e26d9), then ``SIGNOFF OPEN`` on mutants alone (30 passed, 47 min) on the same build
      - ``eco_overflow.rst``
+   * - release run of the block, release 2.0
+     - d82636a
+     - ``baroque_iq``
+     - ``signoff run --release -j 4`` on the build of the d82636a clean run
+     -
+     -
+     -
+     -
+     -
+     - ``SIGNOFF FAIL`` on the mutant score alone (30 passed, lock 2 of 2, record 29 of 29, about 60 min), as on release 2.0's build
+     - ``eco_overflow.rst``
