@@ -468,7 +468,10 @@ build it, and only the later equivalence step did. Commit a6e26d9 makes
 ran on the same build in 47 minutes: ``SIGNOFF OPEN``, 30 checks passing,
 ``mutants`` open, and 27 figures written to ``runs/signoff.csv``. The same
 build's tile run ended ``SIGNOFF PASS`` (27) and release 2.0's block
-``SIGNOFF OPEN`` on the mutant score (29), as in release 2.0's record.
+``SIGNOFF OPEN`` on the mutant score (29), as in release 2.0's record. The
+release bars (``--release``) of the block and of the ECO on that build end
+``SIGNOFF FAIL`` on the mutant score alone, with 30 and 31 checks passing
+and ``record`` passing in both.
 
 .. list-table::
    :header-rows: 1

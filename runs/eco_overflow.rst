@@ -402,7 +402,11 @@ clean ``make signoff`` of a6e26d9 has not been run.
 The release bars of release 2.0's block (``signoff run signoff/baroque_iq.toml
 --release``), which release 2.0's record had not repeated on its own build,
 ran on this build: ``SIGNOFF FAIL`` on the mutant score alone, 30 checks
-passing, ``lock`` and ``record`` (29 of 29 figures) among them.
+passing, ``lock`` and ``record`` (29 of 29 figures) among them. The ECO's
+release bars (``signoff run signoff/baroque_iq_eco.toml --release``) on the
+same build also end ``SIGNOFF FAIL`` on the mutant score alone, with 31
+checks passing, ``record`` (29 of 29), ``frozen``, ``goals`` and ``levels``
+among them.
 
 Not run or open
 ---------------

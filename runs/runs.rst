@@ -440,3 +440,14 @@ column.
      -
      - ``SIGNOFF FAIL`` on the mutant score alone (30 passed, lock 2 of 2, record 29 of 29, about 60 min), as on release 2.0's build
      - ``eco_overflow.rst``
+   * - release run of the ECO, release 2.1
+     - d82636a, with the make rule of a6e26d9
+     - ``baroque_iq_eco``
+     - ``signoff run --release -j 6`` on the build of the d82636a clean run
+     -
+     -
+     -
+     -
+     -
+     - ``SIGNOFF FAIL`` on the mutant score alone (31 passed, record 29 of 29, frozen 5 of 5, goals 8 of 8, 46 min)
+     - ``eco_overflow.rst``
