@@ -793,8 +793,8 @@ document (APB registers). A run goes as follows.
    block drops ``disp_ready`` and sets ``MBIST_BUSY`` and ``DRAINING``.
 #. Keep the load pipes delivering fills. The block drains until every op
    has issued, and only then clears ``DRAINING`` and starts the test.
-#. Poll ``STATUS`` until ``MBIST_DONE`` is 1. The test takes about 643
-   ``clk`` cycles after the drain, about 0.8 us.
+#. Poll ``STATUS`` until ``MBIST_DONE`` is 1. The test takes about 0.8 us
+   after the drain (interface document, MBIST_CONTROL).
 #. Read ``MBIST_FAIL`` and ``MBIST_RESULT``. ``disp_ready`` may rise again,
    and the SRAMs hold no live data.
 
@@ -897,8 +897,9 @@ records. The testbench asserts all of them.
      - Rule
    * - rename
      - Reuse a physical register only after all ops that read or write it
-       are final, and no sooner than ``REUSE_CYCLES`` cycles after its last
-       wakeup or fill, as the interface document (Release) defines them.
+       are final and, where a load that wrote it missed, only after that
+       load's fill. Reuse it no sooner than ``REUSE_CYCLES`` cycles after its
+       last wakeup or fill, as the interface document (Release) defines them.
    * - rename
      - Dispatch loads only to tiles 3 and 7. A load for another tile is issued
        as an ordinary op and recorded in ``ERROR_STATUS``.

@@ -277,7 +277,10 @@ what it presents.
 
 ``disp_ready`` comes from a register. It is loaded high when at most two of
 the ``GROUPS`` group buffer entries are occupied, MBIST is neither busy nor
-draining, the throttle does not hold it and the core is out of reset.
+draining, the throttle does not hold it and the core is out of reset. It is
+loaded at the end of each cycle from the occupancy at the start of that cycle.
+An entry is occupied from the cycle after its group is taken through the cycle
+in which its last op is picked.
 
 The throttle spaces taken groups. After each cycle in which the block takes a
 group, ``disp_ready`` stays low for ``GAP`` cycles (the field of
@@ -333,7 +336,8 @@ The core must keep these rules:
 
 * it retires an op only after the op is final,
 * rename reuses a physical register only after all ops that read or write
-  it are final,
+  it are final and, where a load that wrote it missed, only after that load's
+  fill,
 * rename reuses a physical register no sooner than ``REUSE_CYCLES`` cycles
   after the last cycle in which it was a valid destination on any issue port
   or a tag on ``lp_fill_tag``.
@@ -492,9 +496,10 @@ A start clears ``MBIST_DONE``, ``MBIST_FAIL`` and ``MBIST_RESULT``, sets
 ``MBIST_BUSY`` and ``DRAINING``, and drops ``disp_ready``. When the block is
 empty ``DRAINING`` clears and the test runs. At the end ``MBIST_RESULT`` is
 written, ``MBIST_DONE`` is set, ``MBIST_BUSY`` clears and ``disp_ready`` may
-rise again. A run takes about 643 core cycles after the drain. Software
-polls ``MBIST_DONE``. Reads of ``MBIST_CONTROL`` return 0 and are answered in
-the APB domain.
+rise again. ``disp_ready`` rises 645 core cycles after the first cycle in
+which the block counts as empty (*Baroque-IQ specification*, section Memories
+and MBIST). Software polls ``MBIST_DONE``. Reads of ``MBIST_CONTROL`` return
+0 and are answered in the APB domain.
 
 MBIST_RESULT
 ~~~~~~~~~~~~
@@ -626,11 +631,15 @@ Transfers and errors
 
 A transfer that the APB domain answers itself takes one wait state. These
 are reads of ``ID`` and ``MBIST_CONTROL``, transfers that end in an error at
-once, and ``STATUS`` reads while ``CORE_RESET`` is 1. A transfer to a
-core-domain register crosses to the core through a request and acknowledge
-handshake and holds ``apb_pready`` low until it is done, which takes about
-four wait states at a 10 ns ``pclk``. The testbench treats ``apb_pready``
-held low for more than 16 ``pclk`` cycles outside an APB reset as a hang.
+once (an unmapped offset, a write to ``ID``, ``STATUS`` or ``MBIST_RESULT``,
+and any transfer to a core register while ``CORE_RESET`` is 1), and
+``STATUS`` reads while ``CORE_RESET`` is 1. A transfer to a core-domain
+register crosses to the core through a request and acknowledge handshake and
+holds ``apb_pready`` low until it is done, which takes about four wait states
+at a 10 ns ``pclk``. The testbench treats ``apb_pready`` held low for more
+than 16 ``pclk`` cycles outside an APB reset as a hang. This bound holds in
+``func``. In ``capture``, where the APB domain runs on ``clk``, a transfer can
+wait up to 40 cycles after a core reset.
 
 A transfer ends with ``apb_pslverr`` high, and has no effect, in these cases:
 
@@ -638,10 +647,11 @@ A transfer ends with ``apb_pslverr`` high, and has no effect, in these cases:
 * a write to ``ID``, ``STATUS`` or ``MBIST_RESULT``,
 * any transfer to 0x008, 0x00C, 0x010 or 0x014 while ``CORE_RESET`` is 1.
 
-``apb_prdata`` is 0 on an error and on a write. A write to ``MBIST_CONTROL``,
-``ERROR_STATUS`` or ``DISPATCH_THROTTLE`` whose strobes do not cover bit 0
-completes without error and has no effect, unless ``CORE_RESET`` is 1, in
-which case it ends with an error like any transfer to a core register.
+``apb_prdata`` is 0 on an error. On a write its value is free. A write to
+``MBIST_CONTROL``, ``ERROR_STATUS`` or ``DISPATCH_THROTTLE`` whose strobes do
+not cover bit 0 completes without error and has no effect, unless
+``CORE_RESET`` is 1, in which case it ends with an error like any transfer to
+a core register.
 ``GAP`` lies in byte 0, so ``apb_pstrb[0]`` alone decides whether a write
 changes it.
 
@@ -912,8 +922,8 @@ slot or resource, or says that the order is free.
        cycles later
      - A wakeup whose mask holds b with the own bit clear is dropped. A
        wakeup with the own bit set, or whose mask lacks b, is applied. A local
-       destination write in the miss cycle whose mask holds b is written not
-       ready.
+       destination write in the miss cycle whose mask holds b and whose own
+       bit is clear is written not ready.
    * - miss for a load whose bin another load that hit shares
      - The hitting load's register keeps its ready bit, and its wakeups are
        never dropped. Ops that read it through an inherited mask holding the
@@ -940,7 +950,13 @@ slot or resource, or says that the order is free.
    * - APB transfer during a core reset
      - ``ID`` reads normally. ``STATUS`` reads without error, with bit 0 set
        and bits 1 to 4 clear. Any transfer to 0x008, 0x00C, 0x010 or 0x014
-       ends with ``apb_pslverr`` and has no effect.
+       ends with ``apb_pslverr`` and has no effect. A transfer counts as
+       during the reset when ``CORE_RESET`` reads 1 at its access phase. A
+       core-register transfer taken earlier crosses to the core. It ends with
+       ``apb_pslverr`` and no effect if its request reaches the core during
+       the reset or in the first 3 of the 31 cycles after the reset in which
+       the core serves no request, and normally, with its effect, if the
+       request arrives later.
    * - APB transfer to a core register when the core reset begins
      - If the core answered it first, it ends normally and any effect is
        undone by the reset. Otherwise it ends with ``apb_pslverr`` and no

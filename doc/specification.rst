@@ -323,7 +323,8 @@ ready with empty masks.
      - ready set, mask and own taken from the wakeup
    * - local write (held write)
      - ready set unless the op was squashed or a miss of a bin in its mask is
-       applied in this cycle, mask and own taken from the op
+       applied in this cycle with the own bit clear, mask and own taken from
+       the op
    * - bin clear of bin b
      - bit b removed from the mask
    * - miss kill of bin b
@@ -450,7 +451,9 @@ age-order matrix, written as each entry enters, so the choice needs no age
 compare. An entry that was offered as replay head and found not ready is
 skipped until every waiting entry has been offered once, because ages that
 wrapped could otherwise keep a consumer at the head ahead of its producer. An
-entry squashed in a cycle is a candidate from the next cycle.
+entry squashed in a cycle is a candidate from the next cycle. The replay head
+is a register, loaded at the end of each cycle from that cycle's candidates
+and skips, so an entry squashed in cycle c is first offered in cycle c+2.
 
 The replay head is checked like a window head for ready sources. It is never
 a load, and its own entry is its room under the shadow rule. It competes by
@@ -487,15 +490,16 @@ an op can no longer be replayed.
 Rename obeys two rules for each physical register.
 
 #. It reuses the register only after all ops that read or write it are
-   final.
+   final and, where a load that wrote it missed, only after that load's fill.
 #. It reuses the register no sooner than ``REUSE_CYCLES`` cycles after the
    register last appeared as a valid destination on an issue port or as a fill
    tag on a load pipe.
 
 The first rule means that no op that can still replay reads a reused
-register. The second keeps a late wakeup, miss or fill of the old value from
-landing after the clear of the new one. The core retires an op only after it
-is final. The testbench keeps both rules and asserts them.
+register, and that no fill of the old value is still to come. The second
+keeps a late wakeup, miss or fill of the old value from landing after the
+clear of the new one. The core retires an op only after it is final. The
+testbench keeps both rules and asserts them.
 
 Spine
 -----
@@ -517,14 +521,15 @@ the cycle, and each entry is written through its own clock gate. A separate
 dispatch input register holds the group's clears and the load error.
 ``disp_ready`` comes from a register, which is loaded high when at most two
 group entries are occupied, MBIST is neither busy nor draining and the spine
-is out of reset. The second free entry covers the one cycle of latency of
-``disp_ready``.
+is out of reset. The occupancy that it reads, and when an entry counts as
+occupied, are given in *Baroque-IQ interface* (section Dispatch). The second
+free entry covers the one cycle of latency of ``disp_ready``.
 
 From release 1.1 a throttle also holds ``disp_ready`` low for ``GAP`` cycles
 after each taken group (``DISPATCH_THROTTLE`` in the interface document). The
 dispatch register loads a gap count with ``GAP`` when it takes a group and
 counts it down, and the load term of ``disp_ready`` reads the take of the
-cycle and the count, so the input port ``disp_valid`` now reaches the
+cycle and the count, so the input port ``disp_valid`` reaches the
 ``disp_ready`` register within the cycle. ``GAP`` is a core-domain register
 behind the APB request and acknowledge crossing, whose held command grows by
 a third select bit, data bits 3 to 1 and the strobe of byte 0.
@@ -638,17 +643,20 @@ clock, with an all-zero and all-one 64-bit background:
     up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), down(r0)
 
 Each element that reads and writes takes two cycles an address, so one word
-is never read and written in the same cycle. A run has 640 operations and
-takes about 643 cycles after the drain.
+is never read and written in the same cycle. A run has 640 operations. The
+time from the drain to the rise of ``disp_ready`` is given in *Baroque-IQ
+interface* (section MBIST_CONTROL).
 
 A start over APB first drops ``disp_ready`` and waits for the block to
-drain. The drained flag is registered, and it needs ``disp_ready`` low, no
-throttle gap running (from release 1.1), an empty group buffer, every tile's ``idle`` output high and no valid bit in any
-spine register or tile output. An op sent to a tile is still counted in the
-cycle after it leaves the spine, because the tile's registered ``idle`` shows
-its input register only one cycle later. Misses and fills are applied as usual while it
-drains, and the drain cannot finish while an op waits for a fill. It then runs
-the test, records one fail flag per SRAM, and lets ``disp_ready`` rise again.
+drain. The block counts as empty in a cycle with ``disp_ready`` low, no
+throttle gap running (from release 1.1), an empty group buffer, every tile's
+``idle`` output high and no valid bit in any spine register or tile output.
+The drained flag is a register loaded from that condition. An op sent to a
+tile is still counted in the cycle after it leaves the spine, because the
+tile's registered ``idle`` shows its input register only one cycle later.
+Misses and fills are applied as usual while it drains, and the drain cannot
+finish while an op waits for a fill. It then runs the test, records one fail
+flag per SRAM, and lets ``disp_ready`` rise again.
 The payload SRAMs hold no live data at that point. A core reset aborts MBIST
 and clears its status. The register fields are given in the interface
 document.
