@@ -22,6 +22,7 @@ package iq_reference;
   localparam int NONE = -1;
   localparam int NEVER = -1000000;
   localparam int OPEN = 1000000000;
+  localparam int ERROR_RING = 1024;
 
   class scoreboard;
 
@@ -125,6 +126,25 @@ package iq_reference;
     int count_gap_exact;
     int count_gap_placed;
 
+    // ERROR_STATUS. Offences are booked for the clk edge at which the core records them, one a
+    // group, and the value held before each edge is kept so that an access can be placed on the
+    // edge at which the core served it once the transfer has ended.
+    bit        error_load_tile;
+    bit        error_overflow;
+    bit [2:0]  error_tile;
+    bit [2:0]  error_lane;
+    int        offence_edge [ERROR_RING];
+    bit [2:0]  offence_tile [ERROR_RING];
+    bit [2:0]  offence_lane [ERROR_RING];
+    bit [10:0] error_before [ERROR_RING];
+    int        error_edge   [ERROR_RING];
+    int        error_first;
+    int        error_resets;
+    int        count_offences;
+    int        count_error_reads;
+    int        count_error_clears;
+    int        count_error_met;
+
     function new();
       errors = 0;
       quiet_errors = 0;
@@ -141,6 +161,11 @@ package iq_reference;
       count_gap_low = 0;
       count_gap_exact = 0;
       count_gap_placed = 0;
+      count_offences = 0;
+      count_error_reads = 0;
+      count_error_clears = 0;
+      count_error_met = 0;
+      error_resets = 0;
       gap_write = 0;
       op_count = 0;
       link_count = 0;
@@ -237,6 +262,7 @@ package iq_reference;
         end
       miss_count = 0;
       throttle_reset();
+      error_reset();
     endfunction
 
     // Throttle
@@ -374,6 +400,119 @@ package iq_reference;
       end
     endfunction
 
+    // Error status
+
+    // A core reset clears every field, and offences booked past it never reach the register
+    function void error_reset();
+      error_load_tile = 0;
+      error_overflow = 0;
+      error_tile = 0;
+      error_lane = 0;
+      for (int h = 0; h < ERROR_RING; h++) begin
+        offence_edge[h] = NEVER;
+        error_edge[h] = NEVER;
+      end
+      error_first = OPEN;
+      error_resets++;
+    endfunction
+
+    function bit [10:0] error_value();
+      return {error_lane, 1'b0, error_tile, 2'b00, error_overflow, error_load_tile};
+    endfunction
+
+    // A group taken at this cycle's edge reaches ERROR_STATUS through the dispatch input register,
+    // so the core records it one edge later. Lanes come in order, so the lowest lane is kept.
+    function void offence(int tile, int lane);
+      int edge_number = cycle + 1;
+      int h = edge_number % ERROR_RING;
+      if (offence_edge[h] == edge_number)
+        return;
+      offence_edge[h] = edge_number;
+      offence_tile[h] = tile[2:0];
+      offence_lane[h] = lane[2:0];
+      count_offences++;
+    endfunction
+
+    function bit offence_at(int edge_number);
+      return offence_edge[edge_number % ERROR_RING] == edge_number;
+    endfunction
+
+    // One clk edge: an offence with a clear becomes the new first error, one without a clear
+    // sets OVERFLOW when LOAD_TILE is already held
+    function void error_apply(int edge_number, bit clear);
+      int h = edge_number % ERROR_RING;
+      bit hit = offence_at(edge_number);
+      if (clear) begin
+        error_load_tile = hit;
+        error_overflow = 0;
+        error_tile = hit ? offence_tile[h] : 3'd0;
+        error_lane = hit ? offence_lane[h] : 3'd0;
+      end else if (hit) begin
+        if (error_load_tile)
+          error_overflow = 1;
+        else begin
+          error_load_tile = 1;
+          error_tile = offence_tile[h];
+          error_lane = offence_lane[h];
+        end
+      end
+    endfunction
+
+    // Each cycle out of reset, at its edge
+    function void error_cycle();
+      int h = cycle % ERROR_RING;
+      if (error_first == OPEN)
+        error_first = cycle;
+      error_before[h] = error_value();
+      error_edge[h] = cycle;
+      error_apply(cycle, 0);
+    endfunction
+
+    // Edges from low to high have passed since the last core reset and are still kept
+    function bit error_kept(int low, int high);
+      if (error_first == OPEN || low < error_first || high > cycle || low > high || cycle - low >= ERROR_RING)
+        return 0;
+      return error_edge[low % ERROR_RING] == low;
+    endfunction
+
+    // Value that a read served at any edge from low to high returns; 0 when the edges disagree
+    function bit error_read(int low, int high, output bit [10:0] value);
+      value = 0;
+      if (!error_kept(low, high))
+        return 0;
+      value = error_before[low % ERROR_RING];
+      for (int e = low + 1; e <= high; e++)
+        if (error_before[e % ERROR_RING] != value)
+          return 0;
+      count_error_reads++;
+      if (low == high && low > error_first && (error_before[(low - 1) % ERROR_RING] != value || offence_at(low)))
+        count_error_met++;
+      return 1;
+    endfunction
+
+    // A clear served at an edge from low to high, placed once the transfer has ended. The edges
+    // after it are replayed. A window that holds an offence has no single outcome, so it returns 0.
+    function bit error_clear(int low, int high);
+      int h = high % ERROR_RING;
+      if (!error_kept(low, high))
+        return 0;
+      if (low != high)
+        for (int e = low; e <= high; e++)
+          if (offence_at(e))
+            return 0;
+      if (offence_at(high - 1) || offence_at(high) || offence_at(high + 1))
+        count_error_met++;
+      {error_lane, error_tile, error_overflow, error_load_tile} =
+        {error_before[h][10:8], error_before[h][6:4], error_before[h][1:0]};
+      error_apply(high, 1);
+      for (int e = high + 1; e <= cycle; e++) begin
+        error_before[e % ERROR_RING] = error_value();
+        error_apply(e, 0);
+      end
+      count_error_clears++;
+      return 1;
+    endfunction
+
     function int max2(int a, int b);
       return (a > b) ? a : b;
     endfunction
@@ -483,6 +622,8 @@ package iq_reference;
 
       if (load && tile != 3 && tile != 7 && !allow_bad_load)
         fail($sformatf("load dispatched to tile %0d on lane %0d, only tiles 3 and 7 take loads", tile, lane));
+      if (load && tile != 3 && tile != 7)
+        offence(tile, lane);
       op_load[k] = load && (tile == 3 || tile == 7);
 
       // Check the reuse rule before the op takes its own references

@@ -36,7 +36,7 @@ module iq_apb_regs (
     localparam [11:0] ADDRESS_ERROR_STATUS  = 12'h010;
     localparam [11:0] ADDRESS_DISPATCH_THROTTLE = 12'h014;
 
-    localparam [31:0] ID_VALUE = 32'h1B0A_0001;
+    localparam [31:0] ID_VALUE = 32'h1B0A_0002;
 
     localparam [4:0] RELEASE_HOLD = 5'd31;
 
@@ -67,6 +67,7 @@ module iq_apb_regs (
     reg [10:0] ack_data_q;
     reg        start_q;
     reg        error_valid_q;
+    reg        overflow_q;
     reg [2:0]  error_tile_q;
     reg [2:0]  error_lane_q;
     reg [3:0]  gap_q;
@@ -235,7 +236,7 @@ module iq_apb_regs (
         case (command_select_q)
             SELECT_STATUS:       read_value = {6'd0, mbist_draining, mbist_fail, mbist_done, mbist_busy, 1'b0};
             SELECT_MBIST_RESULT: read_value = {3'd0, mbist_result};
-            SELECT_ERROR_STATUS: read_value = {error_lane_q, 1'b0, error_tile_q, 3'd0, error_valid_q};
+            SELECT_ERROR_STATUS: read_value = {error_lane_q, 1'b0, error_tile_q, 2'd0, overflow_q, error_valid_q};
             SELECT_DISPATCH_THROTTLE: read_value = {7'd0, gap_q};
             default:             read_value = 11'd0;
         endcase
@@ -289,6 +290,18 @@ module iq_apb_regs (
             error_valid_q <= 1'b0;
             error_tile_q  <= 3'd0;
             error_lane_q  <= 3'd0;
+        end
+    end
+
+    // Record that a further load error came while the first was held
+    // A clear in the same cycle wins, since the error then becomes the new first error.
+    always @(posedge clk) begin
+        if (core_reset) begin
+            overflow_q <= 1'b0;
+        end else if (clear_command) begin
+            overflow_q <= 1'b0;
+        end else if (load_error && error_valid_q) begin
+            overflow_q <= 1'b1;
         end
     end
 
