@@ -35,24 +35,14 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # Scan data
 # The chain of the APB domain runs on pclk in this mode, so its scan port pair is timed against
 # pclk. Against clk, whose tree is 180 ps longer, the router's hold repair delayed its scan_out
-# by 600 ps, which capture mode then missed. Before stitching no scan_out has a driver.
+# by 600 ps, which capture mode then missed. The chain is found by the root of its clock, the
+# APB domain's multiplexer.
+set apb_root [get_full_name [get_pins u_clock_mux_apb.u_cell/Y]]
 set chains [llength [get_ports {scan_out[*]}]]
 for {set bit 0} {$bit < $chains} {incr bit} {
     set domain_outside $outside
-    set net [get_nets -quiet "scan_out\[$bit\]"]
-    while {[llength $net] == 1} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} {
-            break
-        }
-        set cell [get_cells -of_objects $driver]
-        if {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
-            if {[string match {u_apb_regs.*} [get_full_name $cell]] || [string match {u_reset_sync_apb.*} [get_full_name $cell]]} {
-                set domain_outside $apb_outside
-            }
-            break
-        }
-        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    if {[scan_chain_root $bit] eq $apb_root} {
+        set domain_outside $apb_outside
     }
     set_input_delay {*}$domain_outside -max 450 [get_ports "scan_in\[$bit\]"]
     set_input_delay {*}$domain_outside -min 0 [get_ports "scan_in\[$bit\]"]

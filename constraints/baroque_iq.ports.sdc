@@ -41,3 +41,61 @@ set_output_delay {*}$outside -min 0 [get_ports {iss_* rel_*}]
 # core period and its hold is not checked.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Clock root of a scan chain
+# Follow scan_out back through buffers to the cell that ends the chain, a flop or a tile, and
+# its clock pin up through buffers, inverters and clock gates to the pin that roots it, as the
+# stitching groups chains. An empty result means that the port has no chain yet.
+proc scan_chain_root {bit} {
+    set net [get_nets -quiet "scan_out\[$bit\]"]
+    set cell {}
+    while {[llength $net] == 1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+            break
+        }
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+        set cell {}
+    }
+    if {[llength $cell] != 1} {
+        return {}
+    }
+
+    # Find the clock pin of the last cell
+    set clock_pin {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] in {CLK clk}} {
+            set clock_pin $pin
+        }
+    }
+    if {[llength $clock_pin] != 1} {
+        error "scan_out\[$bit\] ends at [get_full_name $cell], which has no clock pin"
+    }
+
+    # Climb the clock tree
+    set net [get_nets -of_objects $clock_pin]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return [get_full_name $net]
+        }
+        set gate [get_cells -of_objects $driver]
+        set master [get_property $gate ref_name]
+        set input {}
+        foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+            set name [get_property $pin lib_pin_name]
+            if {([regexp {^(BUF|INV|HB|CKINV)} $master] && $name eq "A") || ([regexp {^ICG} $master] && $name eq "CLK")} {
+                set input $pin
+            }
+        }
+        if {[llength $input] != 1} {
+            return [get_full_name $driver]
+        }
+        set net [get_nets -of_objects $input]
+    }
+    error "the clock of scan_out\[$bit\] does not reach a root"
+}

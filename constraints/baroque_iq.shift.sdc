@@ -57,22 +57,31 @@ set_input_delay {*}$outside -max 300 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Sort scan ports by phase
-# Tile k holds chains k*TILE_CHAINS and up and shifts on the phase of pair k mod 4, and the
-# spine chains come last and shift on phase 4.
-set tile_chains [llength [get_pins {u_tile0/scan_in[*]}]]
-set spine_first [expr {8 * $tile_chains}]
+# Each chain takes the phase clock created on the root of its clock, so the APB domain's chain
+# is timed against shift_ph4_apb. A port whose chain is not stitched yet carries no path.
+foreach clock [get_clocks shift_ph*] {
+    foreach source [get_property $clock sources] {
+        set root_clock([get_full_name $source]) [get_property $clock name]
+    }
+}
 set chains [llength [get_ports {scan_in[*]}]]
 for {set bit 0} {$bit < $chains} {incr bit} {
-    set phase [expr {$bit < $spine_first ? ($bit / $tile_chains) % 4 : 4}]
-    lappend scan_inputs($phase) "scan_in\[$bit\]"
-    lappend scan_outputs($phase) "scan_out\[$bit\]"
+    set root [scan_chain_root $bit]
+    if {$root eq ""} {
+        continue
+    }
+    if {![info exists root_clock($root)]} {
+        error "scan_out\[$bit\] is clocked from $root, which roots no shift phase"
+    }
+    lappend scan_inputs($root_clock($root)) "scan_in\[$bit\]"
+    lappend scan_outputs($root_clock($root)) "scan_out\[$bit\]"
 }
 
 # Scan data
-foreach phase {0 1 2 3 4} {
-    set phase_outside [at_mean_arrival shift_ph$phase]
-    set_input_delay {*}$phase_outside -max 4000 [get_ports $scan_inputs($phase)]
-    set_input_delay {*}$phase_outside -min 0 [get_ports $scan_inputs($phase)]
-    set_output_delay {*}$phase_outside -max 4000 [get_ports $scan_outputs($phase)]
-    set_output_delay {*}$phase_outside -min 0 [get_ports $scan_outputs($phase)]
+foreach clock [array names scan_inputs] {
+    set phase_outside [at_mean_arrival $clock]
+    set_input_delay {*}$phase_outside -max 4000 [get_ports $scan_inputs($clock)]
+    set_input_delay {*}$phase_outside -min 0 [get_ports $scan_inputs($clock)]
+    set_output_delay {*}$phase_outside -max 4000 [get_ports $scan_outputs($clock)]
+    set_output_delay {*}$phase_outside -min 0 [get_ports $scan_outputs($clock)]
 }
