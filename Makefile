@@ -18,18 +18,14 @@ RTL_TILE   := $(sort $(wildcard rtl/tile/*.v))
 RTL_SPINE  := $(sort $(wildcard rtl/spine/*.v))
 MODELS     := models/fakeregfile_64x64.v
 
-# Metal-only ECO on the released block, with its patch in eco/
-ECO_BUILD ?= $(BUILD)/eco
-
 # Tool-specific commands live in tools/
 include tools/tools.mk
 include flow/flow.mk
-include flow/eco/eco.mk
 include scripts/checks.mk
 include scripts/netlist_sim.mk
 -include model/model.mk
 
-.PHONY: help lint ci ci-layout ci-equiv signoff-function $(FUNCTION_TARGETS) function-eco signoff-early check-targets handoff signoff \
+.PHONY: help lint ci ci-layout ci-equiv signoff-function $(FUNCTION_TARGETS) signoff-early check-targets handoff signoff \
     signoff-tile signoff-block clean
 
 help:
@@ -38,8 +34,7 @@ help:
 	@echo "make tile-place  tile floorplan and placement"
 	@echo "make top-place   block floorplan and placement"
 	@echo "make model       Murphi models of the replay protocol"
-	@echo "make signoff     every level from a clean checkout to GDS, the spare-cell ECO, then the full sign-off"
-	@echo "make eco-final   the spare-cell ECO of release 2.1 on the routed block"
+	@echo "make signoff     every level from a clean checkout to GDS, then the full sign-off"
 	@echo "make handoff     hand-off views"
 
 # Lint the RTL
@@ -83,25 +78,17 @@ ci-layout:
 	$(MAKE) ci-equiv
 	$(MAKE) signoff-early
 
-# Run the ECO's design and bench checks on its patched copy
-ECO_CI_CHECKS ?= lock,design,bench
-
-function-eco: eco-sources
-	@echo "== function checks of the ECO"
-	signoff run signoff/baroque_iq_eco.toml --only $(ECO_CI_CHECKS) -j $(FUNCTION_THREADS) --out $(BUILD)/signoff/eco.function
-
-# Run the function checks of both levels and the ECO beside the layout steps, each with its own output
+# Run the function checks of both levels beside the layout steps, each with its own output
 ci:
-	$(MAKE) -j 4 --output-sync=target $(FUNCTION_TARGETS) function-eco ci-layout
+	$(MAKE) -j 4 --output-sync=target $(FUNCTION_TARGETS) ci-layout
 	@echo "ci: all steps passed"
 
 # Rebuild every level to GDS and run the full sign-off and the project's checks
 # Each step runs even where an earlier one failed, and make then exits with an error
-# The ECO's steps come last, since they start from the released block and read the tile's scan dump
 SIGNOFF_STEPS := signoff-tile signoff-block scan-sim reset-sim flat-timing shift-ir layout-check mutant-proofs \
-    netlist-bench netlist-mbist signoff-eco equiv-eco equiv-eco-fault $(ECO_CHECK_STEPS)
+    netlist-bench netlist-mbist
 
-signoff: tile-final top-final eco-final layout-pictures
+signoff: tile-final top-final layout-pictures
 	$(MAKE) -k $(SIGNOFF_STEPS)
 
 # The tile runs first, since the block reads the tile's power and verdict from its run
@@ -125,17 +112,15 @@ mutant-proofs:
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 
-handoff: tile-final top-final eco-final
-	@mkdir -p $(HANDOFF)/iq_tile $(HANDOFF)/baroque_iq $(HANDOFF)/baroque_iq_eco
+handoff: tile-final top-final
+	@mkdir -p $(HANDOFF)/iq_tile $(HANDOFF)/baroque_iq
 	cp $(TILE_BUILD)/final.gds $(TILE_BUILD)/final.v $(TILE_BUILD)/iq_tile.lef $(TILE_BUILD)/iq_tile_*.lib $(TILE_BUILD)/iq_tile_*.spef $(HANDOFF)/iq_tile/
 	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/baroque_iq.lef $(TOP_BUILD)/baroque_iq_*.lib \
 	  $(TOP_BUILD)/baroque_iq_*.spef $(HANDOFF)/baroque_iq/
-	cp $(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_TOP)/baroque_iq.lef $(ECO_TOP)/baroque_iq_*.lib \
-	  $(ECO_TOP)/baroque_iq_*.spef $(HANDOFF)/baroque_iq_eco/
 	@for mode in $(HANDOFF_MODES); do \
-	  for level in tile:iq_tile:$(TOP_BUILD) top:baroque_iq:$(TOP_BUILD) top:baroque_iq_eco:$(ECO_TOP); do \
+	  for level in tile:iq_tile:$(TOP_BUILD) top:baroque_iq:$(TOP_BUILD); do \
 	    name=$$(echo $$level | cut -d: -f2); \
-	    out=$(HANDOFF)/$$name/$${name%_eco}.$$mode.sdc; \
+	    out=$(HANDOFF)/$$name/$$name.$$mode.sdc; \
 	    TOP_BUILD=$$(echo $$level | cut -d: -f3) HANDOFF_LEVEL=$${level%%:*} HANDOFF_MODE=$$mode HANDOFF_SDC=$$out \
 	      $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/$$name.$$mode.sdc.log 2>&1 \
 	      || { tail -20 $(HANDOFF)/$$name.$$mode.sdc.log; exit 1; }; \
