@@ -4,6 +4,7 @@ module iq_shadow #(
     parameter integer WIDTH = 51,
     parameter integer SLOT = 37,
     parameter integer AGE = 43,
+    parameter [7:0] FAR_BEHIND = 8'd96,
     parameter integer INDEX = $clog2(DEPTH)
 ) (
     input  wire             clk,
@@ -29,6 +30,9 @@ module iq_shadow #(
     output wire             room_one,
     output wire             room_two,
     output wire             empty,
+
+    input  wire [7:0]       age_now,
+    output wire             far,
 
     output reg              release_valid,
     output reg  [5:0]       release_slot
@@ -154,6 +158,19 @@ module iq_shadow #(
         release_slot <= entry_op[release_index][SLOT +: 6];
     end
 
+    // Find entries far behind the next age
+    reg [DEPTH-1:0] entry_far;
+    reg [7:0] behind;
+
+    always @* begin
+        for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+            behind = age_now - entry_op[entry][AGE +: 8];
+            entry_far[entry] = valid_q[entry] & (behind >= FAR_BEHIND);
+        end
+    end
+
+    assign far = |entry_far;
+
     // Keep the age order of entries
     // Bit [i][j] of the triangle is set when entry i is older than entry j.
     // It is worked out once, by a modulo-256 compare of ages when the younger
@@ -182,12 +199,10 @@ module iq_shadow #(
 
     // Find the oldest waiting entry
     // An entry that was offered as replay head and found not ready is skipped
-    // until every waiting entry has been offered once. Ages that wrapped past
-    // half their range could otherwise keep a consumer at the head while its
-    // own producer waits behind it.
+    // until every waiting entry has been offered once, so that an entry whose
+    // fill is late does not hold back the entries behind it.
     reg [DEPTH-1:0] skip_q;
     reg [DEPTH-1:0] oldest;
-    reg [DEPTH-1:0] lowest;
     reg [DEPTH-1:0] pick;
     reg [INDEX-1:0] pick_index;
     reg [WIDTH-1:0] pick_op;
@@ -208,16 +223,9 @@ module iq_shadow #(
         end
     end
 
-    // Fall back to the lowest candidate
-    // Wrapped ages need not give a single oldest entry.
+    // Read the pick
     always @* begin
-        lowest = {DEPTH{1'b0}};
-        for (entry = DEPTH - 1; entry >= 0; entry = entry - 1) begin
-            if (candidate[entry]) begin
-                lowest = FIRST << entry;
-            end
-        end
-        pick = (|oldest) ? oldest : lowest;
+        pick = oldest;
         pick_index = {INDEX{1'b0}};
         pick_op = {WIDTH{1'b0}};
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin

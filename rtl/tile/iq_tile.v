@@ -197,6 +197,11 @@ module iq_tile #(
     wire [WINDOWS-1:0] window_pop;
     wire [OP_WIDTH*WINDOWS-1:0] window_push_op;
 
+    // Ages are compared modulo 256, so no live op may fall 128 entries
+    // behind the next age. While one is SPAN_HOLD or more behind, the tile
+    // returns no credit, and the spine can then send at most WINDOW_DEPTH
+    // more ops.
+    localparam [7:0] SPAN_HOLD = 8'd96;
     reg [7:0] age_q;
 
     always @(posedge clk) begin
@@ -341,6 +346,7 @@ module iq_tile #(
     wire shadow_room_one;
     wire shadow_room_two;
     wire shadow_empty;
+    wire shadow_far;
     wire replay_valid;
     wire [SHADOW_INDEX-1:0] replay_index;
     wire release_valid;
@@ -357,7 +363,8 @@ module iq_tile #(
         .DEPTH(SHADOW_DEPTH),
         .WIDTH(OP_WIDTH),
         .SLOT(SLOT),
-        .AGE(AGE)
+        .AGE(AGE),
+        .FAR_BEHIND(SPAN_HOLD)
     ) u_shadow (
         .clk(clk),
         .rst(rst),
@@ -378,6 +385,8 @@ module iq_tile #(
         .room_one(shadow_room_one),
         .room_two(shadow_room_two),
         .empty(shadow_empty),
+        .age_now(age_q),
+        .far(shadow_far),
         .release_valid(release_valid),
         .release_slot(release_slot)
     );
@@ -422,10 +431,8 @@ module iq_tile #(
     endgenerate
 
     // Select oldest first
-    // Window heads are in age order by position. The replay head is compared
-    // by age with the window head that wins among the windows only, so that
-    // ages that wrapped past half the range can reorder but never block the
-    // select.
+    // Window heads are in age order by position, and the replay head is
+    // compared by age with the window head that wins among the windows.
     wire [WINDOWS-1:0] replay_older;
     wire [WINDOWS-1:0] window_wins;
 
@@ -486,8 +493,10 @@ module iq_tile #(
             for (producer = 0; producer < HEADS; producer = producer + 1) begin : g_producer
                 wire [OP_WIDTH-1:0] producer_op = head_op[producer*OP_WIDTH +: OP_WIDTH];
                 wire [2:0] match;
+                // Skip a producer whose bypass will be cut
+                wire producer_cut = head_spec[producer] & ~producer_op[LOAD] & |miss_valid_q;
                 for (source = 0; source < 3; source = source + 1) begin : g_match
-                    assign match[source] = producer_op[DST_VALID] & (producer_op[DST_TAG +: 8] == head_op[head*OP_WIDTH+SRC_TAG+8*source +: 8]);
+                    assign match[source] = producer_op[DST_VALID] & ~producer_cut & (producer_op[DST_TAG +: 8] == head_op[head*OP_WIDTH+SRC_TAG+8*source +: 8]);
                 end
                 assign stay_after[head*HEADS+producer] = &(awake | match);
             end
@@ -585,17 +594,44 @@ module iq_tile #(
         end
     end
 
+    // Find live ops far behind the next age
+    wire [WINDOWS:0] far_behind;
+
+    generate
+        for (window = 0; window < WINDOWS; window = window + 1) begin : g_span
+            wire [7:0] behind = age_q - head_op[window*OP_WIDTH+AGE +: 8];
+            assign far_behind[window] = head_valid[window] & (behind >= SPAN_HOLD);
+        end
+    endgenerate
+
+    wire [7:0] issue_behind = age_q - issue_op_q[AGE +: 8];
+    assign far_behind[WINDOWS] = issue_valid_q & (issue_behind >= SPAN_HOLD);
+    wire span_hold = |far_behind | shadow_far;
+
     // Return credits and report idle
+    // Credits of entries that leave W0 during a hold are owed and returned
+    // one a cycle after it.
+    localparam integer OWED_BITS = $clog2(WINDOW_DEPTH + 1);
     reg credit_q;
+    reg [OWED_BITS-1:0] owed_q;
     reg idle_q;
+
+    wire owed_any = |owed_q;
+    wire credit_give = (leave[0] | owed_any) & ~span_hold;
 
     always @(posedge clk) begin
         if (rst) begin
             credit_q <= 1'b0;
+            owed_q <= {OWED_BITS{1'b0}};
             idle_q <= 1'b1;
         end else begin
-            credit_q <= leave[0];
-            idle_q <= ~in_valid_q & (&window_empty) & shadow_empty & ~issue_valid_q;
+            credit_q <= credit_give;
+            if (leave[0] & span_hold) begin
+                owed_q <= owed_q + 1'b1;
+            end else if (~leave[0] & credit_give) begin
+                owed_q <= owed_q - 1'b1;
+            end
+            idle_q <= ~in_valid_q & (&window_empty) & shadow_empty & ~issue_valid_q & ~owed_any;
         end
     end
 
