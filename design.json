@@ -15,7 +15,7 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=chains",
+      "+test=chains,bypass_cut_move",
       "+test=loads",
       "+test=one_tile",
       "+test=reset_core",
@@ -25,7 +25,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=mbist_fault +ram_stuck=u_ram3 +ram_stuck_value=1 +ram_alias=u_ram6",
-      "+test=slot_bound"
+      "+test=slot_bound,replay_age_wrap"
     ]
   },
   "spec": "doc/specification.rst",

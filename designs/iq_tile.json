@@ -13,7 +13,7 @@
     "instance": "dut.u_tile3",
     "plusargs": [
       "+test=workload",
-      "+test=chains",
+      "+test=chains,bypass_cut_move",
       "+test=loads",
       "+test=one_tile",
       "+test=reset_core",
@@ -22,7 +22,7 @@
       "+test=apb",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=slot_bound"
+      "+test=slot_bound,replay_age_wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3387,6 +3387,185 @@ module baroque_iq_tb;
     end
   endtask
 
+  // Cut bypass: P waits at its W3 head for A, the result of X, which reads load L, so A arrives
+  // with L's bin and P is selected with iss_spec high. Load M of the other pipe misses so that its
+  // miss reaches the tiles in P's select cycle, and P's bypass is cut. D reads P and reaches its
+  // W0 head in that cycle, with Y ready and without sources behind it. D is not being woken, so
+  // it moves on and lets Y issue first, and it is selected on P's held write.
+  task automatic seq_bypass_cut_move(input int tile, input int x_tile, input int load_tile);
+    int start;
+    int d_dispatch;
+    int m_serial;
+    int m_tag;
+    int l_serial;
+    int l_tag;
+    int x_serial;
+    int a_tag;
+    int p_serial;
+    int p_tag;
+    int d_serial;
+    int y_serial;
+    int dst;
+    int p_issue;
+    bit planned = 1;
+
+    $display("[%0d] sequence cut bypass: P in tile %0d selected with a miss, D reads P at its W0 head, Y behind D",
+             cycle, tile);
+    start = cycle + 8;
+    d_dispatch = start + 2 + 2 * REMOTE_CYCLES;
+
+    // Time the miss of M for P's select cycle
+    add_op(10 - load_tile, 1'b1, const_tag(0), -1, -1, 1'b1, m_serial, m_tag);
+    miss_plan[m_serial] = 20;
+    send_at("cut bypass", start);
+
+    // Chain L, X and P, with P waiting for A
+    add_op(load_tile, 1'b1, const_tag(1), -1, -1, 1'b1, l_serial, l_tag);
+    miss_plan[l_serial] = PLAN_HIT;
+    add_op(x_tile, 1'b0, l_tag, -1, -1, 1'b1, x_serial, a_tag);
+    add_op(tile, 1'b0, a_tag, -1, -1, 1'b1, p_serial, p_tag);
+    send_at("cut bypass", start + 2);
+
+    // Bring D to its W0 head in P's select cycle
+    add_op(tile, 1'b0, p_tag, -1, -1, 1'b1, d_serial, dst);
+    add_op(tile, 1'b0, -1, -1, -1, 1'b0, y_serial, dst);
+    send_at("cut bypass", d_dispatch);
+    drain(300);
+
+    // Check the plan
+    p_issue = issue_of(p_serial);
+    $display("[%0d] cut bypass: M %0d, L %0d, X %0d, P %0d with iss_spec %0d, D dispatched %0d", cycle, issue_of(m_serial),
+             issue_of(l_serial), issue_of(x_serial), p_issue, spec_of(p_serial), d_dispatch);
+    if (issue_of(l_serial) != start + 2 + DISPATCH_CYCLES || issue_of(x_serial) != issue_of(l_serial) + REMOTE_CYCLES ||
+        p_issue != issue_of(x_serial) + REMOTE_CYCLES || !spec_of(p_serial)) begin
+      fail("cut bypass lost its timing: P must issue with iss_spec high on the wakeup of A, 8 cycles after L");
+      planned = 0;
+    end
+    if (issue_of(m_serial) + MISS_APPLY_CYCLES != p_issue) begin
+      fail($sformatf("cut bypass lost its timing: the miss of M issued at %0d is applied in cycle %0d, P selected in %0d",
+                     issue_of(m_serial), issue_of(m_serial) + MISS_APPLY_CYCLES - SELECT_TO_PORT, p_issue - SELECT_TO_PORT));
+      planned = 0;
+    end
+    if (d_dispatch + DISPATCH_CYCLES != p_issue) begin
+      fail("cut bypass lost its timing: D does not reach its W0 head in P's select cycle");
+      planned = 0;
+    end
+
+    // Check the order on the port
+    $display("[%0d] cut bypass: P %0d, Y %0d, D %0d on port %0d", cycle, p_issue, issue_of(y_serial), issue_of(d_serial),
+             tile);
+    if (planned) begin
+      expect_issue("cut bypass: Y, the W0 head once D has moved", y_serial, p_issue + LOCAL_CYCLES);
+      expect_issue("cut bypass: D on P's held write", d_serial, p_issue + 2 * LOCAL_CYCLES);
+    end
+  endtask
+
+  task automatic test_bypass_cut_move();
+    seq_bypass_cut_move(2, 1, 3);
+    seq_bypass_cut_move(5, 6, 7);
+  endtask
+
+  // Replay against wrapped ages: V of tile 0 reads load L of tile 3, issues with iss_spec high
+  // and is squashed by L's miss, and L's fill is held while a stream of independent ops goes to
+  // tile 0, one a group. The fill comes a set number of cycles after the stream starts, and the
+  // stream goes on after it. V is older than every op of the stream, so it must replay as soon as
+  // it is ready. Short streams give the figure, and a stream of 400 cycles must match it.
+  // A lone waiting entry is offered as replay head in two cycles of every three, so the short
+  // stream is run with the fill at three cycles in a row and the latest replay is the figure.
+  localparam int WRAP_SHORT = 60;
+  localparam int WRAP_SHORT_AFTER = 20;
+  localparam int WRAP_LONG = 400;
+  localparam int WRAP_LONG_AFTER = 160;
+
+  int wrap_taken;
+
+  task automatic wrap_stream(input int ops, ref int serial [$]);
+    int one;
+    int dst;
+    for (int n = 0; n < ops; n++) begin
+      add_op(0, 1'b0, const_tag(n), -1, -1, 1'b0, one, dst);
+      send_group();
+      serial.push_back(one);
+      wrap_taken = n + 1;
+      if ((n + 1) % 100 == 0)
+        $display("[%0d] age wrap: %0d stream ops taken", cycle, n + 1);
+    end
+  endtask
+
+  task automatic seq_replay_age_wrap(input int lead, input int after, output int delay);
+    int l_serial;
+    int l_tag;
+    int v_serial;
+    int dst;
+    int start;
+    int fill_cycle;
+    int taken_at_fill = 0;
+    int low_before;
+    int missing = 0;
+    int serial [$];
+
+    $display("[%0d] sequence age wrap: V squashed, L filled %0d cycles into a stream of %0d ops for tile 0", cycle, lead,
+             lead + after);
+    add_op(3, 1'b1, const_tag(0), -1, -1, 1'b1, l_serial, l_tag);
+    miss_plan[l_serial] = PLAN_MANUAL;
+    add_op(0, 1'b0, l_tag, -1, -1, 1'b1, v_serial, dst);
+    send_group();
+    wait_issue("age wrap load", l_serial, 60);
+    wait_issue("age wrap V", v_serial, 60);
+    wait_cycle(issue_of(l_serial) + LOAD_MISS_CYCLES + 1);
+    if (!spec_of(v_serial))
+      fail("age wrap lost its timing: V issued without iss_spec");
+
+    // Stream with the fill at a set cycle
+    start = cycle + 1;
+    fill_cycle = start + lead;
+    if (!fill_manual(l_serial, fill_cycle))
+      fail("age wrap: L did not miss");
+    low_before = ready_low_cycles;
+    fork
+      begin
+        wait_cycle(fill_cycle);
+        taken_at_fill = wrap_taken;
+      end
+    join_none
+    wrap_taken = 0;
+    wrap_stream(lead + after, serial);
+    wait_cycle(fill_cycle + 1);
+    drain(600);
+
+    // Check V and the stream
+    delay = last_issue_of(v_serial) - fill_cycle;
+    $display("[%0d] age wrap: %0d stream ops taken by the fill at %0d, disp_ready low %0d cycles, V replayed at %0d, %0d cycles after the fill",
+             cycle, taken_at_fill, fill_cycle, ready_low_cycles - low_before, last_issue_of(v_serial), delay);
+    if (issues_of(v_serial) != 2)
+      fail($sformatf("age wrap: V issued %0d times, expected one replay after the fill", issues_of(v_serial)));
+    foreach (serial[n])
+      if (issues_of(serial[n]) != 1)
+        missing++;
+    if (missing != 0)
+      fail($sformatf("age wrap: %0d of %0d stream ops did not issue exactly once", missing, serial.size()));
+  endtask
+
+  task automatic test_replay_age_wrap();
+    int figure = NEVER_CYCLE;
+    int delay;
+
+    for (int n = 0; n < 3; n++) begin
+      seq_replay_age_wrap(WRAP_SHORT + n, WRAP_SHORT_AFTER, delay);
+      if (delay > figure)
+        figure = delay;
+    end
+    $display("[%0d] age wrap: V replayed at most %0d cycles after the fill behind %0d cycles of stream", cycle, figure,
+             WRAP_SHORT);
+    seq_replay_age_wrap(WRAP_LONG, WRAP_LONG_AFTER, delay);
+    if (delay > figure)
+      fail($sformatf("age wrap: V replayed %0d cycles after the fill behind a stream of %0d cycles, at most %0d behind one of %0d",
+                     delay, WRAP_LONG, figure, WRAP_SHORT));
+    else
+      $display("[%0d] age wrap: V replayed %0d cycles after the fill behind %0d cycles of stream, at most %0d behind %0d",
+               cycle, delay, WRAP_LONG, figure, WRAP_SHORT);
+  endtask
+
   // Dispatch throttle. The streams send one independent op to each tile a group, so that nothing
   // but a gap holds disp_ready and the model can time every gap exactly.
   localparam int THROTTLE_GROUPS = 40;
@@ -4062,9 +4241,45 @@ module baroque_iq_tb;
       "random":      return 8;
       "mbist_fault": return 9;
       "slot_bound":  return 10;
+      "bypass_cut_move": return 11;
+      "replay_age_wrap": return 12;
       default:      return -1;
     endcase
   endfunction
+
+  // Tests named in +test, separated by commas, run in turn in one simulation
+  string test_list [$];
+
+  function automatic void read_tests();
+    int from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  // Start the next test of the list, or print the result and stop
+  task automatic next_test();
+    string name;
+    bit repeated = 0;
+    if (test_list.size() == 0) begin
+      finish_run();
+      return;
+    end
+    name = test_list.pop_front();
+    foreach (test_list[n])
+      if (test_list[n] == name)
+        repeated = 1;
+    if (test_number(name) < 0 || repeated) begin
+      fail($sformatf("unknown or repeated test %s", name));
+      finish_run();
+      return;
+    end
+    if (run_test >= 0)
+      $display("[%0d] test %s", cycle, name);
+    run_test = test_number(name);
+  endtask
 
   // Print the result and stop
   task automatic finish_run();
@@ -4096,78 +4311,87 @@ module baroque_iq_tb;
     clear_schedule();
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     power_on_reset();
-    if (test_number(test_name) < 0) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
-    end
-    run_test = test_number(test_name);
+    read_tests();
+    next_test();
   end
 
   // Each test runs in its own process, which keeps every generated routine small
   initial begin
     wait (run_test == 0);
     test_workload();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (run_test == 1);
     test_chains();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (run_test == 2);
     test_loads();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (run_test == 3);
     test_one_tile();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (run_test == 4);
     test_reset_core();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (run_test == 5);
     test_reset_apb();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (run_test == 6);
     test_mbist();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (run_test == 7);
     test_apb();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (run_test == 8);
     test_random();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (run_test == 9);
     test_mbist_fault();
-    finish_run();
+    next_test();
   end
 
   initial begin
     wait (run_test == 10);
     test_slot_bound();
-    finish_run();
+    next_test();
+  end
+
+  initial begin
+    wait (run_test == 11);
+    test_bypass_cut_move();
+    next_test();
+  end
+
+  initial begin
+    wait (run_test == 12);
+    test_replay_age_wrap();
+    next_test();
   end
 
 endmodule
