@@ -282,6 +282,12 @@ loaded at the end of each cycle from the occupancy at the start of that cycle.
 An entry is occupied from the cycle after its group is taken through the cycle
 in which its last op is picked.
 
+An op is picked for its tile only against a W0 credit. A tile returns no
+credit while one of its ops still waits to issue or to be confirmed and 95 or
+more later ops have entered the tile (the span hold of the specification,
+Windows), so a long-missed load can keep the group buffer full and
+``disp_ready`` low until the op that waits for its fill issues.
+
 The throttle spaces taken groups. After each cycle in which the block takes a
 group, ``disp_ready`` stays low for ``GAP`` cycles (the field of
 ``DISPATCH_THROTTLE``), on top of everything else that holds it low. A group
@@ -877,13 +883,14 @@ in tile cycle s, or for the pipeline cycle of the block.
      - out
      - 1
      -
-     - a W0 entry left
+     - a W0 entry left, or a credit owed from a span hold is returned
+       (specification, Windows)
    * - ``idle``
      - out
      - 1
      -
      - no op in the input register, the windows, the shadow buffer or the
-       issue register
+       issue register, and no credit owed
 
 In the timing column, an input marked cycle n or s+n is driven by the spine in
 that cycle and loaded into the tile's input register at its end. m is the

@@ -203,10 +203,22 @@ Each tile has four in-order windows of ``WINDOW_DEPTH`` entries. A window is
 a head register in front of a ring, so the select loop never reads through
 the ring's multiplexer. An entry contains the three source valid bits and
 tags, the destination valid bit and tag, the load flag, the 6-bit slot and an
-8-bit age. The age is a tile-local sequence number given at entry to W0 and
-compared modulo 256. A tile holds at most 80 ops (four windows of up to 16
-and a shadow buffer of 16), so two live ages differ by less than 128. The
-payload stays in the SRAM.
+8-bit age. The payload stays in the SRAM.
+
+The age is a tile-local sequence number given at entry to W0 and compared
+modulo 256, which orders two ages correctly while they differ by less than
+128. An op is live while it is in a window, in the issue register or in the
+shadow buffer. Its distance is the next age to be given minus its own, modulo
+256. A squashed op waits for its load's fill, which has no latest time, so
+the distance is bounded by a rule. While any live op has a distance of 96 or
+more (the span hold), the tile returns no W0 credit. The credits of entries
+that leave W0 during the hold are owed and are returned one a cycle after it
+ends. The spine can then send at most ``WINDOW_DEPTH`` more ops, so no
+distance exceeds 95 + ``WINDOW_DEPTH``, at most 111, and two live ages
+differ by less than 128. In ordinary traffic a live op leaves long before.
+The hold acts only while a squashed op or an unready head waits for a late
+fill and about a hundred younger ops have entered the tile, and it then
+holds back only the tile's new ops.
 
 The op from the tile input register enters the tail of W0. W0 always has room
 because the crossbar sends an op only against a W0 credit.
@@ -296,8 +308,9 @@ stay where they are:
 
 A head whose bypass was cut is not being woken, so it moves.
 
-``credit_valid`` pulses for each entry that leaves W0, by issue or by move.
-Only the head can leave, so at most one credit is returned a cycle.
+``credit_valid`` pulses for each entry that leaves W0, by issue or by move,
+unless a span hold is in force (see Windows). Only the head can leave, so at
+most one credit is returned a cycle.
 
 Scoreboard
 ~~~~~~~~~~
@@ -449,8 +462,8 @@ Replay
 The replay head is the oldest waiting entry. The shadow buffer keeps an
 age-order matrix, written as each entry enters, so the choice needs no age
 compare. An entry that was offered as replay head and found not ready is
-skipped until every waiting entry has been offered once, because ages that
-wrapped could otherwise keep a consumer at the head ahead of its producer. An
+skipped until every waiting entry has been offered once, so that an entry
+whose fill is late does not hold back the entries behind it. An
 entry squashed in a cycle is a candidate from the next cycle. The replay head
 is a register, loaded at the end of each cycle from that cycle's candidates
 and skips, so an entry squashed in cycle c is first offered in cycle c+2.
@@ -584,7 +597,7 @@ credits that stop the crossbar for a full tile.
 
 The first row is bounded by the W0 credits. A credit covers its op from the
 pick until the spine counts the credit back, two cycles after the op leaves
-W0, and a new op picked on it reaches the column register three cycles after
+W0 or later under a span hold, and a new op picked on it reaches the column register three cycles after
 that. The shadow buffer admits a speculative select only when it has a free
 entry after counting the op already in the issue register.
 
@@ -1435,10 +1448,12 @@ Exact latencies are checked on an op's first issue only.
    * - ``workload``
      - throughput and the power window, with an independent phase and a
        cascade phase
-   * - ``chains``
+   * - ``chains,bypass_cut_move``
      - dispatch-bound groups, local and remote chains waiting at heads with
        their exact latencies, heads woken in the cycle they are checked, and
-       sparse mixed traffic
+       sparse mixed traffic. Then, in two tiles, a head whose producer is
+       selected speculatively in a miss cycle: the producer's bypass is cut,
+       so the head moves on and the ready op behind it issues first
    * - ``loads``
      - load chains that hit and that miss, loads that take their address from
        loads, a hit and a miss in one bin, a full shadow buffer, a W0 head
@@ -1459,9 +1474,12 @@ Exact latencies are checked on an op's first issue only.
      - the register map, the transfer errors and the load protocol error
    * - ``random +seed=1`` and ``random +seed=2``
      - 2,500 cycles of random traffic in which 30% of the loads miss
-   * - ``slot_bound``
+   * - ``slot_bound,replay_age_wrap``
      - one tile held at its slot bound for 150 cycles, twice, with the group
-       buffer full behind it, each held op on a slot of its own, and a drain
+       buffer full behind it, each held op on a slot of its own, and a drain.
+       Then a squashed op whose fill is held while a stream of 400 ops goes
+       to its tile: the span hold stops the stream, and the op replays as
+       soon after its fill as it does behind a stream of 60
    * - ``mbist_fault``
      - MBIST with data bit 45 of ``u_ram3`` stuck at 1 and the words of
        ``u_ram6`` aliased by address bit 5, started with traffic in flight:
