@@ -45,7 +45,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # Clock root of a scan chain
 # Follow scan_out back through buffers to the cell that ends the chain, a flop or a tile, and
 # its clock pin up through buffers, inverters and clock gates to the pin that roots it, as the
-# stitching groups chains. An empty result means that the port has no chain yet.
+# stitching groups chains. An empty result means that the port has no chain yet and is undriven
+# or tied.
 proc scan_chain_root {bit} {
     set net [get_nets -quiet "scan_out\[$bit\]"]
     set cell {}
@@ -61,7 +62,7 @@ proc scan_chain_root {bit} {
         set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
         set cell {}
     }
-    if {[llength $cell] != 1} {
+    if {[llength $cell] != 1 || [string match TIE* [get_property $cell ref_name]]} {
         return {}
     }
 
