@@ -1477,9 +1477,10 @@ Exact latencies are checked on an op's first issue only.
    * - ``slot_bound,replay_age_wrap``
      - one tile held at its slot bound for 150 cycles, twice, with the group
        buffer full behind it, each held op on a slot of its own, and a drain.
-       Then a squashed op whose fill is held while a stream of 400 ops goes
-       to its tile: the span hold stops the stream, and the op replays as
-       soon after its fill as it does behind a stream of 60
+       Then, in each of the eight tiles, a squashed op whose fill is held
+       while a stream goes to its tile for 400 cycles: the span hold stops the
+       stream and drops ``disp_ready``, and the op replays as soon after its
+       fill as it does behind a stream of 60
    * - ``mbist_fault``
      - MBIST with data bit 45 of ``u_ram3`` stuck at 1 and the words of
        ``u_ram6`` aliased by address bit 5, started with traffic in flight:

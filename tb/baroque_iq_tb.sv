@@ -3465,13 +3465,16 @@ module baroque_iq_tb;
     seq_bypass_cut_move(5, 6, 7);
   endtask
 
-  // Replay against wrapped ages: V of tile 0 reads load L of tile 3, issues with iss_spec high
-  // and is squashed by L's miss, and L's fill is held while a stream of independent ops goes to
-  // tile 0, one a group. The fill comes a set number of cycles after the stream starts, and the
+  // Replay against wrapped ages: V reads load L of another tile, issues with iss_spec high and
+  // is squashed by L's miss, and L's fill is held while a stream of independent ops goes to V's
+  // tile, one a group. The fill comes a set number of cycles after the stream starts, and the
   // stream goes on after it. V is older than every op of the stream, so it must replay as soon as
   // it is ready. Short streams give the figure, and a stream of 400 cycles must match it.
   // A lone waiting entry is offered as replay head in two cycles of every three, so the short
   // stream is run with the fill at three cycles in a row and the latest replay is the figure.
+  // The span hold is built into each tile, so the case runs with V in each tile in turn, and the
+  // figure is taken for each because the fill comes from either load pipe. L is a load of tile 7
+  // for V in tiles 3 to 6 and of tile 3 otherwise, so both pipes are used and V is not in L's tile.
   localparam int WRAP_SHORT = 60;
   localparam int WRAP_SHORT_AFTER = 20;
   localparam int WRAP_LONG = 400;
@@ -3479,20 +3482,21 @@ module baroque_iq_tb;
 
   int wrap_taken;
 
-  task automatic wrap_stream(input int ops, ref int serial [$]);
+  task automatic wrap_stream(input int tile, input int ops, ref int serial [$]);
     int one;
     int dst;
     for (int n = 0; n < ops; n++) begin
-      add_op(0, 1'b0, const_tag(n), -1, -1, 1'b0, one, dst);
+      add_op(tile, 1'b0, const_tag(n), -1, -1, 1'b0, one, dst);
       send_group();
       serial.push_back(one);
       wrap_taken = n + 1;
       if ((n + 1) % 100 == 0)
-        $display("[%0d] age wrap: %0d stream ops taken", cycle, n + 1);
+        $display("[%0d] age wrap: %0d stream ops taken by tile %0d", cycle, n + 1, tile);
     end
   endtask
 
-  task automatic seq_replay_age_wrap(input int lead, input int after, output int delay);
+  task automatic seq_replay_age_wrap(input int tile, input int load_tile, input int lead, input int after,
+                                     output int delay, output int low);
     int l_serial;
     int l_tag;
     int v_serial;
@@ -3504,23 +3508,23 @@ module baroque_iq_tb;
     int missing = 0;
     int serial [$];
 
-    $display("[%0d] sequence age wrap: V squashed, L filled %0d cycles into a stream of %0d ops for tile 0", cycle, lead,
-             lead + after);
-    add_op(3, 1'b1, const_tag(0), -1, -1, 1'b1, l_serial, l_tag);
+    $display("[%0d] sequence age wrap: V of tile %0d squashed by L of tile %0d, L filled %0d cycles into a stream of %0d ops",
+             cycle, tile, load_tile, lead, lead + after);
+    add_op(load_tile, 1'b1, const_tag(0), -1, -1, 1'b1, l_serial, l_tag);
     miss_plan[l_serial] = PLAN_MANUAL;
-    add_op(0, 1'b0, l_tag, -1, -1, 1'b1, v_serial, dst);
+    add_op(tile, 1'b0, l_tag, -1, -1, 1'b1, v_serial, dst);
     send_group();
     wait_issue("age wrap load", l_serial, 60);
     wait_issue("age wrap V", v_serial, 60);
     wait_cycle(issue_of(l_serial) + LOAD_MISS_CYCLES + 1);
     if (!spec_of(v_serial))
-      fail("age wrap lost its timing: V issued without iss_spec");
+      fail($sformatf("age wrap lost its timing: V of tile %0d issued without iss_spec", tile));
 
     // Stream with the fill at a set cycle
     start = cycle + 1;
     fill_cycle = start + lead;
     if (!fill_manual(l_serial, fill_cycle))
-      fail("age wrap: L did not miss");
+      fail($sformatf("age wrap: L of tile %0d did not miss", load_tile));
     low_before = ready_low_cycles;
     fork
       begin
@@ -3529,41 +3533,57 @@ module baroque_iq_tb;
       end
     join_none
     wrap_taken = 0;
-    wrap_stream(lead + after, serial);
+    wrap_stream(tile, lead + after, serial);
     wait_cycle(fill_cycle + 1);
     drain(600);
 
     // Check V and the stream
     delay = last_issue_of(v_serial) - fill_cycle;
-    $display("[%0d] age wrap: %0d stream ops taken by the fill at %0d, disp_ready low %0d cycles, V replayed at %0d, %0d cycles after the fill",
-             cycle, taken_at_fill, fill_cycle, ready_low_cycles - low_before, last_issue_of(v_serial), delay);
+    low = ready_low_cycles - low_before;
+    $display("[%0d] age wrap: tile %0d took %0d stream ops by the fill at %0d, disp_ready low %0d cycles, V replayed at %0d, %0d cycles after the fill",
+             cycle, tile, taken_at_fill, fill_cycle, low, last_issue_of(v_serial), delay);
     if (issues_of(v_serial) != 2)
-      fail($sformatf("age wrap: V issued %0d times, expected one replay after the fill", issues_of(v_serial)));
+      fail($sformatf("age wrap: V of tile %0d issued %0d times, expected one replay after the fill", tile,
+                     issues_of(v_serial)));
     foreach (serial[n])
       if (issues_of(serial[n]) != 1)
         missing++;
     if (missing != 0)
-      fail($sformatf("age wrap: %0d of %0d stream ops did not issue exactly once", missing, serial.size()));
+      fail($sformatf("age wrap: %0d of %0d stream ops of tile %0d did not issue exactly once", missing, serial.size(),
+                     tile));
   endtask
 
   task automatic test_replay_age_wrap();
-    int figure = NEVER_CYCLE;
+    int figure;
     int delay;
+    int low;
+    int load_tile;
 
-    for (int n = 0; n < 3; n++) begin
-      seq_replay_age_wrap(WRAP_SHORT + n, WRAP_SHORT_AFTER, delay);
+    for (int tile = 0; tile < 8; tile++) begin
+      load_tile = (tile >= 3 && tile <= 6) ? 7 : 3;
+
+      // Take the figure behind short streams
+      figure = NEVER_CYCLE;
+      for (int n = 0; n < 3; n++) begin
+        seq_replay_age_wrap(tile, load_tile, WRAP_SHORT + n, WRAP_SHORT_AFTER, delay, low);
+        if (delay > figure)
+          figure = delay;
+      end
+      $display("[%0d] age wrap: V of tile %0d replayed at most %0d cycles after the fill behind %0d cycles of stream",
+               cycle, tile, figure, WRAP_SHORT);
+
+      // Match it behind the long stream
+      seq_replay_age_wrap(tile, load_tile, WRAP_LONG, WRAP_LONG_AFTER, delay, low);
+      if (low == 0)
+        fail($sformatf("age wrap: the stream of %0d cycles to tile %0d never lowered disp_ready, so no span hold acted",
+                       WRAP_LONG, tile));
       if (delay > figure)
-        figure = delay;
+        fail($sformatf("age wrap: V of tile %0d replayed %0d cycles after the fill behind a stream of %0d cycles, at most %0d behind one of %0d",
+                       tile, delay, WRAP_LONG, figure, WRAP_SHORT));
+      else
+        $display("[%0d] age wrap: V of tile %0d replayed %0d cycles after the fill behind %0d cycles of stream, at most %0d behind %0d",
+                 cycle, tile, delay, WRAP_LONG, figure, WRAP_SHORT);
     end
-    $display("[%0d] age wrap: V replayed at most %0d cycles after the fill behind %0d cycles of stream", cycle, figure,
-             WRAP_SHORT);
-    seq_replay_age_wrap(WRAP_LONG, WRAP_LONG_AFTER, delay);
-    if (delay > figure)
-      fail($sformatf("age wrap: V replayed %0d cycles after the fill behind a stream of %0d cycles, at most %0d behind one of %0d",
-                     delay, WRAP_LONG, figure, WRAP_SHORT));
-    else
-      $display("[%0d] age wrap: V replayed %0d cycles after the fill behind %0d cycles of stream, at most %0d behind %0d",
-               cycle, delay, WRAP_LONG, figure, WRAP_SHORT);
   endtask
 
   // Dispatch throttle. The streams send one independent op to each tile a group, so that nothing
