@@ -15,7 +15,7 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=chains,bypass_cut_move",
+      "+test=chains,bypass_cut_move,replay_wakes_head",
       "+test=loads",
       "+test=one_tile",
       "+test=reset_core",

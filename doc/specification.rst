@@ -1453,7 +1453,10 @@ Exact latencies are checked on an op's first issue only.
        their exact latencies, heads woken in the cycle they are checked, and
        sparse mixed traffic. Then, in two tiles, a head whose producer is
        selected speculatively in a miss cycle: the producer's bypass is cut,
-       so the head moves on and the ready op behind it issues first
+       so the head moves on and the ready op behind it issues first. Last, in
+       tiles 3 and 0, a W0 head woken by a replay selected in the same cycle,
+       with an unready W1 head in front of room: the head stays and issues
+       in the next cycle
    * - ``loads``
      - load chains that hit and that miss, loads that take their address from
        loads, a hit and a miss in one bin, a full shadow buffer, a W0 head

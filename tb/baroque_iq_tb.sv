@@ -3586,6 +3586,121 @@ module baroque_iq_tb;
     end
   endtask
 
+  // Replay that wakes a W0 head: R reads load L of another tile and is squashed by L's miss.
+  // Readers of gate G fill W3 and W2 and leave U alone at the W1 head. A squashed entry is first
+  // offered two cycles after its squash and then in two cycles of every three, so L is filled for
+  // R to be ready in a cycle without a replay head, and R is selected as a replay in the next one
+  // (cycle s). D reads only R and reaches its W0 head in s. D is being woken by R, so it stays and
+  // issues one cycle after R. A D that moved on would sit behind U until G fills.
+  localparam int REPLAY_FIRST_OFFER = 2;
+  localparam int REPLAY_ROUND = 3;
+  localparam int FILL_TO_READY = MISS_APPLY_CYCLES - SELECT_TO_PORT - LOAD_MISS_CYCLES + 1;
+
+  task automatic seq_replay_wakes_head(input int tile, input int load_tile);
+    int g_serial;
+    int g_tag;
+    int l_serial;
+    int l_tag;
+    int r_serial;
+    int r_tag;
+    int u_serial;
+    int d_serial;
+    int serial;
+    int dst;
+    int blockers [$];
+    int start;
+    int squash;
+    int s;
+    int fill_cycle;
+    int d_dispatch;
+    int open_cycle;
+    int early = 0;
+    bit planned = 1;
+
+    $display("[%0d] sequence replay wakes head: R of tile %0d replays on the fill of L of tile %0d, D reads R at its W0 head",
+             cycle, tile, load_tile);
+
+    // Hold G so that its readers stay in the windows
+    gate_load(load_tile, g_serial, g_tag);
+    send_group();
+    wait_issue("replay wakes head gate", g_serial, 100);
+    wait_cycle(issue_of(g_serial) + LOAD_MISS_CYCLES + 4);
+
+    // Issue R on the wakeup of L, ahead of L's miss
+    start = cycle + 4;
+    add_op(load_tile, 1'b1, const_tag(1), -1, -1, 1'b1, l_serial, l_tag);
+    miss_plan[l_serial] = PLAN_MANUAL;
+    send_at("replay wakes head", start);
+    add_op(tile, 1'b0, l_tag, const_tag(2), -1, 1'b1, r_serial, r_tag);
+    send_at("replay wakes head", start + REMOTE_CYCLES);
+    wait_issue("replay wakes head R", r_serial, 40);
+    if (issue_of(l_serial) != start + DISPATCH_CYCLES || issue_of(r_serial) != issue_of(l_serial) + REMOTE_CYCLES ||
+        !spec_of(r_serial)) begin
+      fail($sformatf("replay wakes head lost its timing: L issued at %0d, R at %0d with iss_spec %0d, expected %0d and %0d with iss_spec",
+                     issue_of(l_serial), issue_of(r_serial), spec_of(r_serial), start + DISPATCH_CYCLES,
+                     start + DISPATCH_CYCLES + REMOTE_CYCLES));
+      planned = 0;
+    end
+    squash = issue_of(l_serial) - SELECT_TO_PORT + MISS_APPLY_CYCLES;
+    wait_cycle(squash + 1);
+
+    // Fill W3 and W2 and leave U at the W1 head
+    for (int n = 0; n < 2 * WINDOW_DEPTH + 1; n++) begin
+      add_op(tile, 1'b0, g_tag, const_tag(n), -1, 1'b0, serial, dst);
+      blockers.push_back(serial);
+    end
+    u_serial = serial;
+    idle(4 * WINDOW_DEPTH);
+
+    // Plan R's replay for an offer after a cycle without a replay head
+    s = squash + REPLAY_FIRST_OFFER;
+    while (s < cycle + 2 * DISPATCH_CYCLES)
+      s += REPLAY_ROUND;
+    fill_cycle = s - 1 - FILL_TO_READY;
+    d_dispatch = s - (DISPATCH_CYCLES - SELECT_TO_PORT);
+    if (!fill_manual(l_serial, fill_cycle))
+      fail($sformatf("replay wakes head: L of tile %0d did not miss", load_tile));
+
+    // Bring D to its W0 head in s
+    add_op(tile, 1'b0, r_tag, const_tag(3), -1, 1'b0, d_serial, dst);
+    send_at("replay wakes head", d_dispatch);
+    wait_cycle(s + SELECT_TO_PORT + 4 * LOCAL_CYCLES);
+    open_cycle = cycle + 1;
+    open_gate(g_serial);
+    drain(600);
+
+    // Check the plan
+    $display("[%0d] replay wakes head: L %0d, R %0d and replay %0d, fill %0d, D dispatched %0d, U %0d after G's fill at %0d",
+             cycle, issue_of(l_serial), issue_of(r_serial), last_issue_of(r_serial), fill_cycle, d_dispatch,
+             issue_of(u_serial), open_cycle);
+    foreach (blockers[n])
+      if (issue_of(blockers[n]) <= open_cycle)
+        early++;
+    if (early != 0) begin
+      fail($sformatf("replay wakes head lost its timing: %0d readers of G issued before its fill at %0d", early, open_cycle));
+      planned = 0;
+    end
+    if (issues_of(r_serial) != 2 || last_issue_of(r_serial) != s + SELECT_TO_PORT ||
+        model.op_last_spec[index_of(r_serial)]) begin
+      fail($sformatf("replay wakes head lost its timing: R issued %0d times, last at %0d with iss_spec %0d, expected a replay at %0d without it",
+                     issues_of(r_serial), last_issue_of(r_serial), model.op_last_spec[index_of(r_serial)],
+                     s + SELECT_TO_PORT));
+      planned = 0;
+    end
+
+    // Check D against the replay
+    $display("[%0d] replay wakes head: R replayed %0d, D %0d on port %0d", cycle, last_issue_of(r_serial),
+             issue_of(d_serial), tile);
+    if (planned)
+      expect_issue("replay wakes head: D woken at its W0 head by R's replay", d_serial,
+                   s + SELECT_TO_PORT + LOCAL_CYCLES);
+  endtask
+
+  task automatic test_replay_wakes_head();
+    seq_replay_wakes_head(3, 7);
+    seq_replay_wakes_head(0, 3);
+  endtask
+
   // Dispatch throttle. The streams send one independent op to each tile a group, so that nothing
   // but a gap holds disp_ready and the model can time every gap exactly.
   localparam int THROTTLE_GROUPS = 40;
@@ -4263,6 +4378,7 @@ module baroque_iq_tb;
       "slot_bound":  return 10;
       "bypass_cut_move": return 11;
       "replay_age_wrap": return 12;
+      "replay_wakes_head": return 13;
       default:      return -1;
     endcase
   endfunction
@@ -4411,6 +4527,12 @@ module baroque_iq_tb;
   initial begin
     wait (run_test == 12);
     test_replay_age_wrap();
+    next_test();
+  end
+
+  initial begin
+    wait (run_test == 13);
+    test_replay_wakes_head();
     next_test();
   end
 
