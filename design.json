@@ -15,7 +15,7 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
-      "+test=chains,bypass_cut_move,replay_wakes_head",
+      "+test=chains,bypass_cut_move,replay_wakes_head,bypass_spec,mbist_held_head",
       "+test=loads",
       "+test=one_tile",
       "+test=reset_core",

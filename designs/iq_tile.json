@@ -13,7 +13,7 @@
     "instance": "dut.u_tile3",
     "plusargs": [
       "+test=workload",
-      "+test=chains,bypass_cut_move,replay_wakes_head",
+      "+test=chains,bypass_cut_move,replay_wakes_head,bypass_spec,mbist_held_head",
       "+test=loads",
       "+test=one_tile",
       "+test=reset_core",

@@ -3701,6 +3701,159 @@ module baroque_iq_tb;
     seq_replay_wakes_head(0, 3);
   endtask
 
+  // Speculation through the bypass: P waits at its W3 head for Q of another tile and is selected
+  // with a speculative result, either because P is a load or because Q is a load. C reads P on
+  // one source, with ready registers on the others, and reaches the head of one window in P's
+  // select cycle. C is being woken by P, so it stays at that head and is selected in the next
+  // cycle on P's bypass alone. It must issue with iss_spec high, take a shadow entry and be
+  // released only after the bin of the load behind it dies. A head reads the held write two
+  // cycles after a select and the scoreboard later, so only the bypass can give the speculation.
+  localparam int WINDOWS = 4;
+  localparam int DEATH_TO_RELEASE = 1;
+
+  task automatic seq_bypass_spec(input int tile, input bit p_load, input int window, input int source);
+    int q_tile = p_load ? (tile + 6) % 8 : ((tile == 7) ? 3 : 7);
+    int q_serial;
+    int q_tag;
+    int p_serial;
+    int p_tag;
+    int c_serial;
+    int dst;
+    int src [3];
+    int start;
+    int c_dispatch;
+    int death;
+    int release_cycle;
+    string kind = p_load ? "a load" : "speculative";
+
+    // Park P at its W3 head until Q's wakeup arrives
+    start = cycle + 8;
+    add_op(q_tile, !p_load, const_tag(0), -1, -1, 1'b1, q_serial, q_tag);
+    add_op(tile, p_load, q_tag, -1, -1, 1'b1, p_serial, p_tag);
+    miss_plan[p_load ? p_serial : q_serial] = PLAN_HIT;
+    send_at("bypass spec", start);
+
+    // Bring C to the head of its window in P's select cycle
+    for (int j = 0; j < 3; j++)
+      src[j] = (j == source) ? p_tag : const_tag(j + 1);
+    add_op(tile, 1'b0, src[0], src[1], src[2], 1'b1, c_serial, dst);
+    c_dispatch = start + ((window == 3) ? 1 : REMOTE_CYCLES - window);
+    send_at("bypass spec", c_dispatch);
+    drain(200);
+
+    // Check the plan
+    if (issue_of(q_serial) != start + DISPATCH_CYCLES || issue_of(p_serial) != issue_of(q_serial) + REMOTE_CYCLES ||
+        spec_of(p_serial) == p_load || issue_of(c_serial) != issue_of(p_serial) + LOCAL_CYCLES) begin
+      fail($sformatf("bypass spec lost its timing: Q issued at %0d, P at %0d with iss_spec %0d, C at %0d, expected %0d, %0d with iss_spec %0d and %0d",
+                     issue_of(q_serial), issue_of(p_serial), spec_of(p_serial), issue_of(c_serial),
+                     start + DISPATCH_CYCLES, start + DISPATCH_CYCLES + REMOTE_CYCLES, !p_load,
+                     start + DISPATCH_CYCLES + REMOTE_CYCLES + LOCAL_CYCLES));
+      return;
+    end
+
+    // Check C's speculation and its release
+    death = model.bin_death(issue_of(p_load ? p_serial : q_serial));
+    release_cycle = death + DEATH_TO_RELEASE;
+    $display("[%0d] bypass spec: tile %0d, P %s, C at the W%0d head reads P on source %0d, issued at %0d with iss_spec %0d, released at %0d, bin dead from %0d",
+             cycle, tile, kind, window, source, issue_of(c_serial), spec_of(c_serial), final_of(c_serial), death);
+    if (!spec_of(c_serial))
+      fail($sformatf("bypass spec: C of tile %0d at the W%0d head, selected on the bypass of P (%s) through source %0d, issued at %0d without iss_spec",
+                     tile, window, kind, source, issue_of(c_serial)));
+    else if (final_of(c_serial) != release_cycle && (p_load || final_of(c_serial) != release_cycle + 1))
+      fail($sformatf("bypass spec: C of tile %0d at the W%0d head, P %s, released at %0d, expected %0d, %0d cycles after its bin's death at %0d",
+                     tile, window, kind, final_of(c_serial), release_cycle, DEATH_TO_RELEASE, death));
+  endtask
+
+  task automatic test_bypass_spec();
+    $display("[%0d] sequence bypass spec: C selected on the bypass of a load or a speculative P, at each window head and source",
+             cycle);
+    for (int window = 0; window < WINDOWS; window++)
+      for (int source = 0; source < 3; source++) begin
+        seq_bypass_spec(3, 1'b1, window, source);
+        seq_bypass_spec(3, 1'b0, window, source);
+      end
+    for (int window = 0; window < WINDOWS; window++) begin
+      seq_bypass_spec(7, 1'b1, window, window % 3);
+      seq_bypass_spec(5, 1'b0, window, window % 3);
+    end
+  endtask
+
+  // MBIST start while a load waits alone at its W0 head: X reads load H of the other load tile
+  // and reaches its W0 head after H's wakeup has arrived, so X is ready but held by the load rule
+  // and stays at that head until H's bin dies. H is selected in the first cycle of an epoch,
+  // which holds X for about 30 cycles with nothing else in the block. The START write goes out
+  // once X is taken, and the drain must wait for X. The block counts as empty from the cycle
+  // after X leaves its port, and disp_ready rises EMPTY_TO_RISE cycles after that.
+  localparam int HELD_HEAD_MARGIN = 8;
+  localparam int EMPTY_TO_RISE = 645;
+
+  task automatic seq_mbist_held_head(input int tile, input int load_tile);
+    int h_serial;
+    int h_tag;
+    int x_serial;
+    int dst;
+    int start;
+    int write_cycle;
+    int fall;
+    int rise;
+    int x_issue;
+
+    $display("[%0d] sequence MBIST start while load X of tile %0d waits alone at its W0 head for the bin of H of tile %0d",
+             cycle, tile, load_tile);
+    start = epoch_slot(cycle + 16, 0, 0);
+    add_op(load_tile, 1'b1, const_tag(0), -1, -1, 1'b1, h_serial, h_tag);
+    miss_plan[h_serial] = PLAN_HIT;
+    send_at("MBIST with a held W0 head", start);
+    add_op(tile, 1'b1, h_tag, -1, -1, 1'b1, x_serial, dst);
+    miss_plan[x_serial] = PLAN_HIT;
+    send_at("MBIST with a held W0 head", start + REMOTE_CYCLES);
+
+    // Start MBIST while X waits
+    write_cycle = cycle;
+    start_written = 0;
+    fork
+      begin
+        apb_expect_write("MBIST START with a held W0 head", ADDR_MBIST_CONTROL, 32'h1, 4'h1, 1'b0);
+        start_written = 1;
+      end
+    join_none
+    finish_mbist("MBIST with a held W0 head", write_cycle, fall, rise);
+    x_issue = issue_of(x_serial);
+    drain(200);
+
+    // Check the plan
+    $display("[%0d] MBIST with a held W0 head: H %0d, X dispatched %0d and issued %0d, disp_ready fell at %0d and rose at %0d",
+             cycle, issue_of(h_serial), start + REMOTE_CYCLES, x_issue, fall, rise);
+    if (issues_of(x_serial) == 0) begin
+      fail($sformatf("MBIST with a held W0 head: X of tile %0d never issued with its payload, so the march ran while X was in its W0 head",
+                     tile));
+      return;
+    end
+    if (issue_of(h_serial) != start + DISPATCH_CYCLES || x_issue != model.bin_death(issue_of(h_serial)) + LOCAL_CYCLES) begin
+      fail($sformatf("MBIST with a held W0 head lost its timing: H issued at %0d, X at %0d, expected %0d and %0d",
+                     issue_of(h_serial), x_issue, start + DISPATCH_CYCLES,
+                     model.bin_death(start + DISPATCH_CYCLES) + LOCAL_CYCLES));
+      return;
+    end
+    if (fall > x_issue - HELD_HEAD_MARGIN)
+      fail($sformatf("MBIST with a held W0 head lost its timing: disp_ready fell at %0d, less than %0d cycles before X issued at %0d",
+                     fall, HELD_HEAD_MARGIN, x_issue));
+
+    // Check that the drain waited for X
+    if (rise != x_issue + 1 + EMPTY_TO_RISE)
+      fail($sformatf("MBIST with a held W0 head: disp_ready rose at %0d, expected %0d, %0d cycles after the block emptied behind X of tile %0d, which issued at %0d",
+                     rise, x_issue + 1 + EMPTY_TO_RISE, EMPTY_TO_RISE, tile, x_issue));
+    else
+      $display("[%0d] MBIST with a held W0 head: the drain waited for X of tile %0d, disp_ready rose %0d cycles after it issued",
+               cycle, tile, rise - x_issue);
+  endtask
+
+  task automatic test_mbist_held_head();
+    throttle_set(0);
+    seq_mbist_held_head(3, 7);
+    seq_mbist_held_head(7, 3);
+  endtask
+
   // Dispatch throttle. The streams send one independent op to each tile a group, so that nothing
   // but a gap holds disp_ready and the model can time every gap exactly.
   localparam int THROTTLE_GROUPS = 40;
@@ -4379,6 +4532,8 @@ module baroque_iq_tb;
       "bypass_cut_move": return 11;
       "replay_age_wrap": return 12;
       "replay_wakes_head": return 13;
+      "bypass_spec": return 14;
+      "mbist_held_head": return 15;
       default:      return -1;
     endcase
   endfunction
@@ -4533,6 +4688,18 @@ module baroque_iq_tb;
   initial begin
     wait (run_test == 13);
     test_replay_wakes_head();
+    next_test();
+  end
+
+  initial begin
+    wait (run_test == 14);
+    test_bypass_spec();
+    next_test();
+  end
+
+  initial begin
+    wait (run_test == 15);
+    test_mbist_held_head();
     next_test();
   end
 
