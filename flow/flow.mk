@@ -183,8 +183,16 @@ $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/shift.odb $(TILE_VIEWS) flow/top/route.t
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(call run_stage,flow/top/route.tcl)
 
+# Hold in shift on the extracted wires, in a session of its own
+$(TOP_BUILD)/shift_eco.inputs: $(TOP_BUILD)/route.odb $(TILE_VIEWS) flow/top/shift_eco.tcl constraints/baroque_iq.shift.sdc \
+    $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
+	$(record_inputs)
+
+$(TOP_BUILD)/shift_eco.odb: $(TOP_BUILD)/shift_eco.inputs
+	$(call run_stage,flow/top/shift_eco.tcl)
+
 # Repair on the extracted wires, the stage through which every later fix lands
-$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route.odb $(TILE_VIEWS) flow/top/eco.tcl $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/shift_eco.odb $(TILE_VIEWS) flow/top/eco.tcl $(TOP_SETTINGS) $(TOP_CLOSING) FORCE
 	$(record_inputs)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.inputs

@@ -44,6 +44,9 @@ set test_hold_margin 30
 set tile_scan_hold_margin 50
 set hold_uncertainty 10
 
+# Hold margin of the shift ECO on the extracted wires, in ps
+set shift_eco_hold_margin 10
+
 # Port buffers
 set port_buffer BUFx2_ASAP7_75t_R
 

@@ -7,9 +7,9 @@ source $flow_dir/top/settings.tcl
 source $flow_dir/top/closure_settings.tcl
 source $flow_dir/top/closing.tcl
 
-# Load the routed block at both corners, tiles included
+# Load the routed block after its shift ECO at both corners, tiles included
 read_block_views
-read_db $build_dir/route.odb
+read_db $build_dir/shift_eco.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $sdc
