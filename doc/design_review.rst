@@ -10,7 +10,10 @@ release 1.1 was reviewed the same way before its RTL was written, against
 the statement of work and the interface document, and gave T1 to T6. Its
 testbench then found T7 in the RTL. The ``OVERFLOW`` bit and ``ID`` revision
 of release 2.1 were reviewed in the same way, together with the plan of their
-spare cells, and gave E1 to E7. Each fix is part of the
+spare cells, and gave E1 to E7. E5 to E7 concern the spare cells of that ECO
+alone, whose checks run at commit f4d555b. Release 2.2 mends three faults of
+release 2.1, F1 to F3, and F4 is the question of telling it apart. Each fix
+is part of the
 specification. The last column names what exercises the fix in the design as
 it now stands. A testbench run is named by its ``+test=`` argument, with its
 seed where it has one, a check of the sign-off command by its name, and a
@@ -343,6 +346,48 @@ kept in *Baroque-IQ sign-off summary*.
      - The hold slack of the new path is read at FF in every mode before the
        change is accepted. A hold buffer, if needed, is a spare ``BUFx2``.
      - ``make eco-timing``, sign-off ``slack`` of ``baroque_iq_eco``
+   * - F1
+     - Op P, not a load, is selected with ``iss_spec`` high in the cycle in
+       which a miss is applied, so its bypass is cut. D, whose only pending
+       source is P's result, is the W0 head in that cycle. The move logic
+       counted P as waking D, so D stayed at W0 for the held write and the
+       ready op Y behind it issued two cycles late.
+     - medium
+     - The wake match of each candidate producer carries the cut term of the
+       issue register, so D moves on and Y issues in the next cycle.
+     - ``chains,bypass_cut_move`` (tiles 2 and 5), and for the replay head as
+       producer ``chains,bypass_cut_move,replay_wakes_head``
+   * - F2
+     - A squashed op waits in the shadow buffer until its load's fill, which
+       has no latest time, while every op that enters W0 advances the 8-bit
+       age. After a stream of 400 ops the modulo-256 compare ordered the
+       waiting replay behind younger window heads, and in the bench it issued
+       119 cycles after its fill. The shadow buffer's age-order matrix was
+       written with the same compare.
+     - high
+     - The span hold: a tile returns no W0 credit while any live op is 96 or
+       more entries behind the next age, so two live ages differ by less
+       than 128 and every compare is exact.
+     - ``slot_bound,replay_age_wrap`` (each of the eight tiles)
+   * - F3
+     - The shift constraints put every scan port from 8 x ``TILE_CHAINS`` up
+       on phase 4, so the APB domain's chain was timed against the mean
+       arrival of ``shift_ph4``, the spine's tree, and its hold budget was
+       checked against a later edge than the integration notes give.
+     - medium
+     - Each chain is timed against the phase clock created on the root of its
+       clock, found from its last cell as the stitching groups chains. The
+       functional constraints find the APB domain's chain the same way.
+     - sign-off ``slack`` (shift, SS and FF), ``make flat-timing``
+   * - F4
+     - Software cannot tell release 2.2 from 2.1, since both map the same
+       registers and read the same ``ID``.
+     - low
+     - No change of ``ID``. Release 2.2 changes no register and no rule that
+       software or rename keeps. It differs from 2.1 only in the order and
+       timing of issue in the cases of F1 and F2, and the interface document
+       says so.
+     - ``apb`` (every ``ID`` read)
 
 Smaller points were settled at the first review and are part of the
 specification. An MBIST start drops ``disp_ready`` and waits for the block to

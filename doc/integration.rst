@@ -16,11 +16,11 @@ Floorplan, Power grid and IR drop, and Timing budgets).
 Releases
 --------
 
-Release 2.1 is the block to integrate. It is release 2.0 with
-``ERROR_STATUS.OVERFLOW`` and ``ID`` 0x1B0A_0002, made in the metal layers
-alone with nine of the spine's spare cells. Its base layers, ports, LEF
-pins, clock tree and scan chains are those of release 2.0, and the tile is
-release 2.0's.
+Release 2.2 is the block to integrate. It holds release 2.1's function,
+``ERROR_STATUS.OVERFLOW`` and ``ID`` 0x1B0A_0002 included, in its RTL, mends
+the tile's move and replay order and the shift timing of the APB domain's
+scan chain, and is laid out again at both levels in the same outlines, with
+the same ports, pins and spare cell grid.
 
 .. list-table::
    :header-rows: 1
@@ -41,13 +41,18 @@ release 2.0's.
      - Release 2.0 with ``ERROR_STATUS.OVERFLOW`` and a new ``ID``, made with
        spare cells on release 2.0's routed block. Only metal and via layers
        differ.
+   * - 2.2
+     - A new base: release 2.1's function in the RTL, the tile's move check
+       under a cut bypass and its replay order mended, the span hold, and
+       the APB domain's chain timed on its own shift phase. Both levels laid
+       out again.
 
-Software tells release 2.1 by ``ID`` and release 1.0 by a read of 0x014,
-which ends with an error on release 1.0 only (interface document, section
-Releases). The chain lengths, the scan phases
-and the clock arrivals of release 2.0 differ from release 1.1, so take them
-from this document and the hand-off views of release 2.0, not from
-release 1.1's.
+Software tells releases 2.1 and 2.2 by ``ID`` and release 1.0 by a read of
+0x014, which ends with an error on release 1.0 only (interface document,
+section Releases). Release 2.2 reads as 2.1 and differs only in the order
+and timing of issue. Its layout is new, so take the chain lengths, the scan
+phases and the clock arrivals from this document and the hand-off views of
+release 2.2, not from an earlier release's.
 
 Spare cells
 ~~~~~~~~~~~
@@ -61,9 +66,8 @@ level's core clock and sit on the scan chains, with D tied low, so they hold
 0 after any capture and take part in every shift. A fix in metal alone
 rewires their D input and QN output and keeps them on their chain. When you
 count cells or flops from the netlist, or generate test patterns, note that
-every instance named ``spare_*`` is a spare, and that in release 2.1
-``spare_c05r1_sdfhx1_1`` is the ``OVERFLOW`` register and eight more spares
-of groups c04r1 and c05r1 carry logic. The specification (section
+every instance named ``spare_*`` is a spare. In release 2.2 no spare carries
+logic. The specification (section
 Floorplan, Spare cells) gives the content, the worked cases and the reach of
 the groups.
 
@@ -71,10 +75,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds all views from the routed databases of both levels
-and writes them under ``build/handoff/``, one folder for each (``iq_tile``,
-``baroque_iq`` for release 2.0 and ``baroque_iq_eco`` for release 2.1, whose
-files keep the block's name ``baroque_iq``). You need the tile's views only
-if you analyse the block flat.
+and writes them under ``build/handoff/``, one folder for each (``iq_tile``
+and ``baroque_iq``). You need the tile's views only if you analyse the block
+flat. The views of release 2.1 are built at commit f4d555b.
 
 .. list-table::
    :header-rows: 1

@@ -562,8 +562,8 @@ which the core raises its acknowledge, as they stood before that edge. An
 error or clear that takes effect at that edge shows in the next read.
 
 ``OVERFLOW`` and the ``ID`` value 0x1B0A_0002 came with release 2.1, which
-was made on release 2.0's layout in the metal layers alone. Bit 1 reads 0 on
-earlier releases.
+was made on release 2.0's layout in the metal layers alone. Release 2.2 holds
+them in its RTL. Bit 1 reads 0 on earlier releases.
 
 DISPATCH_THROTTLE
 ~~~~~~~~~~~~~~~~~
@@ -624,13 +624,17 @@ You can tell the releases apart with at most two reads.
      - 0x1B0A_0001
      - returns ``GAP``
      - reads 0
-   * - 2.1
+   * - 2.1 and 2.2
      - 0x1B0A_0002
      - returns ``GAP``
      - ``OVERFLOW``
 
 Releases 1.1 and 2.0 behave alike at the ports and registers. Release 2.0
-adds spare cells only.
+adds spare cells only. Releases 2.1 and 2.2 map the same registers and obey
+the same rules at the ports. Release 2.2 differs only in the order and timing
+of issue: an op behind a head whose producer's bypass is cut issues a cycle
+earlier, a squashed op replays as soon as it is ready however long its fill
+took, and a tile may hold back new ops under a span hold (see Dispatch).
 
 Transfers and errors
 ~~~~~~~~~~~~~~~~~~~~

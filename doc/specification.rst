@@ -1194,7 +1194,9 @@ Release 2.1 in the metal layers
 Release 2.1 adds ``OVERFLOW`` to ``ERROR_STATUS`` and reads 0x1B0A_0002 from
 ``ID`` (*Baroque-IQ interface*, register map). It is made on release 2.0's
 routed block with nine spine spares, and the tile is not touched. The RTL
-change stands as a patch beside the frozen RTL. The spares implement it as
+change stands as a patch beside the frozen RTL of release 2.0, and the patch
+and the ECO's scripts run at commit f4d555b. Release 2.2 holds the change in
+its RTL and uses no spare. The spares of release 2.1 implement it as
 follows, where a name in parentheses is the RTL signal that the tapped net
 carries. The netlist is searched for these nets by their function over the
 registers that feed them, not by name.
@@ -1448,15 +1450,21 @@ Exact latencies are checked on an op's first issue only.
    * - ``workload``
      - throughput and the power window, with an independent phase and a
        cascade phase
-   * - ``chains,bypass_cut_move``
+   * - ``chains,bypass_cut_move,replay_wakes_head,bypass_spec,mbist_held_head``
      - dispatch-bound groups, local and remote chains waiting at heads with
        their exact latencies, heads woken in the cycle they are checked, and
        sparse mixed traffic. Then, in two tiles, a head whose producer is
        selected speculatively in a miss cycle: the producer's bypass is cut,
-       so the head moves on and the ready op behind it issues first. Last, in
+       so the head moves on and the ready op behind it issues first. Then, in
        tiles 3 and 0, a W0 head woken by a replay selected in the same cycle,
        with an unready W1 head in front of room: the head stays and issues
-       in the next cycle
+       in the next cycle. Then an op woken only by the bypass of a load or a
+       speculative op, from each window head and each source in tile 3 and
+       from some in tiles 5 and 7: it issues with ``iss_spec`` high and is
+       released when the bin dies. Last, in tiles 3 and 7, an MBIST start
+       while a load waits alone at its W0 head under the load rule: the drain
+       waits for it, and ``disp_ready`` rises 645 cycles after the first
+       empty cycle
    * - ``loads``
      - load chains that hit and that miss, loads that take their address from
        loads, a hit and a miss in one bin, a full shadow buffer, a W0 head
