@@ -200,6 +200,7 @@ module reset_tb;
         `TILE_WATCH(tile, t, wake_mask_out_q) \
         `TILE_WATCH(tile, t, wake_own_out_q) \
         `TILE_WATCH(tile, t, credit_q) \
+        `TILE_WATCH(tile, t, owed_q) \
         `TILE_WATCH(tile, t, idle_q) \
         `TILE_WATCH(tile, t, g_window[0].u_window.read_q) \
         `TILE_WATCH(tile, t, g_window[0].u_window.write_q) \
