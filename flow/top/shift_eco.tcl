@@ -49,17 +49,18 @@ if {[dict size $free_nets] == 0} {
 remove_fillers
 set held {}
 set present {}
+# The spares keep their own dont_touch flags, so each flag is put back as it was.
 foreach inst [$block getInsts] {
   dict set present [$inst getName] 1
+  lappend held $inst [$inst getPlacementStatus] [$inst isDoNotTouch]
   $inst setDoNotTouch 1
-  lappend held $inst [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
 set held_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && ![dict exists $free_nets [$net getName]]} {
+    lappend held_nets $net [$net isDoNotTouch]
     $net setDoNotTouch 1
-    lappend held_nets $net
   }
 }
 
@@ -67,15 +68,15 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -start_incremental
 repair_timing -hold -skip_pin_swap -hold_margin $shift_eco_hold_margin
-foreach net $held_nets {
-  $net setDoNotTouch 0
+foreach {net flag} $held_nets {
+  $net setDoNotTouch $flag
 }
 
 # Legalize the new cells only, and release the held cells
 detailed_placement
-foreach {inst status} $held {
+foreach {inst status flag} $held {
   $inst setPlacementStatus $status
-  $inst setDoNotTouch 0
+  $inst setDoNotTouch $flag
 }
 check_placement
 set added {}
