@@ -397,7 +397,13 @@ makes ``eco-final`` build the patched copy and its synthesis, and
 
 It took 47 minutes and wrote the ECO's figures into ``runs/signoff.csv``
 (setup 138.4 ps and hold 4.5 ps worst, 144.4 mW, 29 rerouted nets). A whole
-clean ``make signoff`` of a6e26d9 has not been run.
+clean ``make signoff THREADS=6 SIGNOFF_ARGS=--record`` of commit f4d555b
+(a6e26d9 with records only) then ran on a fresh clone with ``build/`` and
+``HOME`` empty and ended with exit status 0 after 131 minutes: tile
+``SIGNOFF PASS`` (27 passed), release 2.0's block and the ECO ``SIGNOFF OPEN``
+on the mutant score alone (29 and 30 passed), and every own check of both
+passed, the ECO's equivalence proofs, fault proof and touched-path timing
+among them. It is release 2.1's record.
 
 The release bars of release 2.0's block (``signoff run signoff/baroque_iq.toml
 --release``), which release 2.0's record had not repeated on its own build,

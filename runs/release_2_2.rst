@@ -1,0 +1,174 @@
+Release 2.2: tile select faults and the APB chain's shift budget
+================================================================
+
+Release 2.2 mends two faults in the tile's move and select logic and one
+shift constraint that timed a scan chain against the wrong clock. Each
+changes the tile's RTL or the block's constraints, so both levels were laid
+out again. The new base also holds release 2.1's ``ERROR_STATUS.OVERFLOW``
+and ``ID`` 0x1B0A_0002 in its RTL, taken from ``eco/error_overflow.patch``,
+and uses none of its spare cells. The ECO of release 2.1 stays in the tree
+(``eco/``, ``flow/eco/``, ``tools/eco.mk``, ``signoff/baroque_iq_eco.toml``)
+and runs at commit f4d555b.
+
+Causes and fixes
+----------------
+
+A head whose producer's bypass is cut stayed at its head. The move logic
+works out the cascade for every candidate producer ahead of the select, and
+its wake match counted the candidate's destination as waking the head
+without the cut term that the issue register applies (candidate
+speculative, not a load, a miss valid in the cycle). D, which reads P, then
+stayed at W0 for P's held write, and the ready op Y behind it issued two
+cycles late. The match now carries the cut term.
+
+A waiting replay was put behind younger ops. A squashed op waits in the
+shadow buffer until its load's fill, which has no latest time, and every op
+that enters W0 meanwhile advances the tile's 8-bit age. After about 128 of
+them the modulo-256 compare of the replay select ranked younger window heads
+first, and the shadow buffer's age-order matrix, written with the same
+compare, could order a new entry ahead of an older waiting one. Widening the
+age only moves the wrap. The tile now keeps every live age within half the
+range by a rule, the span hold: while any live op (a window head, the issue
+register or a shadow entry) is 96 or more entries behind the next age, the
+tile returns no W0 credit, and credits of entries that leave W0 meanwhile
+are owed and returned one a cycle after the hold. The spine can then send at
+most ``WINDOW_DEPTH`` more ops, so two live ages differ by less than 128 and
+every compare is exact. The shadow buffer's fallback to its lowest
+candidate, which only wrapped ages needed, is removed. The logic adds 21
+8-bit compares and a 4-bit count to each tile.
+
+The APB domain's chain was timed against the spine's shift phase. The shift
+constraints put every scan port from 8 x ``TILE_CHAINS`` up on phase 4, so
+``scan_in[81]`` and ``scan_out[81]`` counted from the mean arrival of
+``shift_ph4``, the spine's tree, while the chain's flops are clocked by
+``shift_ph4_apb``. Each chain is now timed against the phase clock created on
+the root of its clock, which ``scan_chain_root`` finds from the chain's last
+cell as the stitching groups chains, and the functional constraints find
+the APB domain's chain the same way instead of by the instance name of its
+last flop.
+
+Tests
+-----
+
+Each test drives only the block's ports and was run on the tile RTL of
+commit f4d555b and on the mended RTL, in Poppy and in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Test (run)
+     - Release 2.1's tile
+     - Release 2.2's tile
+   * - ``bypass_cut_move`` (``chains``), tiles 2 and 5
+     - Y two cycles after P, D before Y: fails
+     - Y at P+1, D at P+2: passes
+   * - ``replay_age_wrap`` (``slot_bound``), each of the eight tiles
+     - 401 stream ops taken, ``disp_ready`` never low, V 119 cycles after
+       its fill: fails
+     - 106 ops taken before the fill, ``disp_ready`` low for 308 cycles, V
+       8 cycles after its fill, as behind a stream of 60: passes
+
+The mutation draws of the sign-off command then showed three more gaps,
+which got tests of their own: the span hold removed in one tile
+(``replay_age_wrap`` was first run in tile 0 alone), the cut term of the
+replay head as producer of the W0 head inverted (``replay_wakes_head``), and
+a W0 that reports empty with an op at its head (``mbist_held_head``). Each
+was shown to fail on a copy of the RTL with that mutation. ``bypass_spec``
+checks ``iss_spec`` of ops woken by a bypass from every window head and
+source. The tile's surviving mutant 29 is the bypass term of the replay
+head's third source, which no legal traffic reaches, since the op that
+would feed it must be selected in the cycle before a replay, and a probe saw
+no hit in the twelve runs.
+
+Layout
+------
+
+Both levels were laid out from the committed flow with 8 threads. The tile's
+ECO stage now also judges the scan enable tree in shift: a branch that
+placement's repair had given a ``BUFx2`` reached 325.6 ps at SS against the
+limit of 320 ps, and one buffer mended it. The block's shift hold at the
+tiles' scan inputs missed by 4.0 ps at FF after routing, although the shift
+stage had repaired it on estimated wires with 50 ps of extra margin. A new
+stage, ``flow/top/shift_eco.tcl``, repairs shift hold on the extracted wires
+of the routed block (29 endpoint nets, 100 buffers) before the slew ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (flow's own report)
+     - Release 2.0 (2.1's base)
+     - Release 2.2
+   * - tile setup at SS, hold at FF (func)
+     - +9.8 / +8.0 ps
+     - +10.6 / +5.9 ps
+   * - tile shift electrical violations
+     - 0
+     - 22 before the ECO, 0 after
+   * - tile cells placed, utilization
+     - 49,227, 68.51%
+     - 48,077, 67.20%
+   * - block setup at SS, hold at FF (func)
+     - +131.8 / +17.4 ps
+     - +83.9 / +11.3 ps
+   * - block cells placed, utilization
+     - 50,310, 24.08%
+     - 49,118, 23.82%
+   * - drop VDD / VSS (spine cells)
+     - 0.65% / 0.64%
+     - 0.65% / 0.64%
+
+The release 2.0 column is the clean run of f4d555b below.
+
+Clean run
+---------
+
+``make signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone of commit
+b3497e1 in the project's folder, with ``build/`` empty and an empty
+``HOME``, ended with exit status 2 after 80 minutes. Its synthesized
+netlists and final DEFs equal those of the development build above. The
+ECO's sign-off of release 2.1's clean run overlapped its tile sign-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS iq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN baroque_iq (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, faults, record
+   scan: 9 passed, 0 failed / scan: 85 passed, 0 failed
+   flat: 6 passed, 0 failed          shift_ir: 4 passed, 0 failed
+   mutant proofs: 6 passed, 0 failed
+   netlist: bench: 12 passed in 36 s / netlist: mbist: 2 passed in 11 s
+   reset: FAIL: rtl: the testbench does not watch these reset registers of the tile: owed_q
+   layout check: FAIL spare dont_touch: 440 are not, such as spare_c00r0_and3x1_0
+
+Both failures are in the project's own checks. Commit 422be5b adds
+``owed_q`` to the reset testbench's watch list, and ``make reset-sim`` on the
+same build then passed both views. Commit 81caadc makes the block's shift
+hold ECO put back each dont_touch flag instead of clearing it. The final DEF
+it gives is the same, and ``make layout-check`` on the rebuilt block passed.
+A whole clean ``make signoff`` of 81caadc or later has not been run.
+
+Sign-off figures of the clean run (``runs/signoff.csv``): block setup
++85.5 ps (capture, SS), hold +7.6 ps (capture, FF), power 144.13 mW
+(estimate); tile setup +11.4 ps, hold +8.6 ps. Mutants: block 24 of 30 with
+the same six survivors as release 2.0 (open), control 19 of 20; tile 29 of 30
+(survivor 29, unreachable) and 17 of 20 in control (102, 108 and 110, not
+pursued).
+
+Release bars on the clean run's build: ``signoff run signoff/baroque_iq.toml
+--release`` ended ``SIGNOFF FAIL`` on the mutant score alone, with 30 checks
+passing, ``record`` 29 of 29 among them. The tile's release run was not
+made.
+
+Not run or open
+---------------
+
+* One clean ``make signoff`` of the final commit, and the tile's release run.
+* The block's mutant score, 24 of 30 against 26 (``signoff/pending``).
+* The span hold is exercised only through a squashed shadow entry. A live
+  op far behind at a window head or in the issue register, the threshold
+  and the owed credits' one-a-cycle return are not checked directly.
+* The bench's latency-bound check does not know the span hold. A live
+  speculative op that waited long in a window before issuing could hold
+  credits while younger ops are due; no run reached that case.
+* ``make selftest`` and ``make handoff`` were not run on this build.

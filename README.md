@@ -16,17 +16,20 @@ The eight tiles (blue), their pins (magenta) on the spine edge, the eight
 payload SRAMs (green), the spine's cells (grey, clock buffers in cyan), its
 22 spare cell groups (red) and the block's pins (yellow).
 
-**Release 2.1** adds the sticky bit `ERROR_STATUS.OVERFLOW` and reads
-0x1B0A_0002 from `ID`. It is a metal-only ECO on release 2.0's routed block:
-nine spine spares are rewired and no cell is added, removed, moved or
-resized (`runs/eco_overflow.rst`, picture `runs/baroque_iq_eco_spares.png`).
-The tile is release 2.0's. Release 2.1's record is one clean
-`make signoff THREADS=6 SIGNOFF_ARGS=--record` of commit d82636a on a fresh
-clone with `build/` empty and an empty `HOME` (91 min). Every step passed
-but the ECO's sign-off, which found no patched copy, because `make
-eco-final` did not build it. Commit a6e26d9 adds that rule, and the ECO's
-sign-off then ran on the same build (47 min) and ended `SIGNOFF OPEN` on the
-mutant score alone.
+**Release 2.2** mends the tile's move check under a cut bypass and its replay
+order behind wrapped ages (the span hold), times the APB domain's scan chain
+on its own shift phase, holds release 2.1's `ERROR_STATUS.OVERFLOW` and `ID`
+0x1B0A_0002 in its RTL, and lays both levels out again
+(`runs/release_2_2.rst`). Its clean `make signoff THREADS=6
+SIGNOFF_ARGS=--record` of commit b3497e1 gave tile `SIGNOFF PASS` and block
+`SIGNOFF OPEN` on the mutant score alone, and failed two of the project's own
+checks (a reset register not watched, spares' dont_touch flags cleared by the
+shift hold ECO), mended by 422be5b and 81caadc and passed on the same build.
+A clean run of the final commit is still to come. The figures in the tables
+below are release 2.0's and 2.1's unless `runs/release_2_2.rst` gives them.
+Release 2.1's record is one clean run of f4d555b (exit 0, 131 min). The ECO
+of release 2.1 (`eco/`, `flow/eco/`, `tools/eco.mk`) is no longer built and
+runs at commit f4d555b.
 
 ## Releases
 
@@ -35,7 +38,8 @@ mutant score alone.
 | 1.0 | e45d405 | the first frozen design | tile `SIGNOFF PASS`; block `SIGNOFF OPEN` on the mutant score |
 | 1.1 | b6e93f4 | `DISPATCH_THROTTLE` as a functional ECO on release 1.0's block | `SIGNOFF OPEN` on the mutant score; never built from an empty `build/` |
 | 2.0 | d0138ea (clean run of 9b1d988) | the throttle in the RTL, both levels laid out again with spare cells | tile `SIGNOFF PASS`; block `SIGNOFF OPEN` on the mutant score |
-| 2.1 | d82636a (clean run), a6e26d9 (its make rule) | `ERROR_STATUS.OVERFLOW` and `ID` 0x1B0A_0002, with spares in the metal layers | tile `SIGNOFF PASS`; release 2.0's block and the ECO `SIGNOFF OPEN` on the mutant score, `[frozen]` within its targets |
+| 2.1 | f4d555b (clean run, exit 0) | `ERROR_STATUS.OVERFLOW` and `ID` 0x1B0A_0002, with spares in the metal layers | tile `SIGNOFF PASS`; release 2.0's block and the ECO `SIGNOFF OPEN` on the mutant score, `[frozen]` within its targets |
+| 2.2 | b3497e1 (clean run), 81caadc (own-check fixes) | the tile's move and replay-order faults, the span hold, the APB chain's shift phase; both levels laid out again | tile `SIGNOFF PASS`; block `SIGNOFF OPEN` on the mutant score; block release bars fail on mutants alone |
 
 Software tells the releases apart by `ID` and a read of 0x014, as
 `doc/interface.rst` gives. Every release's block ends open on the same six
@@ -76,27 +80,25 @@ What is closed and open, with every figure of each release, is in
 You need the sign-off command `signoff` (only its `SIGNOFF PASS` is a
 sign-off), the ASAP7 platform of the installed OpenROAD flow (`FLOW_HOME`,
 default `/opt/orfs/flow`), OpenROAD, KLayout, Verilator, SymbiYosys with
-Yices, Python 3 and `patch`. The synthesis, layout, simulation and
+Yices and Python 3. The synthesis, layout, simulation and
 equivalence tools, their versions and the step each runs are listed in
 [tools/README.rst](tools/README.rst). Make `build/` a link to a scratch
 folder to keep results outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants of both levels, lock, design and bench of the ECO's patched copy, and the tile's flow to global placement with its checks |
-| `make signoff` | both levels from a clean checkout to GDS, the ECO of release 2.1, every sign-off and the project's own checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants of both levels, and the tile's flow to global placement with its checks |
+| `make signoff` | both levels from a clean checkout to GDS, every sign-off and the project's own checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make tile-final`, `make top-final` | release 2.0's levels to GDS and views |
-| `make eco-final` | release 2.1: the patched copy, its synthesis, the spare plan, the rewiring, GDS and views |
-| `make equiv-eco`, `make eco-checks` | equivalence of the ECO's netlist, and the own checks on its layout |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of the tile, release 2.0's block and the ECO'd block, in `build/handoff/` |
 | `make selftest` | the own checks on good inputs and on inputs broken on purpose |
 
 | Folder | Contents |
 |---|---|
 | `rtl/`, `models/`, `tb/` | release 2.0's RTL, the SRAM model, the testbench and reference model |
-| `eco/` | the patch of release 2.1 |
+| `eco/` | the patch of release 2.1, applied by its ECO at commit f4d555b |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts by level; `flow/eco/` the spare-cell ECO |
+| `flow/` | layout scripts by level; `flow/eco/` release 2.1's spare-cell ECO (commit f4d555b) |
 | `scripts/`, `tests/` | the project's own checks and their self-tests |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, design review, integration notes and sign-off summary |
