@@ -90,12 +90,12 @@ folder to keep results outside the checkout.
 | `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants of both levels, and the tile's flow to global placement with its checks |
 | `make signoff` | both levels from a clean checkout to GDS, every sign-off and the project's own checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make tile-final`, `make top-final` | release 2.0's levels to GDS and views |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of the tile, release 2.0's block and the ECO'd block, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of the tile and the block, in `build/handoff/` |
 | `make selftest` | the own checks on good inputs and on inputs broken on purpose |
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `models/`, `tb/` | release 2.0's RTL, the SRAM model, the testbench and reference model |
+| `rtl/`, `models/`, `tb/` | release 2.2's RTL, the SRAM model, the testbench and reference model |
 | `eco/` | the patch of release 2.1, applied by its ECO at commit f4d555b |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level; `flow/eco/` release 2.1's spare-cell ECO (commit f4d555b) |
