@@ -25,7 +25,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=mbist_fault +ram_stuck=u_ram3 +ram_stuck_value=1 +ram_alias=u_ram6",
-      "+test=slot_bound,replay_age_wrap"
+      "+test=slot_bound,replay_age_wrap,span_hold_head,reuse_replay_order"
     ]
   },
   "spec": "doc/specification.rst",

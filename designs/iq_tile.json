@@ -22,7 +22,7 @@
       "+test=apb",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=slot_bound,replay_age_wrap"
+      "+test=slot_bound,replay_age_wrap,span_hold_head,reuse_replay_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -368,7 +368,8 @@ kept in *Baroque-IQ sign-off summary*.
      - The span hold: a tile returns no W0 credit while any live op is 96 or
        more entries behind the next age, so two live ages differ by less
        than 128 and every compare is exact.
-     - ``slot_bound,replay_age_wrap`` (each of the eight tiles)
+     - ``slot_bound,replay_age_wrap,span_hold_head`` (each of the eight
+       tiles, behind a squashed op and behind an unready head)
    * - F3
      - The shift constraints put every scan port from 8 x ``TILE_CHAINS`` up
        on phase 4, so the APB domain's chain was timed against the mean

@@ -1485,13 +1485,27 @@ Exact latencies are checked on an op's first issue only.
      - the register map, the transfer errors and the load protocol error
    * - ``random +seed=1`` and ``random +seed=2``
      - 2,500 cycles of random traffic in which 30% of the loads miss
-   * - ``slot_bound,replay_age_wrap``
+   * - ``slot_bound,replay_age_wrap,span_hold_head,reuse_replay_order``
      - one tile held at its slot bound for 150 cycles, twice, with the group
        buffer full behind it, each held op on a slot of its own, and a drain.
-       Then, in each of the eight tiles, a squashed op whose fill is held
-       while a stream goes to its tile for 400 cycles: the span hold stops the
-       stream and drops ``disp_ready``, and the op replays as soon after its
-       fill as it does behind a stream of 60
+       Then, in each of the eight tiles, a squashed op whose fill is held while
+       a stream goes to its tile for 400 cycles: the span hold stops the stream
+       and drops ``disp_ready``, and the op replays as soon after its fill as
+       it does behind a stream of 60. Then, in each tile, the same stream
+       behind an op that was sent after its load's miss and waits unready at
+       the W3 head: ``disp_ready`` falls with exactly 106 stream ops taken (95
+       that start the hold, 7 more on the other W0 credits and 4 to fill the
+       group buffer), the op issues as soon after its fill as behind a stream
+       of 60, which never lowers ``disp_ready``, and ``disp_ready`` rises five
+       cycles after the op is on its port, as the two owed credits come back.
+       Before any hold and after each, the tile takes exactly 36 ops behind a
+       blocked head (24 in W1 to W3, 8 on its W0 credits, 4 in the group
+       buffer), so no credit is lost or added. Last, in tiles 3 and 7 and for
+       each shadow entry in turn, eight squashed ops fill the shadow buffer,
+       the one at the chosen entry is released, a younger op takes its entry,
+       and a miss squashes the other seven and the new one: each replays once,
+       oldest first, the first two cycles after the squash and the rest every
+       other cycle
    * - ``mbist_fault``
      - MBIST with data bit 45 of ``u_ram3`` stuck at 1 and the words of
        ``u_ram6`` aliased by address bit 5, started with traffic in flight:

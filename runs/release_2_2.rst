@@ -81,6 +81,59 @@ head's third source, which no legal traffic reaches, since the op that
 would feed it must be selected in the cycle before a replay, and a probe saw
 no hit in the twelve runs.
 
+Two tests were added after the first clean run, and run on the mended RTL
+in Poppy and in Verilator. ``span_hold_head`` holds a live op at the W3 head
+instead of in the shadow buffer: an op sent after its load's miss waits
+unready while a stream of 400 cycles goes to its tile. In every tile
+``disp_ready`` fell with exactly 106 stream ops taken (95 + 7 + 4, derived in
+the specification's Verification section), stayed low for 307 cycles, and
+rose five cycles after the op was on its port, 7 cycles after the fill.
+Before any hold and after each, each tile took exactly 36 ops behind a
+blocked head, its eight W0 credits among them. Each check was seen to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Tile under test
+     - ``span_hold_head``
+   * - RTL of commit f4d555b (no span hold)
+     - the stream of 400 cycles never lowered ``disp_ready``, in all eight
+       tiles
+   * - hold threshold 95, or 97
+     - 105 (107) stream ops taken when ``disp_ready`` fell, expected 106
+   * - window heads left out of the hold
+     - ``disp_ready`` never low (``replay_age_wrap`` still passes)
+   * - owed count stops at 7
+     - 35 ops taken after the hold and 36 before, credits changed by -1
+   * - first owed credit counted twice
+     - 37 after and 36 before, and the model's W0 overflow error
+   * - owed credits returned one cycle late
+     - ``disp_ready`` rose six cycles after the op, expected five
+   * - owed credits not counted
+     - ``disp_ready`` still low 45 cycles after the op (the tile lost its
+       credits)
+
+``reuse_replay_order`` answers the tile's control mutant 110, which wrote a
+reused shadow entry's age order against the stale age of its previous op.
+In tiles 3 and 7, for each shadow entry in turn, eight squashed ops fill the
+buffer, the one at the chosen entry is released, a younger op N takes its
+entry, and a miss squashes the other seven and N. Each must replay once,
+oldest first, the first at the miss's apply cycle plus two and the rest
+every other cycle. With 110 on, N never replayed and the replay head took an
+empty entry (40 errors); without it the run passes in 0.1 s.
+
+The tile's control mutants 102 and 108 cannot change a block output, so no
+test through the block's ports can catch them. 102 resets
+``wake_own_out_q`` to 1, which differs only in the first cycle after reset,
+when no tile accepts a wakeup because every ``wake_valid_q`` is still
+cleared. 108 lets ``idle`` rise while the issue register holds an op, but the
+spine's drain monitor also counts the tile's ``iss_valid`` output in the
+next cycle, so ``drained`` is the same in every cycle. All eleven runs and
+the new test gave line-for-line the same output with either mutant on. Both
+break the tile-port contract and are left to a tile-level bench, which the
+project does not have.
+
 Layout
 ------
 

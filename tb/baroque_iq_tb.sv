@@ -3586,6 +3586,249 @@ module baroque_iq_tb;
     end
   endtask
 
+  // Span hold behind an unready head: H reads load L of another tile and is dispatched once L's
+  // miss has been applied, so it never issues early and waits as an unready head at W3 for L's
+  // fill while a stream of independent ops, one a group, goes to its tile. Short streams give the
+  // figure for H after the fill, and a stream of 400 cycles must match it. H stays live, so once
+  // 95 stream ops have entered W0 its tile returns no W0 credit and disp_ready must fall. The
+  // credits owed for the hold must all come back after it, and the tile must then take as many
+  // blockers as it did before any hold.
+  localparam int SPAN_DISTANCE = 96;
+  localparam int GROUPS = 4;
+  localparam int SPAN_SHORT = 60;
+  localparam int SPAN_SHORT_AFTER = 20;
+  localparam int SPAN_LONG = 400;
+  localparam int SPAN_LONG_AFTER = 160;
+
+  // Stream ops taken when disp_ready first falls. Each stream op is selected in its first cycle
+  // at the W0 head, so the hold starts with only the 95th in W0 and the other WINDOW_DEPTH - 1
+  // credits bring in as many more ops. Then disp_ready falls after three groups wait and a fourth
+  // is taken, one op a group.
+  localparam int SPAN_TAKEN = SPAN_DISTANCE - 1 + WINDOW_DEPTH - 1 + GROUPS;
+
+  // Cycles from H on its port to the rise of disp_ready. H is live in the issue register in the
+  // cycle after its select, so the hold ends two cycles after the select. The owed credits are
+  // returned from then on, one a cycle, and each lets the crossbar pick three cycles after its
+  // return, as after an entry leaves W0. The second pick leaves two group entries occupied, and
+  // disp_ready is loaded high from that occupancy in the next cycle.
+  localparam int SPAN_RISE = 2 + 1 + 3 + 2 - SELECT_TO_PORT;
+  localparam int SPAN_RISE_LATE = 40;
+
+  // Blockers taken by a tile whose W0 head waits for a held fill. Each unready head moves on until
+  // W3 holds it, so W1 to W3 absorb 3 x WINDOW_DEPTH blockers, the W0 credits as many more, and
+  // one blocker a group waits in each group buffer entry before dispatch stops.
+  localparam int SPAN_CREDIT_OPS = 3 * WINDOW_DEPTH + WINDOW_DEPTH + GROUPS;
+  localparam int SPAN_OFFER_CYCLES = 40;
+
+  bit span_watch = 0;
+
+  // Count the blockers a tile takes behind gate G of another tile, then fill G and drain
+  task automatic span_credit_count(input int tile, input int load_tile, output int taken);
+    int g_serial;
+    int g_tag;
+    int serial;
+    int dst;
+    bit accepted;
+
+    // Send G and wait until its miss has been applied
+    taken = 0;
+    gate_load(load_tile, g_serial, g_tag);
+    offer_group(SPAN_OFFER_CYCLES, accepted);
+    if (!accepted) begin
+      $display("[%0d] span hold: dispatch closed, tile %0d not measured", cycle, tile);
+      return;
+    end
+    wait_issue("span hold gate", g_serial, 60);
+    wait_cycle(issue_of(g_serial) - SELECT_TO_PORT + MISS_APPLY_CYCLES + 1);
+
+    // Offer blockers, one a group, until dispatch stops
+    accepted = 1;
+    while (accepted && taken <= SPAN_CREDIT_OPS + WINDOW_DEPTH) begin
+      add_op(tile, 1'b0, g_tag, -1, -1, 1'b0, serial, dst);
+      offer_group(SPAN_OFFER_CYCLES, accepted);
+      if (accepted)
+        taken++;
+    end
+    $display("[%0d] span hold: tile %0d took %0d blockers behind G of tile %0d", cycle, tile, taken, load_tile);
+
+    open_gate(g_serial);
+    drain(600);
+  endtask
+
+  task automatic span_stream(input int tile, input int ops, ref int serial [$]);
+    int one;
+    int dst;
+    for (int n = 0; n < ops; n++) begin
+      add_op(tile, 1'b0, const_tag(n), -1, -1, 1'b0, one, dst);
+      send_group();
+      serial.push_back(one);
+      if ((n + 1) % 100 == 0)
+        $display("[%0d] span hold: %0d stream ops taken by tile %0d", cycle, n + 1, tile);
+    end
+  endtask
+
+  task automatic seq_span_hold_head(input int tile, input int load_tile, input int lead, input int after,
+                                    input int credits, output int delay, output int low, output int taken);
+    int l_serial;
+    int l_tag;
+    int h_serial;
+    int dst;
+    int start;
+    int fill_cycle;
+    int low_before;
+    int fall_cycle;
+    int rise_cycle;
+    int credits_after;
+    int missing = 0;
+    int serial [$];
+
+    $display("[%0d] sequence span hold head: H of tile %0d waits for L of tile %0d, L filled %0d cycles into a stream of %0d ops",
+             cycle, tile, load_tile, lead, lead + after);
+    add_op(load_tile, 1'b1, const_tag(0), -1, -1, 1'b1, l_serial, l_tag);
+    miss_plan[l_serial] = PLAN_MANUAL;
+    send_group();
+    wait_issue("span hold load", l_serial, 60);
+
+    // Send H in the cycle after L's miss is applied
+    add_op(tile, 1'b0, l_tag, -1, -1, 1'b1, h_serial, dst);
+    send_at("span hold H", issue_of(l_serial) - SELECT_TO_PORT + MISS_APPLY_CYCLES + 1);
+
+    // Stream with the fill at a set cycle, watching for the first fall of disp_ready and the rise after it
+    start = cycle + 1;
+    fill_cycle = start + lead;
+    if (!fill_manual(l_serial, fill_cycle))
+      fail($sformatf("span hold: L of tile %0d did not miss", load_tile));
+    low_before = ready_low_cycles;
+    fall_cycle = NEVER_CYCLE;
+    rise_cycle = NEVER_CYCLE;
+    span_watch = 1;
+    fork
+      begin
+        while (span_watch && ready_low_cycles == low_before)
+          @(cycle_done);
+        if (ready_low_cycles != low_before) begin
+          fall_cycle = ready_fall_cycle;
+          while (span_watch && !ready_high &&
+                 (issues_of(h_serial) == 0 || cycle <= issue_of(h_serial) + SPAN_RISE + SPAN_RISE_LATE))
+            @(cycle_done);
+          if (ready_high)
+            rise_cycle = ready_rise_cycle;
+          else if (span_watch)
+            fail($sformatf("span hold: disp_ready still low %0d cycles after H of tile %0d on its port at %0d, expected high after %0d",
+                           cycle - 1 - issue_of(h_serial), tile, issue_of(h_serial), SPAN_RISE));
+        end
+      end
+    join_none
+    span_stream(tile, lead + after, serial);
+    wait_cycle(fill_cycle + 1);
+    drain(600);
+    span_watch = 0;
+    @(cycle_done);
+
+    // Count the stream ops taken before the fall
+    taken = 0;
+    foreach (serial[n])
+      if (model.op_dispatch[index_of(serial[n])] < fall_cycle)
+        taken++;
+    if (fall_cycle != NEVER_CYCLE && fall_cycle >= fill_cycle)
+      fail($sformatf("span hold: disp_ready first fell at %0d, after L's fill at %0d, so not while H of tile %0d waited",
+                     fall_cycle, fill_cycle, tile));
+
+    // Check H and the stream
+    delay = issue_of(h_serial) - fill_cycle;
+    low = ready_low_cycles - low_before;
+    if (fall_cycle == NEVER_CYCLE)
+      $display("[%0d] span hold: tile %0d, disp_ready stayed high, H issued at %0d, %0d cycles after the fill at %0d",
+               cycle, tile, issue_of(h_serial), delay, fill_cycle);
+    else
+      $display("[%0d] span hold: tile %0d took %0d stream ops by the fall of disp_ready at %0d, low %0d cycles, H issued at %0d, %0d cycles after the fill at %0d",
+               cycle, tile, taken, fall_cycle, low, issue_of(h_serial), delay, fill_cycle);
+    if (issues_of(h_serial) != 1 || spec_of(h_serial))
+      fail($sformatf("span hold: H of tile %0d issued %0d times, first with iss_spec %0d, expected once without it",
+                     tile, issues_of(h_serial), spec_of(h_serial)));
+    if (issues_of(h_serial) != 0 && delay <= 0)
+      fail($sformatf("span hold: H of tile %0d issued at %0d, before L's fill at %0d", tile, issue_of(h_serial),
+                     fill_cycle));
+    foreach (serial[n])
+      if (issues_of(serial[n]) != 1)
+        missing++;
+    if (missing != 0)
+      fail($sformatf("span hold: %0d of %0d stream ops of tile %0d did not issue exactly once", missing, serial.size(),
+                     tile));
+    if (fall_cycle == NEVER_CYCLE)
+      return;
+
+    // Check the rise of disp_ready after H
+    if (rise_cycle == issue_of(h_serial) + SPAN_RISE)
+      $display("[%0d] span hold: disp_ready rose at %0d, %0d cycles after H of tile %0d on its port, as expected",
+               cycle, rise_cycle, SPAN_RISE, tile);
+    else if (rise_cycle != NEVER_CYCLE)
+      fail($sformatf("span hold: disp_ready rose at %0d after the hold of tile %0d, expected %0d, %0d cycles after H on its port at %0d",
+                     rise_cycle, tile, issue_of(h_serial) + SPAN_RISE, SPAN_RISE, issue_of(h_serial)));
+
+    // Count the W0 credits again after the owed ones have come back
+    span_credit_count(tile, load_tile, credits_after);
+    if (credits_after != credits)
+      fail($sformatf("span hold: tile %0d took %0d blockers after the hold and %0d before any hold, so its W0 credits changed by %0d",
+                     tile, credits_after, credits, credits_after - credits));
+    else
+      $display("[%0d] span hold: tile %0d took %0d blockers after the hold, as before any hold", cycle, tile,
+               credits_after);
+  endtask
+
+  task automatic test_span_hold_head();
+    int figure;
+    int delay;
+    int low;
+    int taken;
+    int load_tile;
+    int credits [8];
+
+    // Count the W0 credits of every tile before any hold of this test
+    for (int tile = 0; tile < 8; tile++) begin
+      load_tile = (tile >= 3 && tile <= 6) ? 7 : 3;
+      span_credit_count(tile, load_tile, credits[tile]);
+      if (credits[tile] != SPAN_CREDIT_OPS)
+        fail($sformatf("span hold: tile %0d took %0d blockers before any hold, expected %0d, %0d in W1 to W3, %0d on the W0 credits and %0d in the group buffer",
+                       tile, credits[tile], SPAN_CREDIT_OPS, 3 * WINDOW_DEPTH, WINDOW_DEPTH, GROUPS));
+    end
+
+    for (int tile = 0; tile < 8; tile++) begin
+      load_tile = (tile >= 3 && tile <= 6) ? 7 : 3;
+
+      // Take the figure behind short streams, too short for the hold
+      figure = NEVER_CYCLE;
+      for (int n = 0; n < 3; n++) begin
+        seq_span_hold_head(tile, load_tile, SPAN_SHORT + n, SPAN_SHORT_AFTER, credits[tile], delay, low, taken);
+        if (low != 0)
+          fail($sformatf("span hold: a stream of %0d ops to tile %0d held disp_ready low %0d cycles, although the hold needs %0d",
+                         SPAN_SHORT + n + SPAN_SHORT_AFTER, tile, low, SPAN_DISTANCE - 1));
+        if (delay > figure)
+          figure = delay;
+      end
+      $display("[%0d] span hold: H of tile %0d issued at most %0d cycles after the fill behind %0d cycles of stream",
+               cycle, tile, figure, SPAN_SHORT);
+
+      // Match it behind the long stream and place the start of the hold
+      seq_span_hold_head(tile, load_tile, SPAN_LONG, SPAN_LONG_AFTER, credits[tile], delay, low, taken);
+      if (low == 0)
+        fail($sformatf("span hold: the stream of %0d cycles to tile %0d never lowered disp_ready, so no span hold acted",
+                       SPAN_LONG, tile));
+      else if (taken != SPAN_TAKEN)
+        fail($sformatf("span hold: tile %0d had taken %0d stream ops when disp_ready fell, expected %0d",
+                       tile, taken, SPAN_TAKEN));
+      else
+        $display("[%0d] span hold: tile %0d had taken %0d stream ops when disp_ready fell, as expected",
+                 cycle, tile, taken);
+      if (delay > figure)
+        fail($sformatf("span hold: H of tile %0d issued %0d cycles after the fill behind a stream of %0d cycles, at most %0d behind one of %0d",
+                       tile, delay, SPAN_LONG, figure, SPAN_SHORT));
+      else
+        $display("[%0d] span hold: H of tile %0d issued %0d cycles after the fill behind %0d cycles of stream, at most %0d behind %0d",
+                 cycle, tile, delay, SPAN_LONG, figure, SPAN_SHORT);
+    end
+  endtask
+
   // Replay that wakes a W0 head: R reads load L of another tile and is squashed by L's miss.
   // Readers of gate G fill W3 and W2 and leave U alone at the W1 head. A squashed entry is first
   // offered two cycles after its squash and then in two cycles of every three, so L is filled for
@@ -4515,6 +4758,92 @@ module baroque_iq_tb;
       fail($sformatf("throttle across an APB reset: %0d ops issued, %0d dispatched", ops, stream_last - stream_first + 1));
   endtask
 
+  // Replay order across a reused shadow entry. Eight ops of the tile fill entries 0 to 7 in age
+  // order. The op at the chosen entry holds only the bin of load LA, which dies an epoch before
+  // the bin of load LB that the others hold, and N then takes that entry as the youngest op. A
+  // miss in LB's bin squashes the other seven and N. Their sources stay ready, so each replays
+  // once, oldest first, the first two cycles after the squash and the rest every other cycle.
+  task automatic seq_reuse_replay_order(input int tile, input int reused, input int parity);
+    int load_tile = (tile == 7) ? 3 : 7;
+    int start;
+    int la_serial;
+    int la_tag;
+    int lb_serial;
+    int lb_tag;
+    int miss_serial;
+    int miss_tag;
+    int n_serial;
+    int dst;
+    int first_replay;
+    int op_serial [8];
+    int order [8];
+
+    $display("[%0d] sequence reuse replay order: tile %0d, entry %0d, parity %0d", cycle, tile, reused, parity);
+    start = epoch_slot(cycle + 8, 0, parity);
+
+    // LA in one epoch, LB at the start of the next, the eight ops once LB's result is ready
+    add_op(load_tile, 1'b1, const_tag(0), -1, -1, 1'b1, la_serial, la_tag);
+    miss_plan[la_serial] = PLAN_HIT;
+    send_at("reuse replay order", start);
+    add_op(load_tile, 1'b1, const_tag(1), -1, -1, 1'b1, lb_serial, lb_tag);
+    miss_plan[lb_serial] = PLAN_HIT;
+    send_at("reuse replay order", start + EPOCH_CYCLES);
+    for (int n = 0; n < 8; n++)
+      add_op(tile, 1'b0, const_tag(n), (n == reused) ? la_tag : lb_tag, -1, 1'b1, op_serial[n], dst);
+    send_at("reuse replay order", start + EPOCH_CYCLES + 5);
+
+    // The missing load ends LB's epoch, and N follows LA's bin death
+    add_op(load_tile, 1'b1, const_tag(2), -1, -1, 1'b1, miss_serial, miss_tag);
+    miss_plan[miss_serial] = 12;
+    send_at("reuse replay order", start + 2 * EPOCH_CYCLES - 1);
+    add_op(tile, 1'b0, lb_tag, const_tag(3), -1, 1'b1, n_serial, dst);
+    send_at("reuse replay order", start + 2 * EPOCH_CYCLES + 4);
+    drain(400);
+
+    // Check the plan
+    for (int n = 0; n < 8; n++)
+      if (issue_of(op_serial[n]) != issue_of(op_serial[0]) + n || !spec_of(op_serial[n]))
+        fail($sformatf("reuse replay order lost its timing: op %0d for entry %0d issued at %0d, iss_spec %0d",
+                       op_serial[n], n, issue_of(op_serial[n]), spec_of(op_serial[n])));
+    if (issues_of(op_serial[reused]) != 1 || final_of(op_serial[reused]) >= issue_of(n_serial) || !spec_of(n_serial))
+      fail($sformatf("reuse replay order lost its timing: entry %0d released at %0d, N issued at %0d, iss_spec %0d",
+                     reused, final_of(op_serial[reused]), issue_of(n_serial), spec_of(n_serial)));
+
+    // Check that the missing load shares LB's bin and that N holds its entry before the squash
+    if (issue_of(miss_serial) - issue_of(lb_serial) >= EPOCH_CYCLES ||
+        issue_of(n_serial) + 1 >= issue_of(miss_serial) + MISS_APPLY_CYCLES)
+      fail($sformatf("reuse replay order lost its timing: LB %0d, missing load %0d, N %0d", issue_of(lb_serial),
+                     issue_of(miss_serial), issue_of(n_serial)));
+
+    // Check one replay each, in age order and at its exact cycle
+    for (int n = 0, k = 0; n < 8; n++)
+      if (n != reused) begin
+        order[k] = op_serial[n];
+        k++;
+      end
+    order[7] = n_serial;
+    first_replay = issue_of(miss_serial) + MISS_APPLY_CYCLES + REPLAY_FIRST_OFFER;
+    foreach (order[k]) begin
+      if (issues_of(order[k]) != 2)
+        fail($sformatf("reuse replay order in tile %0d, entry %0d: op %0d issued %0d times, expected one replay after the miss",
+                       tile, reused, order[k], issues_of(order[k])));
+      else if (last_issue_of(order[k]) != first_replay + 2 * k)
+        fail($sformatf("reuse replay order in tile %0d, entry %0d: op %0d, rank %0d by age, replayed at %0d, expected %0d",
+                       tile, reused, order[k], k, last_issue_of(order[k]), first_replay + 2 * k));
+    end
+    $display("[%0d] reuse replay order: N issued at %0d, replays from %0d to %0d", cycle, issue_of(n_serial),
+             last_issue_of(order[0]), last_issue_of(order[7]));
+  endtask
+
+  task automatic test_reuse_replay_order();
+    throttle_set(0);
+    drain(400);
+    for (int reused = 0; reused < 8; reused++) begin
+      seq_reuse_replay_order(3, reused, reused % 2);
+      seq_reuse_replay_order(7, reused, (reused + 1) % 2);
+    end
+  endtask
+
   // Number of the test process to start
   function automatic int test_number(string name);
     case (name)
@@ -4534,6 +4863,8 @@ module baroque_iq_tb;
       "replay_wakes_head": return 13;
       "bypass_spec": return 14;
       "mbist_held_head": return 15;
+      "span_hold_head": return 16;
+      "reuse_replay_order": return 17;
       default:      return -1;
     endcase
   endfunction
@@ -4700,6 +5031,18 @@ module baroque_iq_tb;
   initial begin
     wait (run_test == 15);
     test_mbist_held_head();
+    next_test();
+  end
+
+  initial begin
+    wait (run_test == 16);
+    test_span_hold_head();
+    next_test();
+  end
+
+  initial begin
+    wait (run_test == 17);
+    test_reuse_replay_order();
     next_test();
   end
 
