@@ -368,6 +368,7 @@ def main():
     parser.add_argument("--tile-build", default="build/tile")
     parser.add_argument("--top-build", default="build/top")
     parser.add_argument("--eco-build", default="build/eco/top", help="the spare ECO's block folder")
+    parser.add_argument("--eco", action="store_true", help="also run the cases of the spare ECO's target check")
     parser.add_argument("--synth-dir", default="build/synth")
     parser.add_argument("--out", default="build/selftest")
     parser.add_argument("--only", help="run only the cases whose names contain this text")
@@ -403,6 +404,9 @@ def main():
     }
     copies = {}
     for key, (source, target) in sources.items():
+        if key.startswith("eco_") and not args.eco:
+            copies[key] = None
+            continue
         try:
             copies[key] = snapshot(source, os.path.join(inputs, target))
         except BuildError as error:
@@ -586,7 +590,7 @@ def main():
              r"FAIL \+test=workload: BENCH FAIL cycle \d+: op .* issued destination"),
         Case("netlist_unknown_test", "netlist_sim.py", "bad", "a run line that names no test of the bench",
              lambda: netlist_sim("netlist_unknown_test", need(copies["tile_netlist"]), "+test=no_such_test"),
-             r"FAIL \+test=no_such_test: BENCH FAIL .*unknown test"),
+             r"FAIL \+test=no_such_test: BENCH FAIL .*unknown (or repeated )?test"),
         Case("netlist_missing", "netlist_sim.py", "bad", "a tile netlist path that does not exist",
              lambda: netlist_sim("netlist_missing", absent + ".v", "+test=apb"), r"FAIL: cannot read .*absent"),
 
@@ -659,6 +663,13 @@ def main():
                     values = [value.strip() for value in row.split(",")]
                     rows.append(", ".join([f"{float(value) * 1000:.0f}" for value in values[:3]] + values[3:]))
             write(os.path.join(case_dir(name), "bumps", f"bumps_{net}.csv"), "\n".join(rows) + "\n")
+
+    # Leave out the spare ECO's cases unless its layout is built
+    if not args.eco:
+        eco_cases = [case for case in cases if case.name.startswith("targets_eco_")]
+        cases = [case for case in cases if not case.name.startswith("targets_eco_")]
+        print(f"selftest: {len(eco_cases)} cases of the spare ECO's target check left out, since make does not "
+              "build that ECO at this commit (--eco runs them)", flush=True)
 
     # Run every case in turn
     chosen = [case for case in cases if not args.only or args.only in case.name]
