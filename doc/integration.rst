@@ -480,19 +480,20 @@ clock is divided or generated at the boundary.
    * - ``clk``
      - 1.25 ns
      - every flop but the APB domain in ``func``, every flop in ``capture``
-     - 383 / 284 / 230 ps
+     - 411 / 301 / 242 ps
    * - ``pclk``
      - 10 ns
      - the APB domain in ``func``, asynchronous to ``clk``
-     - 182 / 128 / 98 ps
+     - 183 / 129 / 99 ps
    * - ``scan_clk``
      - 2 ns
      - the phase ring, and through it every flop in ``shift``
-     - ring 394 / 290 / 231 ps, spine on phase 4 411 / 304 / 244 ps
+     - ring 426 / 315 / 251 ps, spine on phase 4 432 / 316 / 252 ps, APB
+       domain on phase 4 427 / 315 / 254 ps
 
 Balance your clock to the block's mean arrival, because the port budgets
-are counted from it. The arrivals are those of the block's second whole
-sign-off run.
+are counted from it. The arrivals are those of release 2.2's clean sign-off
+run.
 
 In functional mode hold ``test_mode`` and ``scan_en`` low. ``scan_clk`` may
 then stand still, because all clock multiplexers select ``clk`` or ``pclk``.
@@ -719,47 +720,46 @@ layouts in the sign-off summary.
      - Phase
    * - 0 to 8
      - ``u_tile0``
-     - 552 or 553
+     - 553
      - ``shift_ph0``
    * - 9 to 17
      - ``u_tile1``
-     - 552 or 553
+     - 553
      - ``shift_ph1``
    * - 18 to 26
      - ``u_tile2``
-     - 552 or 553
+     - 553
      - ``shift_ph2``
    * - 27 to 35
      - ``u_tile3``
-     - 552 or 553
+     - 553
      - ``shift_ph3``
    * - 36 to 44
      - ``u_tile4``
-     - 552 or 553
+     - 553
      - ``shift_ph0``
    * - 45 to 53
      - ``u_tile5``
-     - 552 or 553
+     - 553
      - ``shift_ph1``
    * - 54 to 62
      - ``u_tile6``
-     - 552 or 553
+     - 553
      - ``shift_ph2``
    * - 63 to 71
      - ``u_tile7``
-     - 552 or 553
+     - 553
      - ``shift_ph3``
    * - 72 to 80 and 82 to 84
      - spine
-     - 558, or 559 (77 and 84)
+     - 558, or 559 (75, 79 and 84)
      - ``shift_ph4``
    * - 81
      - APB domain
      - 53
      - ``shift_ph4_apb``
 
-In every tile, chains 0, 2, 4 and 6 hold 552 flops and chains 1, 3, 5, 7 and
-8 hold 553. These counts include the spare flops (two in each spare group, 18
+Every tile chain holds 553 flops. These counts include the spare flops (two in each spare group, 18
 in a tile and 44 in the spine), which shift like any other flop. The spine's chains are cut by location, west to east, so their
 numbers follow the x position of their flops, and the APB domain's chain
 sits among them at the middle of the spine.
@@ -927,7 +927,8 @@ The tile is signed off, and its views are those of a passing run. The block
 is not: its sign-off run passes every check but the mutant score, which is a
 measure of the testbench, not of the layout or the views. The sign-off
 summary (*Baroque-IQ sign-off summary*) gives the results of both levels and
-the run behind each figure. Hold at FF in capture has 4.6 ps of margin at
-the block on ``apb_pstrb[0]`` (4.4 ps in flat timing), and hold at FF in
-shift 6.4 ps at the block's scan inputs into the tiles, so keep your own APB
-and scan-in paths from adding skew there.
+the run behind each figure. Hold at FF is the tightest margin: 7.6 ps in
+capture and 9.2 ps in func at the block on ``disp_payload[445]`` into the
+dispatch group register, 10.3 ps in shift at the block's scan inputs into
+the tiles, and 5.7 ps in flat timing in shift on the phase ring. Keep your
+own dispatch and scan-in paths from adding skew there.

@@ -5,25 +5,25 @@ Baroque-IQ is signed off at two levels. The issue tile ``iq_tile`` is
 hardened once and signed off alone, and the block ``baroque_iq`` is signed
 off with eight instances of the tile's views, eight payload SRAMs and its own
 spine logic. A level is signed off only when its whole run of the sign-off
-command ends with ``SIGNOFF PASS``. In release 2.0 the tile is signed off.
+command ends with ``SIGNOFF PASS``. In release 2.2 the tile is signed off.
 The block is not: its run ends with ``SIGNOFF OPEN``, on the mutant score
-alone. Release 2.1 is release 2.0 with a metal-only ECO of the block, whose
-own configuration ``baroque_iq_eco`` is summarized in the section *Release
-2.1*. The tables below hold release 2.0's figures unless they say otherwise.
+alone.
 
-Release 2.0 is the design and flow of commit d0138ea. It carries the
-dispatch throttle in its RTL, frozen at commit 121c7ab, and spare cell groups
-in both levels. Every figure below comes from one ``make signoff`` on a clean
-clone of commit 9b1d988 with an empty build folder and an empty ``HOME``,
-whose record is the run record *Release 2.0 sign-off from a clean checkout*.
-Commit 9b1d988 holds the design, flow and testbench of d0138ea and adds only
-documents and run records. That run laid out both levels, ran the whole
-sign-off command at each and then the project's own checks, and make ended
-with exit status 0. An earlier clean run of f267e26 gave the same figures. A figure
-marked *estimate* rests on the payload SRAM's typical-only view, which the
-constraints derate by 10% each way and which counts each SRAM at its Liberty
-power plus 1.5 mW. The figures of release 1.0 are those
-of its clean run (run record *Sign-off from a clean checkout*).
+Release 2.2 is a new base. Its RTL holds release 2.1's function, mends the
+tile's move check under a cut bypass and its replay order behind wrapped
+ages (the span hold), and its shift constraints time the APB domain's chain
+on its own phase. Both levels were laid out again in the same outlines.
+Every figure below comes from one ``make signoff THREADS=6
+SIGNOFF_ARGS=--record`` on a clean clone of commit cd449ae with an empty
+build folder and an empty ``HOME``, which laid out both levels, ran the
+whole sign-off command at each and then the project's own checks, and ended
+with exit status 0 (run record *Release 2.2: tile select faults and the APB
+chain's shift budget*). A clean run of 60a16c9, whose design and flow are the
+same and whose testbench lacks two tests, gave the same layouts and figures.
+A figure marked *estimate* rests on the payload SRAM's typical-only view,
+which the constraints derate by 10% each way and which counts each SRAM at
+its Liberty power plus 1.5 mW. Figures in parentheses are release 2.0's
+(run record *Release 2.0 sign-off from a clean checkout*).
 
 Verdicts
 --------
@@ -36,32 +36,32 @@ Verdicts
      - Tile
      - Block
    * - verdict
-     - ``SIGNOFF PASS``, 26 checks pass
-     - ``SIGNOFF OPEN``, 28 checks pass, ``mutants`` open
+     - ``SIGNOFF PASS``, 27 checks pass
+     - ``SIGNOFF OPEN``, 29 checks pass, ``mutants`` open
    * - open items
      - none
      - mutant score over all modules, 24 of 30 against 26
    * - not applicable
-     - lock, frozen, macros, antenna, rebuilt, levels, faults, record
-     - lock, frozen, antenna, faults, record
+     - frozen, macros, antenna, rebuilt, levels, faults, record
+     - frozen, antenna, faults, record
    * - release run (``signoff run --release``) on the same build
-     - ``SIGNOFF PASS``, 27 checks pass
-     - ``SIGNOFF FAIL``, 29 checks pass, ``mutants`` refused
+     - ``SIGNOFF PASS``, 28 checks pass, ``lock`` and ``record`` among them
+     - ``SIGNOFF FAIL``, 30 checks pass, ``lock`` and ``record`` among them,
+       ``mutants`` refused
 
-``lock`` did not apply because the clean clone lay outside the project's
-folder, where the locked limits are kept; ``signoff lock`` in the working
-checkout passes (``LOCK PASS``). ``record`` did not apply because the run
-wrote its figures into ``runs/signoff.csv``.
+``record`` did not apply because the run wrote its figures into
+``runs/signoff.csv``.
 
 Timing
 ------
 
 Timing is taken on the extracted routed database at SS (0.63 V, 100 C), TT
 and FF (0.77 V, 0 C), with 40 ps of setup and 10 ps of hold uncertainty and
-5% derates. The block's run times the tiles through their Liberty views.
-Every endpoint meets its check in every mode and corner at both levels, so
-every TNS is 0. Figures are worst slack in ps, release 2.0 first and release
-1.0 in parentheses.
+5% derates. The block's run times the tiles through their Liberty views,
+each written in a session of its own corner. Every endpoint meets its check
+in every mode and corner at both levels, so every TNS is 0. Figures are the
+sign-off command's worst slack in ps, output paths included, release 2.2
+first and release 2.0 in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -75,93 +75,76 @@ every TNS is 0. Figures are worst slack in ps, release 2.0 first and release
      - Block TT
      - Block FF
    * - setup, func
-     - +9.3 (+26.8)
-     - +80.4 (+87.2)
-     - +113.5 (+117.7)
-     - +141.8 (+144.5)
-     - +297.2 (+301.3)
-     - +358.9 (+353.2)
+     - +11.4 (+9.3)
+     - +80.1 (+80.4)
+     - +108.2 (+113.5)
+     - +85.8 (+141.8)
+     - +262.4 (+297.2)
+     - +306.9 (+358.9)
    * - setup, shift
-     - +508.0 (+491.9)
-     - +625.1 (+622.3)
-     - +694.2 (+696.5)
-     - +901.6 (+746.8)
-     - +1113.4 (+1045.3)
-     - +1203.7 (+1204.7)
+     - +438.4 (+508.0)
+     - +613.6 (+625.1)
+     - +699.1 (+694.2)
+     - +990.5 (+901.6)
+     - +1190.8 (+1113.4)
+     - +1204.7 (+1203.7)
    * - setup, capture
-     - +9.3 (+26.8)
-     - +80.4 (+87.2)
-     - +113.5 (+117.7)
-     - +138.2 (+115.8)
-     - +297.0 (+301.3)
-     - +358.8 (+353.6)
+     - +11.4 (+9.3)
+     - +80.1 (+80.4)
+     - +108.2 (+113.5)
+     - +85.5 (+138.2)
+     - +264.3 (+297.0)
+     - +308.5 (+358.8)
    * - hold, func
-     - +26.4 (+33.0)
-     - +16.5 (+19.4)
-     - +7.9 (+8.4)
-     - +44.0 (+35.8)
-     - +30.9 (+24.3)
-     - +16.6 (+14.0)
+     - +27.8 (+26.4)
+     - +18.1 (+16.5)
+     - +8.6 (+7.9)
+     - +25.0 (+44.0)
+     - +16.7 (+30.9)
+     - +9.2 (+16.6)
    * - hold, shift
-     - +26.4 (+33.0)
-     - +16.5 (+19.4)
-     - +7.9 (+8.4)
-     - +51.2 (+31.9)
-     - +30.9 (+14.9)
-     - +6.4 (+3.2)
+     - +27.8 (+26.4)
+     - +18.1 (+16.5)
+     - +8.6 (+7.9)
+     - +32.6 (+51.2)
+     - +19.2 (+30.9)
+     - +10.3 (+6.4)
    * - hold, capture
-     - +26.4 (+33.0)
-     - +16.5 (+19.4)
-     - +7.9 (+8.4)
-     - +36.1 (+25.3)
-     - +17.0 (+12.9)
-     - +4.6 (+4.7)
+     - +27.8 (+26.4)
+     - +18.1 (+16.5)
+     - +8.6 (+7.9)
+     - +24.7 (+36.1)
+     - +14.8 (+17.0)
+     - +7.6 (+4.6)
 
 No worst path of the block runs through a payload SRAM. The paths that do
 have at least the slack above, and their slack at SS and FF is an
 *estimate*, because the SRAM's view is typical only.
 
-Where release 2.0 holds less margin than release 1.0, the worst path is one
-of these:
+The worst paths of release 2.2 are these:
 
-* Tile, setup in func and capture (-17.5, -6.8 and -4.2 ps at SS, TT and
-  FF) and hold in every mode (-6.6, -2.9 and -0.5 ps). Every worst path is
-  an input port into its first register, at SS ``wake_in_tag[47]`` into
-  ``wake_tag_q[47]`` for setup and ``in_src_tag[19]`` into
-  ``in_src_tag_q[19]`` for hold, at FF ``wake_in_tag[61]`` into
-  ``wake_tag_q[61]`` for hold. The port budgets set these paths against the
-  mean clock arrival of the tile's port registers, and hold repair puts
-  buffers on them for the hold budget, which then take from the setup
-  window. On ``wake_in_tag[47]`` the port buffer and three hold buffers take
-  158 ps, and the capturing register's clock arrives 26.6 ps before the
-  reference mean at SS. The same class of path was worst in release 1.0
-  (``in_dst_tag[2]``, with four hold buffers). About 10 ps of the setup at
-  SS is the spread of the flow itself, since an earlier tile of the same
-  flow gave +20.1 ps (run record *Release 2.0 layout*).
-* Tile, setup in shift at FF (-2.3 ps): ``scan_en`` into the SE pin of
-  ``g_window[1].u_window.ring[6][15]``, through the tile's scan enable tree.
-* Block, setup in func at SS (-2.7 ps): ``scan_in[37]`` into
-  ``u_tile4/scan_in[1]``, the scan input's budget into a tile, which release
-  1.0 also had as its worst (``scan_in[11]``).
-* Block, setup in func and capture at TT (-4.1 and -4.3 ps): the worst is
-  now ``lp_miss_tag[13]`` into ``u_issue_east.lp_miss_tag_q[13]``, a load
-  pipe input into its east register, where release 1.0's was the scan
-  output of ``u_tile4``.
-* Block, setup in shift at FF (-1.0 ps): ``rst_n`` into the first stage of
-  ``u_reset_sync_core``, against ``presetn`` into ``u_reset_sync_apb`` in
-  release 1.0.
-* Block, hold in capture at FF (-0.1 ps): ``apb_pstrb[0]`` into
-  ``u_apb_regs.command_strobe_q``, a register that the throttle added to the
-  APB command, against ``scan_in[81]`` into the APB domain's chain in
-  release 1.0.
-
-Release 1.1 had lost 78 ps of setup at SS in capture on the path from
-``apb_pwrite`` into ``command_data_q`` and 20 ps in func on the path from
-``disp_valid`` into the gap count. With the throttle synthesized and placed
-with the rest, a timing query on the sign-off run's extracted wires and
-constraints gave +194.7 ps for ``apb_pwrite`` into ``command_data_q[0]`` in
-capture and +257.7 ps for ``disp_valid`` into ``gap_count_q[1]`` in func, at
-SS. Neither is a worst path of its mode.
+* Tile, setup in func and capture: input ports into their first register,
+  ``miss_tag[12]`` into ``miss_tag_q[12]`` at SS and TT and ``fill_tag[5]``
+  into ``fill_tag_q[5]`` at FF. The port budgets set these paths against the
+  mean clock arrival of the tile's port registers (178.7 ps at SS).
+* Tile, setup in shift: ``scan_en`` into the SE pin of
+  ``u_scoreboard.bin_q[3][36]``, through the scan enable tree, 70 ps less
+  than in release 2.0 and still over 400 ps.
+* Tile, hold: ``u_scoreboard.ready_q[218]`` into the scan input of
+  ``bin_q[0][218]`` at SS and TT, and ``wake_in_tag[46]`` into
+  ``wake_tag_q[46]`` at FF.
+* Block, setup in func and capture at SS: ``scan_in[0]`` into
+  ``u_tile0/scan_in[0]``, the scan input's budget into a tile, which was
+  also release 1.0's worst. At TT and FF the worst is the output
+  ``scan_out[0]`` from ``u_tile0``.
+* Block, hold in func and capture: ``disp_valid[6]`` into
+  ``u_dispatch.pending_q[22]`` at SS and TT, and ``disp_payload[445]`` into
+  the dispatch group register at FF, where release 2.0 had 16.6 ps. The
+  dispatch ports are budgeted against the mean arrival of the block's clock,
+  411 ps at SS, 28 ps later than in release 2.0.
+* Block, hold in shift: the scan inputs into the tiles (``scan_in[58]``
+  into ``u_tile6`` at SS and TT, ``scan_in[34]`` into ``u_tile3`` at FF),
+  repaired on the extracted wires by the block's shift hold stage.
 
 Flat timing
 ~~~~~~~~~~~
@@ -180,20 +163,24 @@ All six sessions pass with a TNS of 0. It was not run at TT.
      - Setup FF
      - Hold FF
    * - func
-     - +45.4 (+30.8)
-     - +30.2 (+31.8)
-     - +328.3 (+330.3)
-     - +11.6 (+11.7)
+     - +75.1 (+45.4)
+     - +12.3 (+30.2)
+     - +263.1 (+328.3)
+     - +9.1 (+11.6)
    * - shift
-     - +498.4 (+178.5)
-     - +33.4 (+20.6)
-     - +1047.0 (+918.3)
-     - +8.1 (+3.0)
+     - +461.8 (+498.4)
+     - +17.7 (+33.4)
+     - +1063.9 (+1047.0)
+     - +5.7 (+8.1)
    * - capture
-     - +45.4 (+30.8)
-     - +27.6 (+20.4)
-     - +325.4 (+329.7)
-     - +4.4 (+6.3)
+     - +75.1 (+45.4)
+     - +11.7 (+27.6)
+     - +262.1 (+325.4)
+     - +9.8 (+4.4)
+
+The worst hold in flat timing is the phase ring of the scan clock
+(``u_phase_gen.ring_q[0]`` into ``ring_q[1]``) in shift at FF, and
+``disp_valid[6]`` into ``u_dispatch.pending_q[22]`` in func and capture.
 
 Static drop
 -----------
@@ -216,32 +203,32 @@ simulation (``make shift-ir``).
      - At 1.25 times that power
      - Shift, at its own power
    * - VDD, tile
-     - 0.297%, 2.08 mV
-     - 0.371%
-     - 0.054%, 0.34 mV
+     - 0.241%, 1.69 mV
+     - 0.301%
+     - 0.043%, 0.27 mV
    * - VSS, tile
-     - 0.303%, 2.12 mV
-     - 0.379%
-     - 0.057%, 0.36 mV
+     - 0.247%, 1.73 mV
+     - 0.309%
+     - 0.043%, 0.27 mV
    * - VDD, block
-     - 1.255%, 8.78 mV at ``u_ram4`` (*estimate*)
-     - 1.568% (*estimate*)
+     - 1.253%, 8.77 mV at ``u_ram4`` (*estimate*)
+     - 1.566% (*estimate*)
      - 0.303%, 1.91 mV at ``u_ram4`` (*estimate*)
    * - VSS, block
-     - 1.232%, 8.62 mV at ``u_ram4`` (*estimate*)
-     - 1.540% (*estimate*)
-     - 0.294%, 1.85 mV at ``u_ram0`` (*estimate*)
+     - 1.227%, 8.59 mV at ``u_ram4`` (*estimate*)
+     - 1.533% (*estimate*)
+     - 0.295%, 1.86 mV at ``u_ram0`` (*estimate*)
    * - VDD, sum
-     - 1.551%
-     - 1.939% of 3%
-     - 0.357% of 3%
+     - 1.494%
+     - 1.867% of 3%
+     - 0.346% of 3%
    * - VSS, sum
-     - 1.535%
-     - 1.919% of 3%
-     - 0.351% of 3%
+     - 1.474%
+     - 1.843% of 3%
+     - 0.338% of 3%
 
 The shift drop counts each tile at the tile's own shift power of 2.44 mW.
-Release 1.0 read 1.877% and 1.863% at 1.25 times the workload's power.
+Release 2.0 read 1.939% and 1.919% at 1.25 times the workload's power.
 
 The block's worst drop lies at the SRAM supply pins, so it rests on the
 SRAM's stated power. The shift drop counts each SRAM at 1.5 mW, although the
@@ -259,20 +246,20 @@ Electrical
      - Tile
      - Block
    * - data slew, worst at SS, TT, FF (limit 320 ps)
-     - 259.9, 227.4, 215.3 ps, 0 pins over
-     - 269.4, 254.3, 249.9 ps, 0 pins over
+     - 281.4, 221.1, 220.0 ps, 0 pins over
+     - 275.9, 251.7, 243.4 ps, 0 pins over
    * - capacitance, worst at SS, TT, FF (limit 23.04 fF)
-     - 5.51, 5.59, 5.71 fF
-     - 0.85, 0.88, 0.92 fF
+     - 8.64, 8.68, 8.75 fF
+     - 12.05, 12.08, 12.12 fF
    * - fanout
      - not checked, because neither Liberty nor the constraints limit it
      - not checked, for the same reason
    * - clock slew at TT (limit 60 ps)
-     - 43.7 ps
-     - 46.9 ps
+     - 42.7 ps
+     - 41.7 ps
    * - clock latency at SS, skew
-     - 182.9 ps, 16.5 ps
-     - 428.6 ps, 24.0 ps
+     - 178.7 ps, 15.5 ps
+     - 431.6 ps, 26.9 ps
 
 The slew and capacitance figures are the same in all three modes.
 
@@ -287,8 +274,8 @@ Physical checks
      - Tile
      - Block
    * - router violations, opens, shorts
-     - 0, 0 of 48,128 nets, 0
-     - 0, 0 of 48,820 nets, 0
+     - 0, 0 of 47,041 nets, 0
+     - 0, 0 of 47,628 nets, 0
    * - DRC
      - 0 violations on 36 of 100 windows
      - 0 violations on 241 of 1,204 windows
@@ -320,19 +307,19 @@ Implementation
      - 98.496 x 98.550 um
      - 424.224 x 277.020 um
    * - cells, synthesized
-     - 41,505
-     - 27,388 spine cells, 8 tiles and 8 SRAMs
+     - 40,818
+     - 27,313 spine cells, 8 tiles and 8 SRAMs
    * - cells, placed (taps, fill and decaps aside)
-     - 47,982, of which 198 spares
-     - 46,929 spine cells, of which 484 spares
+     - 46,832, of which 198 spares
+     - 45,737 spine cells, of which 484 spares
    * - spare groups
      - 9 on a 3 x 3 grid of 31.97 x 31.95 um, every cell within 16.2 um
-     - 22 on an 11 x 2 grid of 38.37 x 37.80 um, every cell within 21.6 um
-   * - SLVT share after placement (limit 25%)
-     - 1.4%
-     - 0.8%
+     - 22 on an 11 x 2 grid of 38.37 x 37.80 um, every cell within 21.8 um
+   * - SLVT share after placement and after routing (limit 25%)
+     - 1.4%, 1.8%
+     - 0.6%, 0.9%
    * - utilization
-     - 62.33% of the core from the netlist after the scan swap, 62.57% with
+     - 61.46% of the core from the netlist after the scan swap, 61.71% with
        the spares
      - the spine's rows hold the top's own cells, the tiles and SRAMs
        outside them
@@ -340,11 +327,11 @@ Implementation
      -
      - 8.64 um
    * - scan chains, longest (limit 600 flops)
-     - 9 chains, 553 flops
+     - 9 chains of 553 flops
      - 85 chains (72 through the tiles, 12 spine, 1 APB), 559 flops
    * - scan shift, capture and shift on the routed netlists
      - 9 chains pass
-     - 85 chains pass, 46,535 scan flops
+     - 85 chains pass, 46,568 scan flops
 
 The SLVT share and utilization come from ``make layout-check`` on the placed
 databases of the same run, and the spare figures from the same check on the
@@ -362,26 +349,26 @@ Verification
      - Tile
      - Block
    * - mutants over all modules (bar 85%)
-     - 28 of 30, 93%
+     - 29 of 30, 97%
      - 24 of 30, 80%, open
    * - mutants in control logic (bar 70%)
-     - 17 of 20, 85%
+     - 18 of 20, 90%
      - 19 of 20, 95%
    * - line coverage (bar 90%)
-     - 100%, 291 of 291
-     - 97.9%, 734 of 750
+     - 100%, 296 of 296
+     - 97.9%, 746 of 762
    * - branch coverage (bar 90%)
-     - 100%, 87 of 87
-     - 96.0%, 242 of 252
+     - 100%, 86 of 86
+     - 96.1%, 245 of 255
    * - bench runs on the RTL, the synthesized and the routed netlists
      - 11 of 11 on each
      - 12 of 12 on each
    * - bench runs on the routed block with routed tiles (``make netlist-bench``)
      -
-     - 12 of 12 (clean run of 9b1d988)
+     - 12 of 12
    * - equivalence of the routed netlist with the RTL
-     - 4,972 of 4,972 registers proved
-     - 6,740 of 6,740 registers and 3,400 macro inputs proved
+     - 4,975 of 4,975 registers proved
+     - 6,748 of 6,748 registers and 3,400 macro inputs proved
    * - sustained issue rate (goal 7.0)
      - 7.899 a cycle
      - 7.899 a cycle
@@ -390,12 +377,16 @@ Verification
      - 8, 1, 4 cycles
 
 Both levels are tested through the block's testbench. Over all modules,
-six of the block's mutants survive, the same six as in release 1.0. Mutants
-0, 9 and 21 are proved unable to change an output by ``make
-mutant-proofs``, run again on the release 2.0 RTL, which the sign-off
-command's prover left undecided, and 7, 29 and 16 rest on reading (run
-record *First mutant runs*, sections Fourth and Fifth mutant run). In the
-control draw, 98 is proved and 107 stays open.
+six of the block's mutants survive, the same six as in releases 1.0 and
+2.0. Mutants 0, 9 and 21 are proved unable to change an output by ``make
+mutant-proofs`` on the release 2.2 RTL, which the sign-off command's prover
+left undecided, and 7, 29 and 16 rest on reading (run record *First mutant
+runs*, sections Fourth and Fifth mutant run). In the block's control draw,
+98 is proved. The tile's survivor 29 is the bypass term of the replay head's
+third source, which no legal traffic reaches. Its control survivors 102 and
+108 change no block output, and no tile-level bench exists to catch them
+(run record *Release 2.2: tile select faults and the APB chain's shift
+budget*).
 
 Power
 -----
@@ -408,8 +399,8 @@ Power
      - Tile
      - Block
    * - power of the workload run at TT
-     - 9.90 mW
-     - 144.4 mW (*estimate*)
+     - 9.89 mW
+     - 144.1 mW (*estimate*)
    * - power in shift
      - 2.44 mW
      - 36.0 mW (*estimate*)
@@ -446,98 +437,22 @@ Releases
      - tile ``SIGNOFF PASS`` (27 checks); block ``SIGNOFF OPEN`` on the mutant
        score (24 of 30, the same six survivors), 29 checks passing
    * - 2.1
-     - ``make signoff`` at commit d82636a from a clean clone, which builds
-       release 2.0 and then the ECO on its routed block; the ECO's sign-off
-       ran after it on the same build with the make rule of a6e26d9
+     - ``make signoff`` at commit f4d555b from a clean clone, which builds
+       release 2.0 and then the ECO on its routed block
      - ``baroque_iq_eco`` ``SIGNOFF OPEN`` on the mutant score (24 of 30, the
        same six survivors), 30 checks passing, ``[frozen]`` within its
-       targets; tile ``SIGNOFF PASS``
+       targets; tile ``SIGNOFF PASS`` (run record *Error overflow ECO with
+       spare cells*)
+   * - 2.2
+     - ``make signoff`` at commit cd449ae from a clean clone
+     - tile ``SIGNOFF PASS`` (27 checks); block ``SIGNOFF OPEN`` on the mutant
+       score (24 of 30, the same six survivors), 29 checks passing
 
-Release 2.1
------------
-
-Release 2.1 adds ``ERROR_STATUS.OVERFLOW`` and ``ID`` 0x1B0A_0002 with nine
-spine spares in the metal layers (run record *Error overflow ECO with spare
-cells*). The figures are from the clean ``make signoff THREADS=6
-SIGNOFF_ARGS=--record`` of commit d82636a on a fresh clone with an empty
-build folder and an empty ``HOME``. Make built both levels, the ECO, every
-sign-off and own check, and ended with exit status 2 after 91 minutes,
-because the ECO's sign-off found no patched copy: ``make eco-final`` did not
-build it, and only the later equivalence step did. Commit a6e26d9 makes
-``eco-final`` build it, and ``make signoff-eco SIGNOFF_ARGS=--record`` then
-ran on the same build in 47 minutes: ``SIGNOFF OPEN``, 30 checks passing,
-``mutants`` open, and 27 figures written to ``runs/signoff.csv``. The same
-build's tile run ended ``SIGNOFF PASS`` (27) and release 2.0's block
-``SIGNOFF OPEN`` on the mutant score (29), as in release 2.0's record. The
-release bars (``--release``) of the block and of the ECO on that build end
-``SIGNOFF FAIL`` on the mutant score alone, with 30 and 31 checks passing
-and ``record`` passing in both.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - Figure
-     - Release 2.1
-     - Release 2.0
-   * - ``[frozen]``: cells added, removed, resized, moved
-     - 0, 0, 0, 0 (targets 0)
-     - n/a
-   * - nets rerouted
-     - 29 (target at most 33)
-     - n/a
-   * - setup WNS at SS, func / shift / capture
-     - +141.8 / +901.6 / +138.4 ps
-     - +141.8 / +901.6 / +138.2 ps
-   * - setup WNS at TT
-     - +297.2 / +1113.4 / +297.1 ps
-     - +297.2 / +1113.4 / +297.0 ps
-   * - setup WNS at FF
-     - +358.9 / +1203.7 / +358.8 ps
-     - +358.9 / +1203.7 / +358.8 ps
-   * - hold WNS at SS
-     - +44.0 / +51.2 / +36.3 ps
-     - +44.0 / +51.2 / +36.1 ps
-   * - hold WNS at TT
-     - +30.9 / +30.9 / +17.1 ps
-     - +30.9 / +30.9 / +17.0 ps
-   * - hold WNS at FF
-     - +16.6 / +6.4 / +4.5 ps
-     - +16.6 / +6.4 / +4.6 ps
-   * - flat timing, setup at SS / hold at FF, worst
-     - +45.4 / +4.3 ps (capture)
-     - +45.4 / +4.4 ps (capture)
-   * - equivalence
-     - sign-off ``equiv`` and ``rtl`` pass; ``make equiv-eco`` proves the
-       netlist against the synthesis of the patched RTL, and that against
-       the RTL
-     -
-   * - power of the workload at TT, static drop (worse rail)
-     - 144.4 mW, 1.255% (estimates)
-     - 144.4 mW, 1.255% (estimates)
-   * - mutants
-     - 24 of 30, control 19 of 20 (open, the six survivors of release 2.0)
-     - 24 of 30, control 19 of 20
-   * - own checks
-     - scan 85 chains, reset 86 + 36, flat 6 of 6, shift drop 4 of 4
-       (0.303% / 0.294%), spares 9 of 9 used in 2 groups, netlist bench 12
-       of 12, netlist MBIST 2 of 2, touched paths all met
-     - as listed above
-
-The worst setup loss on a touched path is 84.8 ps at SS, on the new path
-from ``serve`` through ``clear_command`` into ``OVERFLOW`` (+143.7 ps). The
-worst slack of every mode and corner is that of release 2.0, within 0.2 ps.
-
-The tile's func setup at SS fell from +26.8 ps in release 1.0 to +9.3 ps in
-release 2.0, on the input port path ``wake_in_tag[47]`` into
-``wake_tag_q[47]`` (section *Timing*): the port buffer and three hold
-buffers take 158 ps, and the capturing register's clock arrives 26.6 ps
-before the mean arrival that the port budget assumes. Release 2.1 keeps the
-tile as it is, so the path stands. A later base revision, which lays the
-tile out again, would budget the wakeup inputs against the arrival of their
-own registers rather than the mean of all port registers, so that hold
-repair adds fewer buffers, and would hold the spread of the port registers'
-clock arrival in the tree builder's skew bound.
+Release 2.1 is release 2.0 with ``ERROR_STATUS.OVERFLOW`` and ``ID``
+0x1B0A_0002 made as a metal-only ECO with nine spine spares: 0 cells added,
+removed, resized or moved and 29 nets rerouted. Release 2.2 holds the same
+function in its RTL and uses no spare cell. The ECO's scripts and patch stay
+in the tree and run at commit f4d555b.
 
 Status
 ------
@@ -547,42 +462,42 @@ Closed:
 * The specification, interface, integration notes, review table and this
   summary. The outlines are constants of the layout settings and are those
   of release 1.0.
-* The RTL of both levels at full size with the dispatch throttle, frozen at
-  commit 121c7ab, and release 2.1's patch beside it.
+* The RTL of both levels at full size, release 2.2: the dispatch throttle,
+  ``ERROR_STATUS.OVERFLOW`` and ``ID``, the tile's move check under a cut
+  bypass and the span hold.
 * Spare cell groups in both levels, held to their grid, content, ties and
-  ``dont_touch`` by ``make layout-check``, and the ECO's use of nine of them
-  checked by ``make eco-layout-check``.
-* Both levels of release 2.0 laid out to GDS and views by ``make``, and
-  release 2.0's clean ``make signoff`` of commit 9b1d988: tile ``SIGNOFF
-  PASS``, block ``SIGNOFF OPEN`` on the mutant score alone, every own check
-  passing.
-* Release 2.1 as a metal-only ECO: ``[frozen]`` with 0 cells added, removed,
-  resized or moved and 29 nets rerouted, every sign-off check of
-  ``baroque_iq_eco`` but the mutant score passing in the clean run of
-  d82636a, its netlist proved against the synthesis of the patched RTL, and
-  every own check passing on its layout.
-* ``make handoff`` writes the views of the tile, release 2.0's block and the
-  ECO'd block (run on the build of commit d82636a).
-* ``make selftest`` on that build: 32 of 32 bad inputs caught, among them a
-  used spare left out of the ECO's list and a tied spare named in it, and 10
-  good inputs passing, in 300 s.
+  ``dont_touch`` by ``make layout-check``.
+* Both levels of release 2.2 laid out to GDS and views by ``make``, and its
+  clean ``make signoff`` of commit cd449ae: tile ``SIGNOFF PASS``, block
+  ``SIGNOFF OPEN`` on the mutant score alone, every own check passing (scan
+  9 and 85 chains, reset on the RTL and the netlists, flat timing 6 of 6,
+  shift drop 4 of 4, layout targets, mutant proofs 6 of 6, netlist bench 12
+  of 12, netlist MBIST 2 of 2).
+* ``make handoff`` writes the GDS, LEF, Liberty by corner, netlist, SPEF and
+  SDC by mode of the tile and of release 2.2's block (run on the clean build
+  of cd449ae).
+* ``make selftest`` of commit 539fbf4 on the same build: 29 of 29 bad inputs
+  caught and 9 good inputs passing, in 303 s. The four cases of release
+  2.1's ECO run only with ``--eco`` where that ECO is built.
+* ``make ci`` on a clean clone of 539fbf4 with an empty ``HOME``: passed in
+  11 min 50 s.
 * Proofs that mutants 0, 9, 21 and 98 of the block cannot change an output
-  on the release 2.0 RTL (``make mutant-proofs``).
-* ``make ci`` on a clean clone of d82636a with an empty ``HOME``: passed in
-  11 min 30 s beside the clean sign-off run.
+  on the release 2.2 RTL (``make mutant-proofs``).
 
 Open:
 
-* The block's mutant score, 24 of 30 against 26, in release 2.0 and in the
-  ECO's configuration. The sign-off command's prover (1.6d) left 0, 9 and 21
-  undecided, which the project's proofs settle (a row that starts with
-  'tool:'). 7 and 29 need more slots than a tile can hold, and 16 needs the
-  scan clock in shift, both by reading. No bench run that passes on the RTL
-  and the final netlist can catch any of the six, so the bar cannot be met
-  on this draw. The proof of 9 was not run again on the patched spine.
-* The tile's func setup at SS of +9.3 ps (+26.8 ps in release 1.0), on
-  ``wake_in_tag[47]``, and the other port paths that release 2.0 holds with
-  less margin than release 1.0, listed under *Timing*.
+* The block's mutant score, 24 of 30 against 26. The sign-off command's
+  prover (1.6d) left 0, 9 and 21 undecided, which the project's proofs
+  settle (a row that starts with 'tool:'). 7 and 29 need more slots than a
+  tile can hold, and 16 needs the scan clock in shift, both by reading. No
+  bench run that passes on the RTL and the final netlist can catch any of
+  the six, so the bar cannot be met on this draw.
+* The tile's control survivors 102 and 108, which no block-level test can
+  catch, and its survivor 29, which no legal traffic reaches.
+* The bench's latency-bound check does not model the span hold. By reading,
+  it exempts an op while an older op of its tile is still open or waits to
+  replay, and the hold acts only while such an op is live. The directed
+  test ``span_hold_head`` checks the hold's start, end and credits exactly.
 * The bench weaknesses listed in the run records *Release 2.0 layout*
   (throttle) and *Error overflow ECO with spare cells* (``OVERFLOW``).
 * The tile is 1.6 times its size estimate at the smallest legal depth, and

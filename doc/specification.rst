@@ -852,9 +852,9 @@ Scan
 The design is full scan, with each chain on one phase and at most 600 flops a
 chain. Chains are planned at 560 flops at most, which leaves room for ECO
 flops. ``TILE_CHAINS`` is the tile's flop count at the chosen depth over 560,
-rounded up, and is fixed in the tile's LEF. At depth 8 the tile has 4,955
-flops, so ``TILE_CHAINS`` is 9. With its 18 spare flops the tile has 4,973
-scan flops, and the longest chain holds 553. The spine has 6,751 scan flops,
+rounded up, and is fixed in the tile's LEF. At depth 8 the tile has 4,959
+flops, so ``TILE_CHAINS`` is 9. With its 18 spare flops the tile has 4,977
+scan flops, and every chain holds 553. The spine has 6,752 scan flops,
 44 of them spares, and its longest chain holds 559. A chain
 holds flops of one clock root only, so the flops on the spine's root take 12
 chains and the APB domain's flops one more, and ``SCAN_CHAINS`` = 8 x 9 + 13 =
@@ -1180,12 +1180,12 @@ tree, and are stitched into the chains of that clock root by location,
 scan enable on ``scan_en``. A metal-only fix that uses a spare flop rewires
 its D input and its QN output and leaves CLK, SE and SI as they are, so the
 design stays full scan, and the chain keeps its length and its phase. The
-chains hold 553 flops at most in the tile (9 chains, 4,973 flops) and 559 at
-most in the spine's 12 core chains.
+chains hold 553 flops in the tile (9 chains, 4,977 flops) and 559 at most in
+the spine's 12 core chains.
 
 The spares are 198 cells in the tile (18 flops) and 484 in the spine (44
-flops), 0.41% of the tile's 47,982 placed cells and 1.03% of the spine's
-46,929, against at most 2%. The sizes compared with the estimates count the
+flops), 0.42% of the tile's 46,832 placed cells and 1.06% of the spine's
+45,737, against at most 2%. The sizes compared with the estimates count the
 design's cells alone.
 
 Release 2.1 in the metal layers
@@ -1383,34 +1383,34 @@ mask stage.
      - Ceiling
    * - tile
      - 26,000 cells
-     - 41,505 cells at depth 8 (synthesis of 121c7ab)
-     - 47,784 cells, and 198 spare cells (sign-off from a clean checkout of
-       f267e26)
+     - 40,818 cells at depth 8
+     - 46,634 cells, and 198 spare cells
      - 52,000 cells
    * - top, own cells
      - 18,000 cells
-     - 27,388 cells (synthesis of 121c7ab)
-     - 46,445 cells, and 484 spare cells (the same run)
+     - 27,313 cells
+     - 45,253 cells, and 484 spare cells
      - 36,000 cells
    * - block
      - 226,000 placed cells and 8 SRAMs
-     - 359,428 cells (8 x 41,505 + 27,388) and 8 SRAMs
-     - 428,717 cells (8 x 47,784 + 46,445), and 2,068 spare cells, and 8
+     - 353,857 cells (8 x 40,818 + 27,313) and 8 SRAMs
+     - 418,325 cells (8 x 46,634 + 45,253), and 2,068 spare cells, and 8
        SRAMs
      -
 
-The synthesized counts come from the synthesis of the RTL frozen at commit
-121c7ab, whose tile RTL is that of release 1.0, and count standard cells
-alone, so the top's netlist holds 27,404 instances with its 8 tiles and 8
-SRAMs. The placed counts are the standard cells of the routed databases,
-with taps, end caps, fill and decaps left out, as the sign-off command counts
-them, less the spare cells, in the run record *Release 2.0 sign-off from a
-clean checkout*. Placement, the clock tree, hold repair and the ECO stage
-add about 6,300 cells to each tile and 19,100 to the top. The ceilings are
-judged on the synthesized counts. Release 1.0 had 41,505 and 27,288 cells
-synthesized and 47,382 and 45,849 placed. The top's first figure, 20,574
-cells in the crossbar bench run (commit 8c1822d), was taken before the
-crossbar took its present form.
+The counts are those of release 2.2's clean sign-off run (run record
+*Release 2.2: tile select faults and the APB chain's shift budget*). The
+synthesized counts are standard cells alone, so the top's netlist holds
+27,329 instances with its 8 tiles and 8 SRAMs. The placed counts are the
+standard cells of the routed databases, with taps, end caps, fill and decaps
+left out, as the sign-off command counts them, less the spare cells.
+Placement, the clock tree, hold repair and the ECO stages add about 5,800
+cells to each tile and 17,900 to the top. The ceilings are judged on the
+synthesized counts. Release 1.0 had 41,505 and 27,288 cells synthesized and
+47,382 and 45,849 placed, and release 2.0 had 41,505 and 27,388 synthesized
+and 47,784 and 46,445 placed. The top's first figure, 20,574 cells in the
+crossbar bench run (commit 8c1822d), was taken before the crossbar took its
+present form.
 
 Verification
 ------------

@@ -174,54 +174,84 @@ of the routed block (29 endpoint nets, 100 buffers) before the slew ECO.
 
 The release 2.0 column is the clean run of f4d555b below.
 
-Clean run
----------
+Clean runs
+----------
 
-``make signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone of commit
-b3497e1 in the project's folder, with ``build/`` empty and an empty
-``HOME``, ended with exit status 2 after 80 minutes. Its synthesized
-netlists and final DEFs equal those of the development build above. The
-ECO's sign-off of release 2.1's clean run overlapped its tile sign-off.
+``make signoff THREADS=6 SIGNOFF_ARGS=--record`` was run three times on a
+fresh clone in the project's folder, with ``build/`` empty and an empty
+``HOME``. Every run gave the same synthesized netlists and final DEFs, equal
+to those of the development build above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Commit
+     - Time
+     - Result
+   * - b3497e1
+     - 80 min
+     - exit status 2: tile ``SIGNOFF PASS`` (27), block ``SIGNOFF OPEN`` on
+       mutants alone (29), and two own checks failed (below)
+   * - 60a16c9
+     - 74 min
+     - exit status 0: tile ``SIGNOFF PASS`` (27), block ``SIGNOFF OPEN`` on
+       mutants alone (29), every own check passing
+   * - cd449ae
+     - 83 min
+     - exit status 0, as 60a16c9, with ``span_hold_head`` and
+       ``reuse_replay_order`` in the bench; the tile's control draw caught
+       18 of 20 (17 before)
+
+The two failures of the first run were in the project's own checks. Commit
+422be5b adds ``owed_q`` to the reset testbench's watch list, and commit
+81caadc makes the block's shift hold ECO put back each dont_touch flag
+instead of clearing it (440 spares had lost it). The final DEF is the same.
 
 .. code-block:: text
 
    SIGNOFF PASS iq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN baroque_iq (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, faults, record
    scan: 9 passed, 0 failed / scan: 85 passed, 0 failed
+   rtl: reset: 87 passed, 0 failed / netlist: reset: 36 passed, 0 failed
    flat: 6 passed, 0 failed          shift_ir: 4 passed, 0 failed
+   layout check: 0 failed (tile and block, placed and routed), SLVT 1.4% / 0.6%
    mutant proofs: 6 passed, 0 failed
-   netlist: bench: 12 passed in 36 s / netlist: mbist: 2 passed in 11 s
-   reset: FAIL: rtl: the testbench does not watch these reset registers of the tile: owed_q
-   layout check: FAIL spare dont_touch: 440 are not, such as spare_c00r0_and3x1_0
+   netlist: bench: 12 passed in 53 s / netlist: mbist: 2 passed in 17 s
+   exit 0 after 83 min
 
-Both failures are in the project's own checks. Commit 422be5b adds
-``owed_q`` to the reset testbench's watch list, and ``make reset-sim`` on the
-same build then passed both views. Commit 81caadc makes the block's shift
-hold ECO put back each dont_touch flag instead of clearing it. The final DEF
-it gives is the same, and ``make layout-check`` on the rebuilt block passed.
-A whole clean ``make signoff`` of 81caadc or later has not been run.
+Sign-off figures of the run of cd449ae (``runs/signoff.csv``, unchanged from
+the first run): block setup +85.5 ps (capture, SS), hold +7.6 ps (capture,
+FF), power 144.13 mW (estimate); tile setup +11.4 ps, hold +8.6 ps, power
+9.89 mW. Flat timing: setup +75.1 ps at SS, hold +5.7 ps at FF (shift, on
+the phase ring). Mutants: block 24 of 30 with the same six survivors as
+release 2.0 (open), control 19 of 20; tile 29 of 30 (survivor 29,
+unreachable) and 18 of 20 in control (102 and 108, which change no block
+output). The command's prover (1.6d) again left the block's 0, 9 and 21
+undecided.
 
-Sign-off figures of the clean run (``runs/signoff.csv``): block setup
-+85.5 ps (capture, SS), hold +7.6 ps (capture, FF), power 144.13 mW
-(estimate); tile setup +11.4 ps, hold +8.6 ps. Mutants: block 24 of 30 with
-the same six survivors as release 2.0 (open), control 19 of 20; tile 29 of 30
-(survivor 29, unreachable) and 17 of 20 in control (102, 108 and 110, not
-pursued).
-
-Release bars on the clean run's build: ``signoff run signoff/baroque_iq.toml
---release`` ended ``SIGNOFF FAIL`` on the mutant score alone, with 30 checks
-passing, ``record`` 29 of 29 among them. The tile's release run was not
-made.
+Release bars on the build of cd449ae (``signoff run --release -j 6``): the
+tile ended ``SIGNOFF PASS`` with 28 checks passing in 27 minutes, ``lock``
+and ``record`` among them, and the block ``SIGNOFF FAIL`` on the mutant score
+alone, with 30 checks passing and ``record`` 29 of 29, in 47 minutes.
+``make handoff`` wrote both levels' views on that build, the block's shift
+constraints putting ``scan_in[81]`` and ``scan_out[81]`` on
+``shift_ph4_apb``. ``make selftest`` of commit 539fbf4 on the same build
+caught 29 of 29 bad inputs and passed 9 good ones in 303 s. Its four cases
+of the spare ECO's target check run only with ``--eco``, since make no
+longer builds that ECO.
 
 Not run or open
 ---------------
 
-* One clean ``make signoff`` of the final commit, and the tile's release run.
 * The block's mutant score, 24 of 30 against 26 (``signoff/pending``).
-* The span hold is exercised only through a squashed shadow entry. A live
-  op far behind at a window head or in the issue register, the threshold
-  and the owed credits' one-a-cycle return are not checked directly.
-* The bench's latency-bound check does not know the span hold. A live
-  speculative op that waited long in a window before issuing could hold
-  credits while younger ops are due; no run reached that case.
-* ``make selftest`` and ``make handoff`` were not run on this build.
+* The tile's control survivors 102 and 108 need a tile-level bench.
+* The bench's latency-bound check does not model the span hold. By reading
+  it exempts every op while an older op of its tile is live, which the hold
+  needs, and ``span_hold_head`` checks the hold exactly. The span hold is
+  not driven from the issue register alone, since an op stays there one
+  cycle.
+* The exact rise of ``disp_ready`` five cycles after the held op's issue
+  rests on reading an owed credit's return like the cycle in which an entry
+  leaves W0. The tile ports table gives ``credit_valid`` no timing of its
+  own.

@@ -451,3 +451,69 @@ column.
      -
      - ``SIGNOFF FAIL`` on the mutant score alone (31 passed, record 29 of 29, frozen 5 of 5, goals 8 of 8, 46 min)
      - ``eco_overflow.rst``
+   * - clean sign-off, release 2.1 (its record)
+     - f4d555b
+     - all three
+     - ``make signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone, empty ``build/`` and ``HOME``
+     - +9.3 tile, +138.2 block, +138.4 ECO (capture SS)
+     - 0
+     - +7.9 tile, +4.6 block, +4.5 ECO (FF, capture)
+     - 0
+     - 0
+     - exit status 0 in 131 min: tile ``SIGNOFF PASS`` (27), block and ECO ``SIGNOFF OPEN`` on mutants alone (29, 30), every own check passing
+     - ``eco_overflow.rst``
+   * - clean sign-off, release 2.2
+     - b3497e1
+     - ``iq_tile``, ``baroque_iq``
+     - ``make signoff THREADS=6 SIGNOFF_ARGS=--record`` on a fresh clone, empty ``build/`` and ``HOME``
+     - +11.4 tile, +85.5 block (capture SS)
+     - 0
+     - +8.6 tile, +7.6 block (FF)
+     - 0
+     - 0
+     - exit status 2 in 80 min: tile ``SIGNOFF PASS`` (27), block ``SIGNOFF OPEN`` on mutants alone (29); reset-sim and layout-check failed (mended by 422be5b and 81caadc)
+     - ``release_2_2.rst``
+   * - clean sign-off, release 2.2
+     - 60a16c9
+     - ``iq_tile``, ``baroque_iq``
+     - as above
+     - +11.4 tile, +85.5 block (capture SS)
+     - 0
+     - +8.6 tile, +7.6 block (FF)
+     - 0
+     - 0
+     - exit status 0 in 74 min, same DEFs and figures, every own check passing
+     - ``release_2_2.rst``
+   * - clean sign-off, release 2.2 (its record)
+     - cd449ae
+     - ``iq_tile``, ``baroque_iq``
+     - as above
+     - +11.4 tile, +85.5 block (capture SS)
+     - 0
+     - +8.6 tile, +7.6 block (FF)
+     - 0
+     - 0
+     - exit status 0 in 83 min, same DEFs and figures; two more bench tests; tile control mutants 18 of 20
+     - ``release_2_2.rst``
+   * - release run of the tile, release 2.2
+     - cd449ae
+     - ``iq_tile``
+     - ``signoff run --release -j 6`` on the build of the cd449ae clean run
+     -
+     -
+     -
+     -
+     -
+     - ``SIGNOFF PASS``, 28 passed, lock and record among them, 27 min
+     - ``release_2_2.rst``
+   * - release run of the block, release 2.2
+     - cd449ae
+     - ``baroque_iq``
+     - ``signoff run --release -j 6`` on the build of the cd449ae clean run
+     -
+     -
+     -
+     -
+     -
+     - ``SIGNOFF FAIL`` on the mutant score alone (30 passed, record 29 of 29), 47 min
+     - ``release_2_2.rst``

@@ -20,16 +20,14 @@ payload SRAMs (green), the spine's cells (grey, clock buffers in cyan), its
 order behind wrapped ages (the span hold), times the APB domain's scan chain
 on its own shift phase, holds release 2.1's `ERROR_STATUS.OVERFLOW` and `ID`
 0x1B0A_0002 in its RTL, and lays both levels out again
-(`runs/release_2_2.rst`). Its clean `make signoff THREADS=6
-SIGNOFF_ARGS=--record` of commit b3497e1 gave tile `SIGNOFF PASS` and block
-`SIGNOFF OPEN` on the mutant score alone, and failed two of the project's own
-checks (a reset register not watched, spares' dont_touch flags cleared by the
-shift hold ECO), mended by 422be5b and 81caadc and passed on the same build.
-A clean run of the final commit is still to come. The figures in the tables
-below are release 2.0's and 2.1's unless `runs/release_2_2.rst` gives them.
-Release 2.1's record is one clean run of f4d555b (exit 0, 131 min). The ECO
-of release 2.1 (`eco/`, `flow/eco/`, `tools/eco.mk`) is no longer built and
-runs at commit f4d555b.
+(`runs/release_2_2.rst`). Its record is one clean `make signoff THREADS=6
+SIGNOFF_ARGS=--record` of commit cd449ae on a fresh clone with an empty
+`build/` and `HOME`: exit 0, tile `SIGNOFF PASS`, block `SIGNOFF OPEN` on
+the mutant score alone, every own check passing. On that build the release bars (`signoff run
+--release`) give tile `SIGNOFF PASS` (28) and block `SIGNOFF FAIL` on the
+mutant score alone (30 passed, `record` 29 of 29). The ECO of
+release 2.1 (`eco/`, `flow/eco/`, `tools/eco.mk`) is no longer built and runs
+at commit f4d555b.
 
 ## Releases
 
@@ -39,7 +37,7 @@ runs at commit f4d555b.
 | 1.1 | b6e93f4 | `DISPATCH_THROTTLE` as a functional ECO on release 1.0's block | `SIGNOFF OPEN` on the mutant score; never built from an empty `build/` |
 | 2.0 | d0138ea (clean run of 9b1d988) | the throttle in the RTL, both levels laid out again with spare cells | tile `SIGNOFF PASS`; block `SIGNOFF OPEN` on the mutant score |
 | 2.1 | f4d555b (clean run, exit 0) | `ERROR_STATUS.OVERFLOW` and `ID` 0x1B0A_0002, with spares in the metal layers | tile `SIGNOFF PASS`; release 2.0's block and the ECO `SIGNOFF OPEN` on the mutant score, `[frozen]` within its targets |
-| 2.2 | b3497e1 (clean run), 81caadc (own-check fixes) | the tile's move and replay-order faults, the span hold, the APB chain's shift phase; both levels laid out again | tile `SIGNOFF PASS`; block `SIGNOFF OPEN` on the mutant score; block release bars fail on mutants alone |
+| 2.2 | cd449ae (clean run, exit 0) | the tile's move and replay-order faults, the span hold, the APB chain's shift phase; both levels laid out again | tile `SIGNOFF PASS`, also at the release bars; block `SIGNOFF OPEN` on the mutant score, its release bars refused on that score alone |
 
 Software tells the releases apart by `ID` and a read of 0x014, as
 `doc/interface.rst` gives. Every release's block ends open on the same six
@@ -50,27 +48,26 @@ surviving mutants (24 of 30 caught against 26), whose causes stand in
 
 Timing is at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C) with 5% derates and
 40 ps of setup and 10 ps of hold uncertainty. Figures resting on the payload
-SRAM's typical-only view are estimates. All figures are from release 2.1's
-clean run (`runs/eco_overflow.rst`), those in parentheses from release
-2.0's (`runs/signoff_release_2_0.rst`).
+SRAM's typical-only view are estimates. All figures are from release 2.2's
+clean run of commit cd449ae, those in parentheses from release 2.0's
+(`runs/signoff_release_2_0.rst`).
 
-| Target | Specification | Release 2.1 (release 2.0) |
+| Target | Specification | Release 2.2 (release 2.0) |
 |---|---|---|
-| Core clock, tile | 800 MHz in func, shift and capture at SS, TT, FF | setup +9.3 ps at SS (func, capture), hold +7.9 ps at FF; TNS 0 |
-| Core clock, block | as above | setup +141.8 (+141.8) ps func, +138.4 (+138.2) capture, +901.6 (+901.6) shift at SS; hold +16.6 (+16.6), +4.5 (+4.6), +6.4 (+6.4) ps at FF; TNS 0 |
-| Flat timing across the hierarchy | as above | setup +45.4 (+45.4) ps at SS, hold +4.3 (+4.4) ps at FF in capture; all six sessions pass |
-| Metal-only change | no cell added, removed, resized or moved; at most 33 nets rerouted | 0, 0, 0, 0; 29 nets; base layers, clock tree, ports, pins and outline kept |
+| Core clock, tile | 800 MHz in func, shift and capture at SS, TT, FF | setup +11.4 (+9.3) ps at SS (func, capture), hold +8.6 (+7.9) ps at FF; TNS 0 |
+| Core clock, block | as above | setup +85.8 (+141.8) ps func, +85.5 (+138.2) capture, +990.5 (+901.6) shift at SS; hold +9.2 (+16.6), +7.6 (+4.6), +10.3 (+6.4) ps at FF; TNS 0 |
+| Flat timing across the hierarchy | as above | setup +75.1 (+45.4) ps at SS, hold +5.7 (+4.4) ps at FF; all six sessions pass |
 | Sustained issue rate | at least 7.0 a cycle | 7.899, the same on the routed netlists |
-| Tile, top and block size | about 26,000, 18,000 and 226,000 placed cells | 47,784, 46,445 and 428,717 without spares |
-| Spare cells | within about 20 um of every cell, at most 2% | tile 0.41%, spine 1.03%; 9 of the spine's 484 used, in 2 of 22 groups |
-| Scan | chains of at most 600 flops, one phase each | 85 block chains (559), all pass shift, capture and shift on the ECO'd netlist |
+| Tile, top and block size | about 26,000, 18,000 and 226,000 placed cells | 46,634, 45,253 and 418,325 without spares |
+| Spare cells | within about 20 um of every cell, at most 2% | tile 0.42%, spine 1.06%, none used |
+| Scan | chains of at most 600 flops, one phase each | 85 block chains (559), all pass shift, capture and shift on the routed netlists |
 | Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass |
-| Static IR drop | 0.6% tile, 1.8% block | tile 0.297% / 0.303% (VDD / VSS); block 1.255% on the worse rail (1.255%), estimate |
-| Power of the workload at TT | | tile 9.90 mW, block 144.4 mW (144.4), estimate |
-| Shift-mode IR drop | 0.75% tile, 2.25% block | block 0.303% / 0.294% |
-| Coverage | 90% of lines and branches | tile 100% / 100%, block passes |
-| Mutants | 26 of 30, 14 of 20 in control | tile 28 and 17; block and ECO 24 (open) and 19 |
-| Sign-off | `SIGNOFF PASS` at every level | tile `SIGNOFF PASS`; block and ECO `SIGNOFF OPEN` on mutants |
+| Static IR drop | 0.6% tile, 1.8% block | tile 0.241% / 0.247% (VDD / VSS); block 1.253% on the worse rail (1.255%), estimate |
+| Power of the workload at TT | | tile 9.89 mW, block 144.1 mW (144.4), estimate |
+| Shift-mode IR drop | 0.75% tile, 2.25% block | tile 0.043%, block 0.303% / 0.295% |
+| Coverage | 90% of lines and branches | tile 100% / 100%, block 97.9% / 96.1% |
+| Mutants | 26 of 30, 14 of 20 in control | tile 29 and 18; block 24 (open) and 19 |
+| Sign-off | `SIGNOFF PASS` at every level | tile `SIGNOFF PASS`; block `SIGNOFF OPEN` on mutants |
 
 What is closed and open, with every figure of each release, is in
 `doc/signoff_summary.rst`.
@@ -89,7 +86,7 @@ folder to keep results outside the checkout.
 |---|---|
 | `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants of both levels, and the tile's flow to global placement with its checks |
 | `make signoff` | both levels from a clean checkout to GDS, every sign-off and the project's own checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
-| `make tile-final`, `make top-final` | release 2.0's levels to GDS and views |
+| `make tile-final`, `make top-final` | release 2.2's levels to GDS and views |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of the tile and the block, in `build/handoff/` |
 | `make selftest` | the own checks on good inputs and on inputs broken on purpose |
 
