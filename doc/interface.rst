@@ -285,8 +285,9 @@ in which its last op is picked.
 An op is picked for its tile only against a W0 credit. A tile returns no
 credit while one of its ops still waits to issue or to be confirmed and 95 or
 more later ops have entered the tile (the span hold of the specification,
-Windows), so a long-missed load can keep the group buffer full and
-``disp_ready`` low until the op that waits for its fill issues.
+Windows), so an op that waits long, behind a late fill or a long chain of
+producers, can keep the group buffer full and ``disp_ready`` low until it
+issues.
 
 The throttle spaces taken groups. After each cycle in which the block takes a
 group, ``disp_ready`` stays low for ``GAP`` cycles (the field of

@@ -494,10 +494,12 @@ Open:
   the six, so the bar cannot be met on this draw.
 * The tile's control survivors 102 and 108, which no block-level test can
   catch, and its survivor 29, which no legal traffic reaches.
-* The bench's latency-bound check does not model the span hold. By reading,
-  it exempts an op while an older op of its tile is still open or waits to
-  replay, and the hold acts only while such an op is live. The directed
-  test ``span_hold_head`` checks the hold's start, end and credits exactly.
+* The bench's latency-bound check does not model the span hold. It exempts
+  an op while an older op of its tile is still open or waits to replay, but
+  it checks an op dispatched while its tile owes credits from a hold as
+  though the tile were free, which is stricter than the specification's
+  reading (Verification). The directed test ``span_hold_head`` checks the
+  hold's start, end and credits exactly.
 * The bench weaknesses listed in the run records *Release 2.0 layout*
   (throttle) and *Error overflow ECO with spare cells* (``OVERFLOW``).
 * The tile is 1.6 times its size estimate at the smallest legal depth, and

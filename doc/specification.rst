@@ -215,10 +215,11 @@ more (the span hold), the tile returns no W0 credit. The credits of entries
 that leave W0 during the hold are owed and are returned one a cycle after it
 ends. The spine can then send at most ``WINDOW_DEPTH`` more ops, so no
 distance exceeds 95 + ``WINDOW_DEPTH``, at most 111, and two live ages
-differ by less than 128. In ordinary traffic a live op leaves long before.
-The hold acts only while a squashed op or an unready head waits for a late
-fill and about a hundred younger ops have entered the tile, and it then
-holds back only the tile's new ops.
+differ by less than 128. The hold acts whenever a live op waits while about
+a hundred younger ops enter its tile, for example a squashed op or an
+unready head behind a late fill or a long chain of producers. The tile's new
+ops then wait in the group buffer, which can fill and hold ``disp_ready`` low
+for every tile until the op leaves.
 
 The op from the tile input register enters the tail of W0. W0 always has room
 because the crossbar sends an op only against a W0 credit.
@@ -1433,13 +1434,17 @@ which it reads as follows:
 * every older op of the tile, other than the op's producers, has issued by
   the cycle before the op is due,
 * at most ``WINDOW_DEPTH`` - 2 older ops of the tile were unissued at the op's
-  dispatch, so a W0 credit exists, and at most 48 were not yet final, so a
+  dispatch and the tile owed no W0 credit from a span hold in the cycle
+  before it, so a W0 credit exists, and at most 48 were not yet final, so a
   slot is free,
 * no miss is applied from 16 cycles before the op is due until it issues,
 * an op that may be speculative does not find its shadow buffer within one
   entry of full, and a load has no source that may be speculative.
 
-Exact latencies are checked on an op's first issue only.
+The testbench does not model the span hold's owed credits: it checks an op
+dispatched while its tile owed them as though the tile were free, which is
+stricter than the reading above. Exact latencies are checked on an op's
+first issue only.
 
 .. list-table::
    :header-rows: 1

@@ -246,11 +246,12 @@ Not run or open
 
 * The block's mutant score, 24 of 30 against 26 (``signoff/pending``).
 * The tile's control survivors 102 and 108 need a tile-level bench.
-* The bench's latency-bound check does not model the span hold. By reading
-  it exempts every op while an older op of its tile is live, which the hold
-  needs, and ``span_hold_head`` checks the hold exactly. The span hold is
-  not driven from the issue register alone, since an op stays there one
-  cycle.
+* The bench's latency-bound check does not model the span hold. It checks
+  an op dispatched while its tile owes credits from a hold as though the
+  tile were free, which is stricter than the specification's reading
+  (Verification), and ``span_hold_head`` checks the hold exactly. The span
+  hold is not driven from the issue register alone, since an op stays there
+  one cycle.
 * The exact rise of ``disp_ready`` five cycles after the held op's issue
   rests on reading an owed credit's return like the cycle in which an entry
   leaves W0. The tile ports table gives ``credit_valid`` no timing of its
