@@ -191,3 +191,27 @@ proved none of them equivalent (``0 others proved equivalent``). The command
 now also says that it did not try the survivors for differences that no
 output uses, because the design is too large. The 'tool:' row therefore
 stands, with ``make mutant-proofs`` as the project's own check in its place.
+
+Sixth mutant run
+----------------
+
+The 'tool:' row was tried again at commit cf31d03, whose RTL and bench are
+those of release 2.2 (commit cd449ae), on a fresh ``build/``::
+
+   signoff run signoff/baroque_iq.toml --only mutants -j 6 --out OUT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Over all modules
+     - Control logic
+   * - ``--only mutants``, version 1.6d, commit cf31d03
+     - 24 of 30 (80%, open)
+     - 19 of 20 (95%, met)
+
+The check took 627 s. The survivors are the same six, 0, 7, 9, 16, 21 and
+29, with 98 in the control draw. The prover again proved none of them
+equivalent (``0 others proved equivalent``) and again did not try them for
+differences that no output uses, since the design is too large. The 'tool:'
+row stands, with ``make mutant-proofs`` in its place.
